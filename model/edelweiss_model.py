@@ -1,0 +1,247 @@
+from collections import namedtuple
+
+LEVEL_L16 = 0
+LEVEL_L8 = 1
+LEVEL_L4 = 2
+
+DEFAULT_WEIGHTS = tuple(48 - 3 * k for k in range(16))
+CANDIDATE_COUNTS = (9, 10, 11)
+SUM_WIDTH = 21
+
+StreamEntry = namedtuple("StreamEntry", "field_start level row_start data")
+OutputEntry = namedtuple("OutputEntry", "row_start data")
+
+
+# ENTRY FORMAT
+
+def pack_entry(mvx, mvy, cost):
+    if not (-1024 <= mvx <= 1023 and -512 <= mvy <= 511 and 0 <= cost <= 2047):
+        raise ValueError(f"entry out of range: mvx {mvx}, mvy {mvy}, cost {cost}")
+    return ((mvx & 0x7FF) << 21) | ((mvy & 0x3FF) << 11) | cost
+
+
+def unpack_entry(entry):
+    mvx = (entry >> 21) & 0x7FF
+    mvy = (entry >> 11) & 0x3FF
+    cost = entry & 0x7FF
+    if mvx >= 0x400:
+        mvx -= 0x800
+    if mvy >= 0x200:
+        mvy -= 0x400
+    return mvx, mvy, cost
+
+
+# GEOMETRY
+
+def level_sizes(width, height):
+    """Blocks a row and rows of each level, indexed by level, for a field of width x height 4x4 blocks."""
+    width8 = (width + 1) // 2
+    height8 = (height + 1) // 2
+    width16 = (width8 + 1) // 2
+    height16 = (height8 + 1) // 2
+    return ((width16, height16), (width8, height8), (width, height))
+
+
+def check_geometry(width, height):
+    if not (16 <= width <= 512 and 8 <= height <= 512):
+        raise ValueError(f"geometry {width} x {height} outside 16..512 x 8..512")
+
+
+def clamp(value, low, high):
+    return max(low, min(high, value))
+
+
+class Field:
+    """The estimator's three vector fields, each a list of rows of 32-bit entries."""
+
+    def __init__(self, width, height, estimates):
+        check_geometry(width, height)
+        self.width = width
+        self.height = height
+        self.estimates = estimates
+        for level, (level_width, level_height) in enumerate(level_sizes(width, height)):
+            rows = estimates[level]
+            if len(rows) != level_height or any(len(row) != level_width for row in rows):
+                raise ValueError(f"level {level} is not {level_width} x {level_height}")
+
+
+# STREAM ORDER
+
+def step_rows(width, height):
+    """Yield (step, sent, resolved) where sent and resolved are lists of (level, row) in order."""
+    heights = [size[1] for size in level_sizes(width, height)]
+    step = 0
+    while 4 * step - 10 <= height - 1:
+        sent = [(LEVEL_L16, step), (LEVEL_L8, 2 * step - 4), (LEVEL_L8, 2 * step - 3)]
+        sent += [(LEVEL_L4, 4 * step - 10 + k) for k in range(4)]
+        resolved = [(LEVEL_L16, step - 1)] + sent[1:]
+        yield (step,
+               [(level, row) for level, row in sent if 0 <= row < heights[level]],
+               [(level, row) for level, row in resolved if 0 <= row < heights[level]])
+        step += 1
+
+
+def stream_entries(field):
+    """Input entries of one field in the order the estimator sends them."""
+    entries = []
+    for _, sent, _ in step_rows(field.width, field.height):
+        for level, row in sent:
+            for column, data in enumerate(field.estimates[level][row]):
+                entries.append(StreamEntry(not entries, level, column == 0, data))
+    return entries
+
+
+# RESOLVER ARITHMETIC
+
+def candidate_sums(entries, present, weights=None):
+    """Weighted distance sum of every candidate, None where masked. weights=None gives the median (all ones)."""
+    vectors = [unpack_entry(entry) for entry in entries]
+    if weights is None:
+        candidate_weights = [1] * len(entries)
+    else:
+        candidate_weights = [weights[cost >> 7] for _, _, cost in vectors]
+
+    sums = []
+    for i, (mvx_i, mvy_i, _) in enumerate(vectors):
+        if not present[i]:
+            sums.append(None)
+            continue
+        total = 0
+        for j, (mvx_j, mvy_j, _) in enumerate(vectors):
+            if j != i and present[j]:
+                total += candidate_weights[j] * (abs(mvx_i - mvx_j) + abs(mvy_i - mvy_j))
+        assert total < 1 << SUM_WIDTH
+        sums.append(total)
+    return sums
+
+
+def pick(entries, present, weights=None):
+    """Index of the winning candidate, the lowest index among equal sums."""
+    sums = candidate_sums(entries, present, weights)
+    unmasked = [i for i, total in enumerate(sums) if total is not None]
+    if not unmasked:
+        raise ValueError("every candidate is masked")
+    return min(unmasked, key=lambda i: (sums[i], i))
+
+
+# CANDIDATE WINDOWS
+
+def median_window(row, column, size, candidates=9):
+    """est16 positions of the L16 window, None where a slot is masked."""
+    width, height = size
+    offsets = ((0, 0), (-1, 0), (1, 0), (0, -1), (0, 1), (-1, -1), (-1, 1), (1, -1), (1, 1))
+    window = []
+    for slot in range(candidates):
+        if slot >= len(offsets):
+            window.append(None)
+            continue
+        row_offset, column_offset = offsets[slot]
+        window.append((clamp(row + row_offset, 0, height - 1), clamp(column + column_offset, 0, width - 1)))
+    return window
+
+
+def fine_window(row, column, size, parent_size, candidates=9):
+    """Sources of the L8 or L4 candidates as (store, row, column), None where masked.
+
+    store is "own" (this level's estimate), "parent" (the coarser level's resolved field) or "above"
+    (this level's resolved field).
+    """
+    width, _ = size
+    parent_width, parent_height = parent_size
+    parent_row = row // 2
+    parent_column = column // 2
+    window = [
+        ("own", row, column),
+        ("parent", parent_row, parent_column),
+        ("parent", clamp(parent_row - 1, 0, parent_height - 1), parent_column),
+        ("parent", clamp(parent_row + 1, 0, parent_height - 1), parent_column),
+        ("parent", parent_row, clamp(parent_column - 1, 0, parent_width - 1)),
+        ("parent", parent_row, clamp(parent_column + 1, 0, parent_width - 1)),
+    ]
+    for column_offset in (0, -1, 1, -2, 2):
+        if row == 0:
+            window.append(None)
+        else:
+            window.append(("above", row - 1, clamp(column + column_offset, 0, width - 1)))
+    return window[:candidates]
+
+
+# FIELD RESOLUTION
+
+class OrderError(Exception):
+    pass
+
+
+def resolve_levels(field, weights=DEFAULT_WEIGHTS, candidates=9):
+    """Resolved fields of all three levels, computed row by row in the resolver's step order.
+
+    Reading an estimate row that the stream has not yet sent, or a resolved row that the schedule has not yet
+    resolved, raises OrderError.
+    """
+    # Seven candidates are accepted only to show the median fault that rules them out.
+    if candidates not in CANDIDATE_COUNTS and candidates != 7:
+        raise ValueError(f"candidates {candidates} not supported")
+    if len(weights) != 16 or any(not 0 <= weight <= 63 for weight in weights):
+        raise ValueError("weights must be 16 values of 0..63")
+    sizes = level_sizes(field.width, field.height)
+    resolved = [[None] * size[1] for size in sizes]
+    sent_rows = set()
+
+    def estimate(level, row, column):
+        if (level, row) not in sent_rows:
+            raise OrderError(f"level {level} estimate row {row} used before it was sent")
+        return field.estimates[level][row][column]
+
+    def result(level, row, column):
+        if resolved[level][row] is None:
+            raise OrderError(f"level {level} row {row} used before it was resolved")
+        return resolved[level][row][column]
+
+    for _, sent, resolving in step_rows(field.width, field.height):
+        sent_rows.update(sent)
+        for level, row in resolving:
+            width = sizes[level][0]
+            out_row = []
+            for column in range(width):
+                if level == LEVEL_L16:
+                    window = median_window(row, column, sizes[level], candidates)
+                    entries = [0 if slot is None else estimate(LEVEL_L16, *slot) for slot in window]
+                    winner = pick(entries, [slot is not None for slot in window])
+                else:
+                    window = fine_window(row, column, sizes[level], sizes[level - 1], candidates)
+                    entries = []
+                    for slot in window:
+                        if slot is None:
+                            entries.append(0)
+                        elif slot[0] == "own":
+                            entries.append(estimate(level, slot[1], slot[2]))
+                        elif slot[0] == "parent":
+                            entries.append(result(level - 1, slot[1], slot[2]))
+                        else:
+                            entries.append(result(level, slot[1], slot[2]))
+                    winner = pick(entries, [slot is not None for slot in window], weights)
+                out_row.append(entries[winner])
+            resolved[level][row] = out_row
+    return resolved
+
+
+def resolve_field(field, weights=DEFAULT_WEIGHTS, candidates=9):
+    """The resolved L4 field as a list of rows of 32-bit entries."""
+    return resolve_levels(field, weights, candidates)[LEVEL_L4]
+
+
+def output_entries(field, weights=DEFAULT_WEIGHTS, candidates=9):
+    """Output blocks of one field in transfer order."""
+    return [OutputEntry(column == 0, data)
+            for row in resolve_field(field, weights, candidates)
+            for column, data in enumerate(row)]
+
+
+# CASE FILE WORDS
+
+def input_word(entry):
+    return (int(entry.field_start) << 35) | (entry.level << 33) | (int(entry.row_start) << 32) | entry.data
+
+
+def output_word(entry):
+    return (int(entry.row_start) << 32) | entry.data

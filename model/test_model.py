@@ -1,0 +1,119 @@
+import sys
+
+import edelweiss_model as model
+from edelweiss_model import LEVEL_L16, LEVEL_L4, LEVEL_L8, pack_entry
+
+failures = []
+
+
+def expect(name, got, want):
+    if got == want:
+        print(f"ok    {name}")
+    else:
+        print(f"FAIL  {name}: got {got}, expected {want}")
+        failures.append(name)
+
+
+# ENTRY FORMAT
+
+expect("pack extremes", pack_entry(-1024, 511, 2047), 0x800FFFFF)
+expect("pack minus one", pack_entry(-1, -1, 0), 0xFFFFF800)
+expect("unpack extremes", model.unpack_entry(0x800FFFFF), (-1024, 511, 2047))
+expect("unpack positive", model.unpack_entry(0x7FE00000 | (0x1FF << 11) | 5), (1023, 511, 5))
+
+# GEOMETRY
+
+expect("sizes 640x360", model.level_sizes(160, 90), ((40, 23), (80, 45), (160, 90)))
+expect("sizes 1080p", model.level_sizes(480, 270), ((120, 68), (240, 135), (480, 270)))
+expect("sizes odd", model.level_sizes(37, 13), ((10, 4), (19, 7), (37, 13)))
+
+# STREAM ORDER, 16 x 8
+
+sent = [rows for _, rows, _ in model.step_rows(16, 8)]
+expect("sent rows by step", sent, [
+    [(LEVEL_L16, 0)],
+    [(LEVEL_L16, 1)],
+    [(LEVEL_L8, 0), (LEVEL_L8, 1), (LEVEL_L4, 0), (LEVEL_L4, 1)],
+    [(LEVEL_L8, 2), (LEVEL_L8, 3), (LEVEL_L4, 2), (LEVEL_L4, 3), (LEVEL_L4, 4), (LEVEL_L4, 5)],
+    [(LEVEL_L4, 6), (LEVEL_L4, 7)],
+])
+resolved = [rows for _, _, rows in model.step_rows(16, 8)]
+expect("resolved rows of step 2", resolved[2],
+       [(LEVEL_L16, 1), (LEVEL_L8, 0), (LEVEL_L8, 1), (LEVEL_L4, 0), (LEVEL_L4, 1)])
+
+uniform = pack_entry(3, -2, 100)
+field = model.Field(16, 8, [[[uniform] * w for _ in range(h)] for w, h in model.level_sizes(16, 8)])
+entries = model.stream_entries(field)
+expect("entries of 16x8", len(entries), 2 * 4 + 4 * 8 + 8 * 16)
+expect("field start only first", [i for i, entry in enumerate(entries) if entry.field_start], [0])
+expect("row starts", sum(entry.row_start for entry in entries), 2 + 4 + 8)
+expect("entry 8 is L8 row 0 column 0", entries[8][1:3], (LEVEL_L8, True))
+outputs = model.output_entries(field)
+expect("uniform field passes through", {entry.data for entry in outputs}, {uniform})
+expect("output length and row starts", (len(outputs), sum(entry.row_start for entry in outputs)), (128, 8))
+
+# TIE TO THE LOWER INDEX
+
+near = [pack_entry(0, 0, 1), pack_entry(20, 0, 2), pack_entry(10, 0, 3), pack_entry(10, 0, 4)]
+expect("median tie sums", model.candidate_sums(near, [True] * 4), [40, 40, 20, 20])
+expect("median tie goes to slot 2", model.pick(near, [True] * 4), 2)
+pair = [pack_entry(0, 0, 0), pack_entry(0, 0, 0), pack_entry(0, 0, 0), pack_entry(8, 0, 0)]
+expect("equal weights tie to slot 0", model.pick(pair, [True, False, False, True], model.DEFAULT_WEIGHTS), 0)
+
+# WEIGHTS BY COST[10:7]
+
+weights = [0] * 16
+weights[1] = 10
+costs = [pack_entry(0, 0, 0x07F), pack_entry(5, 0, 0x080)]
+expect("cost 0x7F is bin 0, 0x80 bin 1", model.candidate_sums(costs, [True, True], weights), [50, 0])
+expect("heavier neighbor wins", model.pick(costs, [True, True], weights), 1)
+expect("cost 0x7FF weight 3", model.candidate_sums([pack_entry(0, 0, 0), pack_entry(1, 0, 0x7FF)], [True, True],
+                                                   model.DEFAULT_WEIGHTS), [3, 48])
+
+# MASKED CANDIDATES
+
+three = [pack_entry(0, 0, 0), pack_entry(30, 0, 0), pack_entry(30, 0, 0)]
+expect("masked adds nothing", model.candidate_sums(three, [True, True, False], model.DEFAULT_WEIGHTS),
+       [1440, 1440, None])
+expect("masked changes the pick", model.pick(three, [True, True, False], model.DEFAULT_WEIGHTS), 0)
+expect("unmasked pick", model.pick(three, [True, True, True], model.DEFAULT_WEIGHTS), 1)
+expect("masked best never chosen", model.pick([pack_entry(9, 9, 0), pack_entry(0, 0, 0)] + [pack_entry(0, 0, 0)] * 3,
+                                              [True, False, False, False, False]), 0)
+
+# WIDEST SUM
+
+far = [pack_entry(-1024, -512, 0)] + [pack_entry(1023, 511, 0)] * 8
+sums = model.candidate_sums(far, [True] * 9, [63] * 16)
+expect("widest distance and sum", (sums[0], sums[1]), (8 * 63 * 3070, 63 * 3070))
+expect("widest pick", model.pick(far, [True] * 9, [63] * 16), 1)
+
+# CLAMPING AT EDGES, 16 x 8
+
+l8 = (8, 4)
+l16 = (4, 2)
+expect("L8 corner window", model.fine_window(0, 0, l8, l16), [
+    ("own", 0, 0), ("parent", 0, 0), ("parent", 0, 0), ("parent", 1, 0), ("parent", 0, 0), ("parent", 0, 1),
+    None, None, None])
+expect("L8 far corner window", model.fine_window(3, 7, l8, l16, 11), [
+    ("own", 3, 7), ("parent", 1, 3), ("parent", 0, 3), ("parent", 1, 3), ("parent", 1, 2), ("parent", 1, 3),
+    ("above", 2, 7), ("above", 2, 6), ("above", 2, 7), ("above", 2, 5), ("above", 2, 7)])
+expect("L4 odd width parent", model.fine_window(5, 36, (37, 13), (19, 7))[1:6], [
+    ("parent", 2, 18), ("parent", 1, 18), ("parent", 3, 18), ("parent", 2, 17), ("parent", 2, 18)])
+expect("L16 corner window", model.median_window(0, 0, l16), [
+    (0, 0), (0, 0), (1, 0), (0, 0), (0, 1), (0, 0), (0, 1), (1, 0), (1, 1)])
+expect("L16 slots past nine masked", model.median_window(1, 3, l16, 11)[8:], [(1, 3), None, None])
+
+# R1 WINDOW
+
+hundred = pack_entry(100, 0, 0)
+zero = pack_entry(0, 0, 0)
+window = [hundred, zero, zero, hundred, hundred, hundred, zero, zero, zero]
+expect("R1 nine sums", model.candidate_sums(window, [True] * 9), [500, 400, 400, 500, 500, 500, 400, 400, 400])
+expect("R1 nine picks N", model.pick(window, [True] * 9), 1)
+expect("R1 seven sums", model.candidate_sums(window[:7], [True] * 7), [300, 400, 400, 300, 300, 300, 400])
+expect("R1 seven picks C", model.pick(window[:7], [True] * 7), 0)
+
+if failures:
+    print(f"{len(failures)} check(s) failed")
+    sys.exit(1)
+print("all checks passed")
