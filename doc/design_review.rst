@@ -1,0 +1,142 @@
+Edelweiss-MVP design review
+===========================
+
+The plan was reviewed before any design work by reviewers who had no part in it and got only the requirements and
+the plan. They worked concrete cases through it and kept only faults they could show. Their findings are R1 to R13.
+A second review of the changed plan, against the same rules, found S1 to S4 in the field, configuration and reset
+rules. Every fix below is part of the Edelweiss-MVP plan and interface notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``CANDIDATES`` = 7 the L16 window loses SW and SE. The window C=W=E=NW=(100,0), N=S=NE=SW=SE=(0,0)
+       then filters to (100,0) (sum 300 against 400) instead of (0,0) (400 against 500), and every L8 and L4 block
+       below inherits it. A second L16 pass costs 1,840 cycles at 640x360, more than the spare.
+     - serious
+     - ``CANDIDATES`` is 9 to 11. An elaboration check refuses other values.
+     - bench run +test=r1_median, the R1 check of the case generator, and an elaboration with ``CANDIDATES`` = 7,
+       which must fail
+   * - R2
+     - At 640x360, step 1, the median of L16 row 0 reads ``est16_even`` in cycles 44 to 124 while the input writes
+       L16 row 2 into it in cycles 80 to 120. In step 2 the input writes L8 row 1 into ``est8`` while row 0 is read.
+     - serious
+     - The input stalls while the resolver reads the store it would write (est16 during the median, est8 during
+       the L8 rows). est4 is split by macro.
+     - bench run +test=workload (an entry offered every cycle) and +test=stalls (one every two or three cycles)
+   * - R3
+     - At 1080p, step 10, the last four blocks of L8 row 16 write ``res8_even`` at cycles X+2 to X+8, while block 0
+       of row 17 reads (16,0) and (16,1) from it at X+1 and X+2. Fields of six blocks or fewer also read the row
+       above before it is written.
+     - serious
+     - The pipeline drains at every row change, and window loading overlaps only banks that the drain does not
+       write. Legal fields are at least 16 blocks wide.
+     - bench run +test=min and +test=geometry against the model, the RTL assertion on single-port macros, and
+       ``field_cycles`` in +test=workload
+   * - R4
+     - A block read at edge 0 loaded the output register at edge 7 and left at edge 8. A stage of 7.5 ns logic
+       takes 0.41 + 7.88 + 0.39 + 0.25 = 8.92 ns at the slow corner.
+     - serious
+     - The output register loads at edge 6 and the vector leaves at edge 7. A stage gets at most 6.5 ns of logic,
+       with a carry-save tree over edges 4 and 5 as the fallback.
+     - the RTL assertion of the bound in every bench run, and the sign-off run (placed and routed timing at the slow
+       corner with scan flops, clock gates, OCV and uncertainty)
+   * - R5
+     - ``out_ready`` is 1 at edge e0 and 0 at e1. A registered ready still loads B over A at e1, so A is lost, and
+       at the end of a stall a vector is taken twice.
+     - serious
+     - ``out_ready`` drives the output register's load and the FIFO pop through a few gates.
+     - bench run +test=stalls (single-cycle stalls and stalls that start and end on every phase)
+   * - R6
+     - A core reset releases while software rewrites WIDTH from 0x280 to 0x780, and the core samples 896 or 1664. A
+       load at the end of a field tears the same way, and ``presetn`` during a pending load made the core load
+       defaults.
+     - serious
+     - Staging registers, a commit into a held set, a request and acknowledge handshake, loads only between
+       fields, and a reload through the handshake after a core reset.
+     - bench run +test=apb (writes every cycle around the release of ``rst_n``), +test=resets (``presetn`` during a
+       pending load) and +test=fields (commit during a field)
+   * - R7
+     - Field N stops after L4 row 60, column 99, and never ends, so field N+1 is taken as its order error. A 1080p
+       field after a 640x360 one is checked against the old width and fails at entry 41.
+     - serious
+     - ``fld_start`` is the only way into a field. A new field opens after the old one has ended and a waiting
+       configuration has loaded. ``fld_start`` during an open field closes it as short.
+     - bench run +test=fields (truncated field, ``fld_start`` during a field) and +test=geometry (back-to-back
+       fields with a geometry change)
+   * - R8
+     - ``presetn`` rises just after a ``pclk`` edge and a write completes at once with ``pready`` high, into
+       registers still in reset. A ``fld_start`` in the first two cycles after ``rst_n`` rises is lost.
+     - serious
+     - ``pready`` stays low until the APB domain's synchronizer releases. A ``fld_start`` from the first cycle after
+       ``rst_n`` rises is kept.
+     - bench run +test=resets (an access in the first cycle after ``presetn`` rises, a strobe in the first cycle
+       after ``rst_n`` rises, each in mid-traffic)
+   * - R9
+     - L4 block 2k reads (q-1,k) and (q+1,k) from one ``res8`` bank in consecutive cycles. The pin register keeps
+       the first only until the second arrives, and the window loaded once a block.
+     - minor
+     - Each read moves to its own window register on the next edge.
+     - bench run +test=workload and +test=stalls against the model
+   * - R10
+     - A north row of five 512x32 macros needs 2,083 um plus keep-outs in a core of about 2,111 um.
+     - serious
+     - Four macros in each row, ``est8`` on the west edge and ``res4_above`` on the east edge, each facing its
+       logic. The rows fit any core wider than about 1,900 um.
+     - the floorplan check script on every placed run
+   * - R11
+     - An outline sized at 50% from synthesis ends at (747,204 + 645,500) / 2.45 mm2 = 57%, because scan flops grow
+       from 49 to 63.5 um2 and the tree and repair add 15 to 20%.
+     - serious
+     - The outline is frozen as (macro area + standard-cell area of the first routed run) / 0.50.
+     - the floorplan check script (utilization) and the sign-off run (die area at RTL freeze)
+   * - R12
+     - Turned 90 degrees, the 2P macro's 32 ``VDDARRAY!`` and 40 ``VSS!`` Metal4 stripes run east to west, and
+       Metal5 straps at 75.6 um pitch land on only 1 to 5 of them.
+     - serious
+     - A macro grid over each rotated macro joins the TopMetal1 straps to every Metal4 stripe by stacked vias.
+     - the count of connected stripes in the flow's grid report, and the sign-off run (grid, macro and IR checks)
+   * - R13
+     - The macros' input hold is 0.85 to 1.0 ns at the slow corner, not 0.7 ns. At 640x360 about 600 spare cycles
+       remain after the drains and start-up waits, not 40 a row.
+     - minor
+     - The plan states both figures.
+     - the sign-off run (hold at both corners) and ``field_cycles`` in +test=workload
+   * - S1
+     - An order error closes field N while the estimator still offers its remaining entries. They reach the next
+       field as its first entries, so field N+1 fails with an order error too.
+     - serious
+     - ``in_field_start`` marks a field's first entry. Entries without it are discarded while no field is open or
+       an open field waits for its first entry, and an entry with it is held for the next field.
+     - bench run +test=abort_recovery
+   * - S2
+     - A second commit while the handshake is open held ``pready`` low until the core acknowledged. A core in reset
+       never acknowledges, so the APB bus hung.
+     - serious
+     - A commit while COMMIT_BUSY ends with ``pslverr`` and changes nothing. ``pready`` is low only in the APB reset.
+     - bench run +test=apb
+   * - S3
+     - ``presetn`` clears the request while the core's synchronized request is still high. The held set, no longer
+       protected, is reset or rewritten under the core's load, which takes defaults or a mix.
+     - serious
+     - The held set has no reset and is written only while the request and the synchronized acknowledge are both
+       low. The acknowledge synchronizer on the APB side has no reset.
+     - bench run +test=resets (``presetn`` during a pending load)
+   * - S4
+     - A ``fld_start`` in the first cycle after ``rst_n`` rises reaches a pending flag that the two-stage reset
+       synchronizer still holds in reset, and it is lost.
+     - serious
+     - ``fld_start`` passes through three flops without reset, one more than the synchronizer, before the pending
+       flag.
+     - bench run +test=resets
+
+Of these covers, the model's checks have been run. ``python3 model/test_model.py`` checks the R1 window, ties,
+masks and clamping, and ``python3 model/generate_cases.py`` checks that the R1 field gives (0,0) with nine
+candidates and (100,0) with seven. Both pass. The bench runs, the elaboration with seven candidates, the floorplan
+check script and the sign-off run had not been run when this table was written.

@@ -1,0 +1,392 @@
+Edelweiss-MVP interface notes
+=============================
+
+Edelweiss-MVP takes the estimator's vector fields on a 32-bit valid/ready stream, sends the resolved 4x4 field on
+another, and is set up through APB registers. Field timing comes from two strobes. These notes give what is seen at
+every port and register, fully enough to verify the block from them. The data format, the stream order and the
+candidate rules are in the Edelweiss-MVP plan, sections Data, Stream order and Candidates.
+
+The top module ``edelweiss`` has one parameter, ``CANDIDATES`` (default 9). The values 10 and 11 are legal, and
+elaboration fails for any other value.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 118.8 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``in_data``
+     - in
+     - 32
+     - ``clk``
+     - estimate entry (``mvx`` 31:21, ``mvy`` 20:11, ``cost`` 10:0)
+   * - ``in_level``
+     - in
+     - 2
+     - ``clk``
+     - 0 for L16, 1 for L8, 2 for L4 (3 is never legal)
+   * - ``in_row_start``
+     - in
+     - 1
+     - ``clk``
+     - first entry of a row
+   * - ``in_field_start``
+     - in
+     - 1
+     - ``clk``
+     - first entry of a field (L16 row 0, column 0)
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk``
+     - an entry is offered
+   * - ``in_ready``
+     - out
+     - 1
+     - ``clk``
+     - the block takes an entry at this edge, from a flop
+   * - ``out_data``
+     - out
+     - 32
+     - ``clk``
+     - resolved L4 entry, from a flop
+   * - ``out_row_start``
+     - out
+     - 1
+     - ``clk``
+     - first block of an L4 row, from a flop
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - a block is offered, from a flop
+   * - ``out_ready``
+     - in
+     - 1
+     - ``clk``
+     - the interpolator takes the block at this edge
+   * - ``fld_start``
+     - in
+     - 1
+     - ``clk``
+     - one-cycle strobe that opens a field
+   * - ``fld_done``
+     - out
+     - 1
+     - ``clk``
+     - one-cycle pulse when a field has ended, from a flop
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address, bits 1:0 ignored
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - APB3 control
+   * - ``pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - write data
+   * - ``prdata``
+     - out
+     - 32
+     - ``pclk``
+     - read data
+   * - ``pready``
+     - out
+     - 1
+     - ``pclk``
+     - 1 whenever the APB domain is out of reset
+   * - ``pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - error response
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan modes, bypasses the reset synchronizers and holds the macro enables low
+   * - ``scan_en``
+     - in
+     - 1
+     - static in func
+     - scan shift, test enable of the clock gates, holds the macro enables low
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs
+
+In function, ``test_mode`` and ``scan_en`` are 0. A transfer on either stream happens at every ``clk`` edge at which
+its valid and ready are both 1.
+
+Estimator input
+---------------
+
+``in_ready`` comes from a flop. The estimator may change the offered entry or drop ``in_valid`` in any cycle in
+which no transfer happens, and no entry is lost while ``in_ready`` is low. Besides reset, ``in_ready`` falls in
+these cases:
+
+- the store or row slot that the next entry would be written to is still in use by the resolver,
+- an entry with ``in_field_start`` set is held while no field is open,
+- the output side has filled up and the pipeline has stopped issuing.
+
+None of these changes the output. With ``in_valid`` and ``out_ready`` always high, the input takes the sustained
+workload within the bound in section Figures.
+
+Fields
+------
+
+A field opens when a pending ``fld_start`` meets all of these conditions: the core is out of reset, it holds a
+configuration, the previous field has ended with its ``fld_done``, and any configuration waiting in the handshake
+has been loaded. The field then expects the entries of the stream order for the geometry that the core holds, and
+its first entry must carry ``in_field_start``.
+
+- One ``fld_start`` is kept pending until it opens a field. Further strobes while it is pending are merged with it.
+- While no field is open, or while an open field waits for its first entry, the input takes and discards every
+  entry whose ``in_field_start`` is 0.
+- While no field is open, an entry with ``in_field_start`` set is taken and held, and ``in_ready`` falls until a
+  field opens. Because ``in_ready`` comes from a flop, at most one more entry is taken after the held one, and it
+  is kept in order behind it.
+- In an open field, every entry must be exactly the next one of the stream order in ``in_level``, ``in_row_start``
+  (1 on column 0 only) and ``in_field_start`` (1 on the first entry only). The data is free.
+- The field closes at the input after its last entry (L4 row H4-1, column W4-1). It ends normally when all its L4
+  blocks have transferred.
+
+Order error
+   An entry that breaks the stream order closes the field at the input. No further blocks of the field are
+   issued, the blocks already issued leave the output, and ``fld_done`` follows. STATUS.ORDER_ERROR is set. The
+   offending entry is discarded, except that an entry with ``in_field_start`` set is held as the first entry of
+   the next field.
+
+Short field
+   A ``fld_start`` while the open field still expects entries closes it in the same way, with STATUS.SHORT_FIELD
+   set, and the strobe stays pending to open the next field. A ``fld_start`` after the input has taken the field's
+   last entry is pending only, and the field ends normally.
+
+The output of a field that ends by an order error or a short close is a prefix of the model's full output for
+that field, possibly empty, with the same ``out_row_start`` marks. A field lost in a core reset also leaves a
+prefix, and it has no ``fld_done``.
+
+``fld_done`` is high for exactly one cycle for every field that ends. After a normal end, it is sampled high at the
+edge that follows the edge at which the field's last block transfers. After an order error or a short close, it
+comes after the last issued block has transferred, or shortly after the close when no block is in flight. In
+every case it comes after the field's last transfer and before the next field's first transfer.
+
+Output stream
+-------------
+
+Blocks leave in raster order of the L4 field, and ``out_row_start`` marks column 0 of each row. ``out_ready`` enters
+through a few gates into the load of the output register and the pop of the output FIFO, so it acts at the edge
+that samples it. It may change in every cycle. While ``out_valid`` is high and ``out_ready`` low, ``out_valid``,
+``out_data`` and ``out_row_start`` hold their values. ``out_valid`` falls only after a transfer or in a core reset.
+Output stalls of any length lose or repeat no block.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Limit
+   * - ``field_cycles``
+     - ``clk`` edges from the edge that samples ``fld_start`` high to the edge that samples ``fld_done`` high, for
+       the 640x360 field with the core already holding its configuration, ``in_valid`` high with the field's
+       entries from the strobe on, and ``out_ready`` always high
+     - at most 40,000
+
+Within the block, an RTL assertion holds every L4 block issued while ``out_ready`` is high to the 7-cycle bound of
+the Edelweiss-MVP plan, section Pipeline.
+
+APB registers
+-------------
+
+The APB port follows APB3 with ``pready`` and ``pslverr``. Out of reset it has no wait states, and a transfer
+completes in its access phase (``psel``, ``penable`` and ``pready`` high). Unused bits read 0. On writes they are
+ignored, except that the range checks of WIDTH and HEIGHT use the whole of ``pwdata``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - CTRL
+     - W
+     -
+     - [0] COMMIT. Writing 1 commits the staging registers. Writing 0 has no effect. Reads return 0.
+   * - 0x004
+     - STATUS
+     - R
+     - 0
+     - [0] COMMIT_BUSY, the handshake request or its synchronized acknowledge is high.
+       [1] CONFIGURED, the core holds a configuration loaded since its reset.
+       [2] FIELD_OPEN, a field is open at the input.
+       [3] ORDER_ERROR, the last field to end ended by an order error.
+       [4] SHORT_FIELD, the last field to end was closed short.
+   * - 0x008
+     - FIELD_COUNT
+     - R
+     - 0
+     - [15:0] fields ended since the core's reset, in any way, modulo 65,536
+   * - 0x010
+     - WIDTH
+     - RW
+     - 480
+     - [9:0] 4x4 blocks a row, 16 to 512
+   * - 0x014
+     - HEIGHT
+     - RW
+     - 270
+     - [9:0] 4x4 rows, 8 to 512
+   * - 0x040 + 4k
+     - WEIGHT[k], k = 0 to 15
+     - RW
+     - 48 - 3k
+     - [5:0] weight of the candidates whose ``cost[10:7]`` is k
+
+WIDTH, HEIGHT and WEIGHT are staging registers, and reads return the staged value, not the core's copy. Every other
+address is unmapped. These accesses end with ``pslverr`` high and have no effect:
+
+- a write to WIDTH whose whole ``pwdata`` lies outside 16 to 512, or to HEIGHT outside 8 to 512,
+- a write to STATUS or FIELD_COUNT,
+- any access to an unmapped address, which also reads 0,
+- a write of 1 to CTRL while COMMIT_BUSY is high.
+
+STATUS bits 1 to 4 and FIELD_COUNT come from the core through synchronizers. From four ``pclk`` cycles after a
+field's ``fld_done``, ORDER_ERROR and SHORT_FIELD describe that field. From 16 ``pclk`` cycles after it,
+FIELD_COUNT includes it. A read during a change shows each STATUS bit either old or new, and FIELD_COUNT either the
+old or the new count, never a mix of their bits.
+
+Configuration
+-------------
+
+A commit copies the staging registers into the held set and raises COMMIT_BUSY. The core loads the held set (the
+geometry and all 16 weights together) as soon as no field is running, which is at once when the core is idle, or
+after the ``fld_done`` of the running field. A pending ``fld_start`` waits for a waiting configuration to load.
+A commit that completes at least four ``clk`` cycles before both the ``fld_start`` of a field and the ``fld_done``
+of the field before it therefore applies to that field. A commit closer to those events applies to that field or
+to the next one. COMMIT_BUSY falls a few cycles after the load.
+
+After a core reset, the core asks for its configuration again. If no handshake is open, the APB side copies the
+staging registers, as they are at that moment, into the held set and raises the request, as a commit does. Staged
+writes that were never committed therefore take effect at the next core reset.
+
+Resets
+------
+
+Each reset asserts asynchronously and is released by a two-stage synchronizer in its own domain, so the logic
+behind it stays in reset until the second or third edge of its clock after the reset input rises. No port takes a
+transfer in that time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - While asserted and until released
+     - After release
+   * - ``rst_n``
+     - ``in_ready``, ``out_valid`` and ``fld_done`` are 0 from the moment ``rst_n`` falls. The field in progress is
+       lost without ``fld_done``, and the FIFO, pipeline and pending ``fld_start`` are cleared. The APB registers and
+       the held set keep their values, and APB transfers go on. STATUS bits 1 to 4 read 0 within four ``pclk``
+       cycles.
+     - The core reloads its configuration through the handshake and opens no field before it has one. COMMIT_BUSY
+       reads 1 during the reload, and a commit in that time ends with ``pslverr``. CONFIGURED returns to 1 after
+       the load. FIELD_COUNT reads 0 within 16 ``pclk`` cycles. The input takes and discards entries without
+       ``in_field_start`` until a field opens.
+   * - ``presetn``
+     - ``pready`` is 0, so no APB transfer completes. The staging registers return to their reset values and the
+       handshake request is cleared. The held set keeps its value. The core keeps its copies and its field, and the
+       input, output and strobes go on as before.
+     - ``pready`` returns to 1. STATUS reads correctly within four ``pclk`` cycles and FIELD_COUNT within 16.
+
+A ``fld_start`` sampled at the last ``clk`` edge before ``rst_n`` rises, or at any edge after, is kept pending and
+opens a field once the core holds its configuration. A strobe earlier in the reset may be kept or lost. To start
+from a known state, ``fld_start`` is held low for the three cycles before ``rst_n`` rises.
+
+The core needs the APB domain out of reset to get its first configuration, so after power-up both resets must be
+released before a field can open.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - An input entry for a store that the resolver is reading (est16 during the median, est8 during the L8 rows),
+       or for a row slot still in use
+     - ``in_ready`` falls and the entry waits. Nothing is lost and the output is unchanged.
+   * - ``fld_start`` while the open field expects entries
+     - Short close of the field, then the strobe opens the next field.
+   * - ``fld_start`` after the field's last entry, before its ``fld_done``
+     - The strobe waits. The field ends normally.
+   * - Two ``fld_start`` strobes before a field opens
+     - Merged. One field opens.
+   * - ``fld_start`` while ``rst_n`` is low
+     - Kept if sampled at the last edge before ``rst_n`` rises. Not defined earlier in the reset.
+   * - An order error and a ``fld_start`` that would both close one field
+     - Whichever reaches the field logic first closes it. Exactly one of ORDER_ERROR and SHORT_FIELD is set, one
+       ``fld_done`` follows, and the strobe opens the next field.
+   * - An entry with ``in_field_start`` set inside an open field
+     - Order error. The entry is held as the first entry of the next field.
+   * - A commit while COMMIT_BUSY is high
+     - ``pslverr``. The staging registers, held set and handshake are unchanged.
+   * - A commit while a field runs
+     - Completes at once. The core loads the set after the field's ``fld_done``.
+   * - A waiting configuration and a pending ``fld_start`` at the end of a field
+     - The configuration loads first, and the field opens with it.
+   * - A staging write while COMMIT_BUSY is high
+     - Completes. The held set and the core are unchanged until the next commit.
+   * - ``presetn`` while a commit's request is open
+     - The core ends with either the committed set or its previous set, whole, never the reset values or a mix.
+       If a field runs throughout the reset, the commit is dropped and the core keeps its previous set. Software
+       commits again after the reset.
+   * - ``rst_n`` while a commit's request is open
+     - After the release the core loads the committed set, or the staging registers if the handshake had already
+       finished. It loads a whole set either way.
+   * - An APB access while ``presetn`` is low or in the first cycle after it rises
+     - The access waits in its access phase with ``pready`` low and completes with its normal result after the
+       release.
+   * - ``out_ready`` low while ``out_valid`` is high
+     - The block holds. The pipeline stops issuing when the FIFO has no room, and then the input stalls.

@@ -1,0 +1,581 @@
+Edelweiss-MVP plan
+==================
+
+Edelweiss-MVP cleans the motion vector field of our 1080p frame-rate converter. It takes the estimator's 16x16,
+8x8 and 4x4 vector fields (levels L16, L8 and L4), filters the L16 field with a 3x3 vector median, resolves every
+L8 block and then every L4 block from nine candidates, and sends the resolved L4 field to the frame interpolator.
+One resolver does the work of all three levels.
+
+The block is one flat level, ``edelweiss``, on the IHP SG13G2 PDK with ten SRAM macros. The core clock ``clk``
+runs at 118.8 MHz (8.4175 ns, four fifths of the 148.5 MHz pixel clock). The APB registers run on ``pclk`` at
+50 MHz, asynchronous to the core.
+
+This plan is the specification. The behaviour at the ports and registers is given in the Edelweiss-MVP interface
+notes, and the row stores in Edelweiss-MVP memories. The reference model in ``model/`` follows this plan bit for bit.
+
+Data
+----
+
+An entry is 32 bits. A resolved block is the whole entry of the candidate that won, so its cost travels with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Contents
+   * - 31:21
+     - ``mvx``
+     - horizontal vector, signed quarter-pel, -1024 to 1023
+   * - 20:11
+     - ``mvy``
+     - vertical vector, signed quarter-pel, -512 to 511
+   * - 10:0
+     - ``cost``
+     - match cost, unsigned, 0 to 2047
+
+The geometry is set in 4x4 blocks: WIDTH (W4) from 16 to 512 blocks a row and HEIGHT (H4) from 8 to 512 rows. The
+coarser levels round up, so W8 = ceil(W4/2), H8 = ceil(H4/2), W16 = ceil(W8/2) and H16 = ceil(H8/2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Block
+     - 640x360 (W x H)
+     - 1080p (W x H)
+   * - L16
+     - 16x16
+     - 40 x 23
+     - 120 x 68
+   * - L8
+     - 8x8
+     - 80 x 45
+     - 240 x 135
+   * - L4
+     - 4x4
+     - 160 x 90
+     - 480 x 270
+
+Stream order
+------------
+
+The resolver needs the coarse rows below a block before it can resolve it, and the stores hold only a few rows of
+each level. The interface therefore fixes the order of the rows. In step t = 0, 1, 2 and so on, the estimator
+sends:
+
+- L16 row t,
+- L8 rows 2t-4 and 2t-3,
+- L4 rows 4t-10 to 4t-7,
+
+leaving out every row that does not exist. Each row goes from column 0 to its last column, and ``in_row_start``
+marks column 0. The first entry of a field (L16 row 0, column 0) carries ``in_field_start``. The field's last entry
+is L4 row H4-1, column W4-1.
+
+In the same step the resolver filters L16 row t-1 and then resolves the L8 and L4 rows that the input sent. This
+is the least skew that the dependencies allow. L8 row 2t-3 needs its parent's lower neighbour in L16 row t-1, and
+the median of that row needs the estimates of L16 row t.
+
+For the smallest field (16 x 8) the steps are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Input rows
+     - Resolver rows
+   * - 0
+     - L16 0
+     -
+   * - 1
+     - L16 1
+     - L16 0
+   * - 2
+     - L8 0, 1 and L4 0, 1
+     - L16 1, L8 0, 1 and L4 0, 1
+   * - 3
+     - L8 2, 3 and L4 2 to 5
+     - L8 2, 3 and L4 2 to 5
+   * - 4
+     - L4 6, 7
+     - L4 6, 7
+
+Only the L4 results leave the block, in raster order, with ``out_row_start`` on column 0.
+
+Fields
+------
+
+A field opens at the input only through ``fld_start``. One strobe is kept pending until it can open a field, and a
+second strobe while one is pending is merged with it. A pending strobe opens a field when the core is out of
+reset, the core holds a configuration, the resolver has ended the previous field (its ``fld_done`` has been sent)
+and any configuration waiting in the handshake has been loaded. The field runs with the geometry and weights that
+the core holds when it opens.
+
+We follow these rules at the input:
+
+- While no field is open, or while an open field still waits for its first entry, the input accepts and discards
+  every entry whose ``in_field_start`` is 0. While no field is open, an entry with ``in_field_start`` set is held in
+  the skid buffer, and ``in_ready`` falls until a field opens. Leftover entries of an aborted field therefore never
+  reach the next one.
+- Within a field, every entry must be exactly the next one of the stream order in level, ``in_row_start`` and
+  ``in_field_start``. The data is not checked. Any other entry is an order error. The field closes at the input,
+  the sequencer issues no more blocks, the blocks already issued leave the output, and ``fld_done`` follows. The
+  offending entry is discarded, except that an entry with ``in_field_start`` set is held for the next field.
+- A ``fld_start`` while the open field still expects entries closes that field as short, with the same drain and
+  ``fld_done``, and the strobe stays pending for the next field. A ``fld_start`` after the input has taken the last
+  entry is only pending.
+- ``fld_start`` passes through three flops without reset before the pending flag. That is one stage more than the
+  reset synchronizer, so a strobe in the last cycle before ``rst_n`` rises, or in any cycle after, is kept.
+
+The output of an aborted field is a prefix of the full field's output.
+
+Candidates
+----------
+
+The L16 median takes the 3x3 window of L16 estimates around the block. Positions outside the field are clamped to
+the nearest block, and all weights are one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Position
+     - center
+     - N
+     - S
+     - W
+     - E
+     - NW
+     - NE
+     - SW
+     - SE
+
+An L8 or L4 block at row r and column c takes its candidates from its own level and from the coarser level P (L16
+for L8, L8 for L4). The index is also the priority.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Candidate
+     - Source
+   * - 0
+     - own estimate
+     - estimate (r, c)
+   * - 1
+     - parent
+     - resolved P (r/2, c/2)
+   * - 2
+     - parent above
+     - resolved P (r/2-1, c/2)
+   * - 3
+     - parent below
+     - resolved P (r/2+1, c/2)
+   * - 4
+     - parent left
+     - resolved P (r/2, c/2-1)
+   * - 5
+     - parent right
+     - resolved P (r/2, c/2+1)
+   * - 6
+     - above
+     - resolved (r-1, c)
+   * - 7
+     - above left
+     - resolved (r-1, c-1)
+   * - 8
+     - above right
+     - resolved (r-1, c+1)
+   * - 9
+     - second above left
+     - resolved (r-1, c-2), only with ``CANDIDATES`` of 10 or 11
+   * - 10
+     - second above right
+     - resolved (r-1, c+2), only with ``CANDIDATES`` of 11
+
+Divisions round down. Coordinates outside a level are clamped to its range, and a clamped duplicate still counts as
+a candidate of its own. On row 0 of a level, candidates 6 and up are masked because no resolved row lies above. In
+the median, slots past 8 are masked. A masked candidate is never chosen and adds nothing to the other sums. The own
+estimate (or the center of the median) is never masked.
+
+The parameter ``CANDIDATES`` of ``edelweiss`` is 9, and 10 or 11 are legal. An elaboration check refuses any other
+value. The requirements allow 7 and 8, but the median shares the resolver and needs all nine window positions.
+With seven, the window C=W=E=NW=(100,0), N=S=NE=SW=SE=(0,0) filters to (100,0) instead of (0,0), and every finer
+block below inherits the error.
+
+Resolver arithmetic
+-------------------
+
+For candidates i and j, the resolver computes:
+
+- the distance d(i,j) = \|mvx_i - mvx_j\| + \|mvy_i - mvy_j\|, from 0 to 3070,
+- the weight w_j, which is 1 for the median and ``WEIGHT[cost_j[10:7]]`` (0 to 63) for L8 and L4,
+- the sum S_i of w_j d(i,j) over every unmasked j other than i.
+
+The winner is the unmasked candidate with the smallest sum, and equal sums go to the lower index. Distances are 12
+bits and weighted terms 18 bits (at most 63 x 3070 = 193,410). A sum has at most ten terms, 1,934,100 in all, so 21
+bits hold it and no stage wraps or saturates.
+
+With nine candidates the resolver has 36 distance units, 72 weighted terms, nine sums of eight terms and a nine-way
+minimum. Eleven candidates take 55 distance units.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - stream input and row writer
+     - ``input_stream``
+     - pin registers, skid buffer, field rules, order check, estimate store addresses, input stalls
+   * - row fetch
+     - ``row_fetch``
+     - reads of every store, pin and window registers, bank select, candidate windows, clamping, masks, resolved
+       store writes
+   * - cost-to-weight table
+     - ``weight_table``
+     - 16 weights of 6 bits indexed by ``cost[10:7]``, the core's copy of the APB set
+   * - resolver
+     - ``resolver``
+     - distances, weighted terms, sums, minimum search
+   * - level sequencer
+     - ``level_sequencer``
+     - step schedule, row bookkeeping, slot release, issue every second cycle, field state
+   * - 4x4 output
+     - ``output_stream``
+     - output FIFO and register, ``out_row_start``, ``fld_done``
+   * - APB registers
+     - ``apb_registers``
+     - staging registers, held set, handshake, status and count crossings
+   * - wrappers
+     - ``sram_1p_512x32``, ``sram_1p_256x32``, ``sram_2p_512x32``, ``clock_gate``, ``reset_sync``, ``sync_2ff``,
+       ``sync_2ff_noreset``
+     - kit macros, clock gates and synchronizers
+
+Pipeline
+--------
+
+A block's candidates are read over two cycles. The 7-cycle bound counts from the clock edge that reads its last
+candidate out of a macro (edge 0) to the edge at which its vector transfers at the output (edge 7), with
+``out_ready`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - the macro registers the read address
+   * - 1
+     - the macro output is captured in a pin register, with no logic between
+   * - 2
+     - bank select loads the read's window register at the resolver
+   * - 3
+     - distances, and weight lookup from each candidate's cost
+   * - 4
+     - weighted terms
+   * - 5
+     - sums
+   * - 6
+     - all-pairs compare and one-hot pick, and the winner loads the output register (or FIFO) and the resolved
+       store's write register
+   * - 7
+     - the vector leaves the output register
+
+We keep these rules:
+
+- Each read moves from its pin register to its own window register on the next edge. A macro read twice in one
+  block time (est16 during the median, res16 and res8 for a parent column) would otherwise lose the first read.
+- The pipeline never stalls. The sequencer issues a block every second cycle at most, and only when the output
+  FIFO (8 entries) has room for every block in flight. The order of blocks never changes.
+- The pipeline drains at every row change, because the next row's window reads the row that the last blocks are
+  still writing. Window loading may overlap the drain only on banks that the drain does not write. A drain costs up
+  to eight cycles.
+- An RTL assertion checks the bound for every L4 block issued while ``out_ready`` is high, and another one checks
+  that no single-port macro is read and written in one cycle.
+
+Rate
+----
+
+The resolver takes one block every two cycles, and the input takes one entry a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Blocks (L16 + L8 + L4)
+     - Cycles at one block every two
+     - Bound
+     - Spare
+   * - 640x360
+     - 920 + 3,600 + 14,400 = 18,920
+     - 37,840
+     - 40,000
+     - 2,160
+   * - 1080p
+     - 8,160 + 32,400 + 129,600 = 170,160
+     - 340,320
+     - 360,000
+     - 19,680
+
+The 1080p bound fits both fields of a 60 Hz frame. The 640x360 bound is that bound pro rata (360,000 x 18,920 /
+170,160 = 40,028), rounded down. At 640x360 the drains of 158 rows take up to 1,264 of the spare cycles and the
+start-up waits most of the rest, which leaves about 600. The figure ``field_cycles`` measures this bound on the
+sustained workload (see the Edelweiss-MVP interface notes, section Figures).
+
+Memories
+--------
+
+Each of the ten macros holds one block in a 32-bit word. The stores that are read for several rows in one block
+time are split into even and odd row banks. The stream rules keep every single-port macro to one user at a time, so
+no store needs an arbiter. The input stalls while the resolver reads est16 (during the median) or est8 (during the
+L8 rows), and est4 is split by macro so the input always writes the one not being read. The macros come to
+747,204 um2. Edelweiss-MVP memories gives the shapes, banking and areas.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in func
+     - Period in shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - ``clk``
+     - 8.4175 ns
+     - 50 ns
+     - 250 ps
+     - 50 ps
+   * - ``pclk``
+     - ``pclk``
+     - 20 ns
+     - 50 ns
+     - 600 ps
+     - 50 ps
+
+Three things cross between the domains:
+
+- the configuration, through a request and acknowledge handshake with two-stage synchronizers,
+- the status bits, each through a two-stage synchronizer,
+- the field count, through a toggle handshake that holds the value stable in a flop while the toggle is in flight.
+
+Every crossing starts at a flop. The crossings are bounded by ``set_max_delay -ignore_clock_latency`` of one
+``clk`` period or less, with ``set_false_path -hold``, and never by clock groups.
+
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB domain. Each asserts asynchronously and is released through a
+two-stage synchronizer (``reset_sync``) in its own domain. In test mode the synchronizers are bypassed.
+
+- A core reset loses the field in progress and empties the FIFO and pipeline. The APB registers keep their values.
+  After the release the core asks for a configuration through the handshake, and it opens no field before it has
+  one.
+- An APB reset holds ``pready`` low until its synchronizer releases, so no transfer completes against registers
+  still in reset. The core keeps its copies and goes on with its field.
+- No port takes a transfer while the logic behind it is in reset.
+
+The Edelweiss-MVP interface notes give the outcome of each reset alone at every port.
+
+Configuration
+-------------
+
+Software writes the geometry and weights into staging registers and makes them effective by a commit. The commit
+copies the staging registers into a held set and raises a request, which the core synchronizes. The core loads its
+copies (``cfg_width``, ``cfg_height`` and the weight table) from the held set on the first cycle in which it sees
+the request, has not yet acknowledged, and runs no field. It then raises its acknowledge. The APB side drops the
+request when it sees the acknowledge, and the core drops the acknowledge when it sees the request low.
+
+These rules keep the core from loading a torn or default set:
+
+- The held set has no reset. It is written only while the request and the synchronized acknowledge are both low,
+  either by a commit or by the core's request for a configuration after a core reset. In the second case it takes
+  the staging registers as they are.
+- ``presetn`` clears the request, but the held set stays as it was, so the core can only load a stable set. The
+  acknowledge synchronizer on the APB side has no reset, so it never shows 0 while the core still acknowledges.
+- A commit while the handshake is busy ends with ``pslverr`` and changes nothing. ``pready`` is never held low to
+  wait for the core. It is low only while the APB domain is in reset.
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 8.4175 ns, ``pclk`` 20 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 50 ns (20 MHz)
+
+We use full scan with eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to 6 hold the ``clk`` flops,
+balanced, and chain 7 holds the ``pclk`` flops, so no chain needs a lockup latch. The flops are swapped to scan
+flops after the floorplan and stitched by location after global placement. No chain ends on the first stage of a
+synchronizer. In the RTL, ``scan_in`` is unread and ``scan_out`` is tied to 0, and the flow connects both.
+
+- ``test_mode`` bypasses the reset synchronizers and holds every macro enable low.
+- ``scan_en`` is the test enable of every clock gate and also holds the macro enables low.
+- Clock gates are the kit's ``sg13g2_slgcp_1`` behind ``clock_gate``, one for each resolver stage, window bank and
+  APB register group.
+
+Ports and budgets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - External delay
+     - Left inside
+   * - estimator input
+     - ``in_data``, ``in_level``, ``in_row_start``, ``in_field_start``, ``in_valid``, ``in_ready``
+     - west
+     - 5.47 ns (65%) in and out
+     - 2.70 ns
+   * - output stream
+     - ``out_data``, ``out_row_start``, ``out_valid``, ``out_ready``
+     - east
+     - 3.8 ns
+     - 4.37 ns
+   * - field strobes
+     - ``fld_start``, ``fld_done``
+     - south
+     - 3.4 ns
+     - 4.77 ns
+   * - APB
+     - ``pclk``, ``presetn``, ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``prdata``, ``pready``,
+       ``pslverr``
+     - south
+     - 8 ns
+     - 11.4 ns
+   * - clock and reset
+     - ``clk``, ``rst_n``
+     - south
+     -
+     -
+   * - test
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - 50% of the period in func, 40% in shift
+     -
+
+The inside figure is the period less the external delay and the setup uncertainty, for example
+8.4175 - 5.47 - 0.25 = 2.70 ns on the input side and 20 - 8 - 0.6 = 11.4 ns for APB. Inputs are driven by
+``sg13g2_buf_2`` and outputs see 20 fF.
+
+The estimator's last cost compare drives our input without a register. Every ``in_`` input therefore goes straight
+into a flop beside the west pins, ``in_ready`` comes straight from a flop, and a two-entry skid buffer takes what
+arrives after ``in_ready`` falls. ``out_data``, ``out_row_start``, ``out_valid`` and ``fld_done`` come from flops.
+``out_ready`` is the exception. It drives the output register's load and the FIFO pop through a few gates, because
+a registered ``out_ready`` would lose a vector when a stall starts and repeat one when it ends.
+
+Timing budget inside
+--------------------
+
+At the slow corner (1.08 V, 125 C) a macro's clock-to-output is about 6.5 ns for the 1P 512x32, 6.7 ns for the 2P
+512x32 and 5.2 ns for the 1P 256x32. After 250 ps of uncertainty and a 5% late derate, that leaves 1.34 ns,
+1.13 ns and 2.71 ns for the wire and the setup of the pin register. The pin register of a 512-word macro
+therefore sits within about 100 um of the macro's pins. The clock tree may give the macros a planned early arrival
+of up to 0.4 ns, because their input paths start at flops and have slack. The macros' input hold is 0.85 to 1.0 ns
+at the slow corner, so we expect hold repair on their inputs and keep 0.1 ns of hold margin there.
+
+A resolver stage gets at most 6.5 ns of logic at the slow corner. With 0.41 ns clock-to-output, 6.5 ns derated to
+6.83 ns, 0.39 ns setup and 0.25 ns uncertainty, a stage takes 7.88 ns of the 8.4175 ns period. The remaining
+0.54 ns covers skew between neighbouring stages, which sit behind different clock gates. If the weighted terms and
+the sums overrun, they fold into one carry-save tree over edges 4 and 5.
+
+Floorplan
+---------
+
+The core is a rectangle of 1.6:1 (width to height) at 50% utilization, counting cells and macros. About 31,000
+cells come to about 645,000 um2 after scan, the clock tree and repair. With 747,204 um2 of macros, the core area is
+(747,204 + 645,000) / 0.50 = 2,784,408 um2, or 2,110.7 x 1,319.2 um, and the flow starts from a core of
+2,110 x 1,320 um. The outline is frozen at RTL freeze as (macro area + standard-cell area of the first routed run)
+/ 0.50. Sizing it from the synthesized area alone would end near 57%, because scan flops, the tree and repair add
+15 to 20% to the cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Macros, west to east or south to north
+     - Pins face
+   * - north row, flush with the top edge
+     - ``est4_0``, ``est4_1``, ``res8_even``, ``res8_odd``
+     - south
+   * - south row, flush with the bottom edge
+     - ``est16_even``, ``est16_odd`` at the west end, ``res16_even``, ``res16_odd`` toward the east
+     - north
+   * - west edge, between the rows
+     - ``est8``, beside ``input_stream``
+     - east
+   * - east edge, between the rows
+     - ``res4_above``, beside ``output_stream``
+     - west
+
+Estimate stores lie toward the west, where the input writes them, and resolved stores toward the east, where the
+resolver writes them. The resolver fills the middle, between the rows' pin edges. No macro is stacked on another,
+and no signal crosses a channel between macros.
+
+- A keep-out of 20 um lies along each macro's pin edge and 10 um around the rest of it.
+- Each row holds 4 x 416.64 = 1,666.56 um of macro and 80 um of keep-outs. The south row also leaves the free span
+  between its pairs for the APB, strobe, clock, reset and test pins (about 105). The rows fit any core wider than
+  about 1,900 um.
+- Between the rows lie 1,320 - 191.34 - 118.78 - 40 = 969.88 um, which hold ``res4_above`` standing 685.49 um tall.
+- The input pins use the west edge beside ``est8``, and the output pins the east edge beside ``res4_above``.
+- Signals route on Metal1 to Metal5.
+
+The floorplan script finds the macros by their instance names and places them from the core size, so it follows
+the frozen outline without edits.
+
+Power
+-----
+
+The supplies are ``VDD`` and ``VSS``. Metal1 carries the cell rails. Metal5 straps run east to west across the core
+and over the north and south rows, where they cross the macros' upright Metal4 supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``). TopMetal1 straps run north to south and carry the block's supply pins. TopMetal2 is left
+to the chip.
+
+``est8`` and ``res4_above`` are rotated, so their Metal4 supply stripes run east to west, parallel to Metal5, and
+Metal5 straps would land on only a few of them. Each of the two gets a macro grid that joins the TopMetal1 straps
+to its Metal4 stripes by stacked vias, with a pitch that crosses every stripe.
+
+Static IR drop is held to 3% of 1.2 V (36 mV) on each rail. The feed points sit where a chip TopMetal2 grid of
+150 um pitch would cross the TopMetal1 straps, not along whole straps. The 3% is the block's share, from its feed
+points down to the cells, and the chip's grid above them carries its own share.
+
+Verification
+------------
+
+The reference model computes the resolved L4 field of any legal geometry, weights and candidate count, in the
+stream and resolution order above. Its case generator writes the test cases in ``tests/cases/``, and the
+self-checking top-level testbench drives them through the block and compares the output stream bit for bit. The
+sustained workload run measures ``field_cycles`` and gives the activity for power.
+
+The model's own arithmetic checks (``python3 model/test_model.py``) and the comparison of the committed cases with
+a fresh generation (``python3 model/generate_cases.py --check``) have been run and pass.
