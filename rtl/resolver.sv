@@ -1,0 +1,202 @@
+// Weighted vector median over one candidate window.
+module resolver #(
+  parameter int CANDIDATES = 9,
+  parameter int TAG_WIDTH = 32
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic                        window_valid,
+  input  logic [CANDIDATES-1:0][31:0] window_entry,
+  input  logic [CANDIDATES-1:0]       window_present,
+  input  logic                        window_median,
+  input  logic [TAG_WIDTH-1:0]        window_tag,
+  output logic [CANDIDATES-1:0][3:0]  weight_index,
+  input  logic [CANDIDATES-1:0][5:0]  weight_value,
+  output logic                        pick_valid,
+  output logic [31:0]                 pick_entry,
+  output logic [TAG_WIDTH-1:0]        pick_tag
+);
+
+  // SIZES
+  localparam int PAIRS = CANDIDATES * (CANDIDATES - 1) / 2;
+  localparam int OTHERS = CANDIDATES - 1;
+  localparam int MAX_DISTANCE = 2047 + 1023;
+  localparam int MAX_TERM = 63 * MAX_DISTANCE;
+  localparam int DISTANCE_WIDTH = $clog2(MAX_DISTANCE + 1);
+  localparam int TERM_WIDTH = $clog2(MAX_TERM + 1);
+  localparam int SUM_WIDTH = $clog2(OTHERS * MAX_TERM + 1);
+
+  function automatic int pair_of(int first, int second);
+    int low;
+    int high;
+    low = first < second ? first : second;
+    high = first < second ? second : first;
+    return low * CANDIDATES - low * (low + 1) / 2 + high - low - 1;
+  endfunction
+
+  function automatic int other_of(int self, int slot);
+    return slot < self ? slot : slot + 1;
+  endfunction
+
+  // STAGE VALIDS
+  logic distance_valid;
+  logic term_valid;
+  logic sum_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      distance_valid <= 1'b0;
+      term_valid <= 1'b0;
+      sum_valid <= 1'b0;
+    end else begin
+      distance_valid <= window_valid;
+      term_valid <= distance_valid;
+      sum_valid <= term_valid;
+    end
+  end
+
+  // STAGE CLOCKS
+  logic distance_clk;
+  logic term_clk;
+  logic sum_clk;
+
+  clock_gate u_distance_gate (
+    .clk         (clk),
+    .enable      (window_valid),
+    .test_enable (scan_en),
+    .gated_clk   (distance_clk)
+  );
+
+  clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (distance_valid),
+    .test_enable (scan_en),
+    .gated_clk   (term_clk)
+  );
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (term_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  // WEIGHT LOOKUP
+  // A masked candidate gets weight zero here, so its terms in the other sums vanish
+  // without a mask at edge 4.
+  logic [CANDIDATES-1:0][5:0] weight_next;
+
+  always_comb begin
+    for (int i = 0; i < CANDIDATES; i++) begin
+      weight_index[i] = window_entry[i][10:7];
+      if (!window_present[i])
+        weight_next[i] = 6'd0;
+      else if (window_median)
+        weight_next[i] = 6'd1;
+      else
+        weight_next[i] = weight_value[i];
+    end
+  end
+
+  // PAIRWISE DISTANCES
+  logic [PAIRS-1:0][DISTANCE_WIDTH-1:0] distance_next;
+
+  for (genvar i = 0; i < CANDIDATES; i++) begin : g_row
+    for (genvar j = i + 1; j < CANDIDATES; j++) begin : g_pair
+      logic signed [11:0] x_delta;
+      logic signed [10:0] y_delta;
+      logic [10:0]        x_size;
+      logic [9:0]         y_size;
+
+      assign x_delta = $signed({window_entry[i][31], window_entry[i][31:21]}) - $signed({window_entry[j][31], window_entry[j][31:21]});
+      assign y_delta = $signed({window_entry[i][20], window_entry[i][20:11]}) - $signed({window_entry[j][20], window_entry[j][20:11]});
+      assign x_size = x_delta[11] ? 11'(-x_delta) : x_delta[10:0];
+      assign y_size = y_delta[10] ? 10'(-y_delta) : y_delta[9:0];
+      assign distance_next[pair_of(i, j)] = DISTANCE_WIDTH'(x_size) + DISTANCE_WIDTH'(y_size);
+    end
+  end
+
+  // EDGE 3 REGISTERS
+  logic [PAIRS-1:0][DISTANCE_WIDTH-1:0] distance;
+  logic [CANDIDATES-1:0][5:0]           weight;
+  logic [CANDIDATES-1:0][31:0]          entry;
+  logic [CANDIDATES-1:0]                present;
+  logic [TAG_WIDTH-1:0]                 tag;
+
+  always_ff @(posedge distance_clk) begin
+    distance <= distance_next;
+    weight <= weight_next;
+    entry <= window_entry;
+    present <= window_present;
+    tag <= window_tag;
+  end
+
+  // EDGE 4 REGISTERS
+  logic [CANDIDATES-1:0][OTHERS-1:0][TERM_WIDTH-1:0] term;
+
+  always_ff @(posedge term_clk) begin
+    for (int i = 0; i < CANDIDATES; i++)
+      for (int k = 0; k < OTHERS; k++)
+        term[i][k] <= TERM_WIDTH'(weight[other_of(i, k)] * distance[pair_of(i, other_of(i, k))]);
+  end
+
+  // EDGE 5 REGISTERS
+  // Entries, mask and tag skip the edge 4 register, because a window arrives at most
+  // every second cycle and the edge 3 copy is still unchanged at edge 5.
+  logic [CANDIDATES-1:0][SUM_WIDTH-1:0] sum;
+  logic [CANDIDATES-1:0][31:0]          sum_entry;
+  logic [CANDIDATES-1:0]                sum_present;
+  logic [TAG_WIDTH-1:0]                 sum_tag;
+  logic [CANDIDATES-1:0][SUM_WIDTH-1:0] sum_next;
+
+  always_comb begin
+    for (int i = 0; i < CANDIDATES; i++) begin
+      sum_next[i] = '0;
+      for (int k = 0; k < OTHERS; k++)
+        sum_next[i] = sum_next[i] + SUM_WIDTH'(term[i][k]);
+    end
+  end
+
+  always_ff @(posedge sum_clk) begin
+    sum <= sum_next;
+    sum_entry <= entry;
+    sum_present <= present;
+    sum_tag <= tag;
+  end
+
+  // MINIMUM SEARCH
+  logic [PAIRS-1:0]      lower_wins;
+  logic [CANDIDATES-1:0] winner;
+
+  for (genvar i = 0; i < CANDIDATES; i++) begin : g_compare_row
+    for (genvar j = i + 1; j < CANDIDATES; j++) begin : g_compare
+      assign lower_wins[pair_of(i, j)] = sum[i] <= sum[j];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < CANDIDATES; i++) begin
+      winner[i] = sum_present[i];
+      for (int j = 0; j < i; j++)
+        if (sum_present[j] && lower_wins[pair_of(j, i)])
+          winner[i] = 1'b0;
+      for (int j = i + 1; j < CANDIDATES; j++)
+        if (sum_present[j] && !lower_wins[pair_of(i, j)])
+          winner[i] = 1'b0;
+    end
+  end
+
+  always_comb begin
+    pick_entry = '0;
+    for (int i = 0; i < CANDIDATES; i++)
+      pick_entry = pick_entry | (sum_entry[i] & {32{winner[i]}});
+  end
+
+  assign pick_valid = sum_valid;
+  assign pick_tag = sum_tag;
+
+  // WINDOW SPACING
+  window_spacing : assert property (@(posedge clk) !(distance_valid && window_valid));
+
+endmodule
