@@ -197,6 +197,9 @@ module resolver #(
   assign pick_tag = sum_tag;
 
   // WINDOW SPACING
-  window_spacing : assert property (@(posedge clk) !(distance_valid && window_valid));
+  /* verilator lint_off SYNCASYNCNET */
+  window_spacing : assert property (@(posedge clk) disable iff (!rst_n) !(distance_valid && window_valid))
+    else $error("resolver: windows arrive less than two cycles apart");
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
