@@ -1,0 +1,58 @@
+# SYNTHESIS
+SYNTH_SCRIPT := tools/synth.tcl
+KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+
+# Cells' slow Liberty comes first, since the first library read sets the time
+# unit, and the macros' slow Liberty from the run-time list comes last.
+define synthesize
+	rm -rf $(BUILD)/stages
+	SLOW_LIBS="$(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $$(sed 's|.*|$(BUILD)/kit/lib/&_slow_1p08V_125C.lib|' $(BUILD)/kit/macros.txt)" \
+	TECH_LEF=$(KIT_CELLS)/lef/sg13g2_tech.lef CELL_LEF=$(KIT_CELLS)/lef/sg13g2_stdcell.lef \
+	DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2" \
+	RTL_FILES="$(RTL)" SDC_FILE=$(FUNC_SDC) SDC_HELPER_DIR=/opt/signoff \
+	NETLIST=$@ REPORTS=$(BUILD)/reports STAGES=$(BUILD)/stages \
+	gatesyn $(SYNTH_SCRIPT) > $(BUILD)/logs/synth.log 2>&1
+endef
+
+# LAYOUT
+define layout
+	laypnr -exit flow/$(1).tcl > $(BUILD)/logs/$(1)$(2).log 2>&1
+endef
+
+# SIMULATION
+SIM_TOP ?= edelweiss_tb
+TEST ?= workload
+SEED ?= 1
+SIM_MODELS := $(foreach model,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+    RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal, \
+    $(KIT_SRAM)/verilog/$(model).v)
+
+define simulate
+	poppy sim -D FUNCTIONAL -v $(KIT_CELLS)/verilog/sg13g2_udp.v -v $(KIT_CELLS)/verilog/sg13g2_stdcell.v $(SIM_MODELS) \
+	    $(RTL) $(wildcard tb/*.sv) --top $(SIM_TOP) --seed $(SEED) +test=$(TEST) +period_ns=8.4175 \
+	    > $(BUILD)/logs/sim_$(TEST).log 2>&1
+endef
+
+# EQUIVALENCE
+# The checker refuses paths through a symbolic link and inputs in its working
+# folder, so it runs in the real build folder with its inputs one level below.
+EQ_DIR = $(realpath $(BUILD))/eq
+
+define prove
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top $(DESIGN) --lib $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    $$(sed 's|.*|--lib $(realpath $(BUILD))/kit/lib/&_slow_1p08V_125C.lib|' $(BUILD)/kit/macros.txt) \
+	    --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL) \
+	    > $(BUILD)/logs/eq_ref.log 2>&1
+	perl -0pe 's/,\s*scan_out(?=\s*[,)])//; s/\n(\s*)output \[7:0\] scan_out;/\n$$1wire [7:0] scan_out;/' \
+	    $(BUILD)/place.v > $(EQ_DIR)/in/net.v
+	cp -r $(BUILD)/stages $(EQ_DIR)/in/stages
+	printf '%s\n' \
+	    "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: $(DESIGN)" "verilog_design2_top: $(DESIGN)" \
+	    "liberty_files: ['$(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib'$$(sed "s|.*|, '$(realpath $(BUILD))/kit/lib/&_slow_1p08V_125C.lib'|" $(BUILD)/kit/macros.txt | tr -d '\n')]" \
+	    "mode: replace" "golden_x: free" "coarse_cells: true" "clock: [clk, pclk]" "control_rule: off" \
+	    "constants: {scan_en: 0, test_mode: 0}" "hints: ['in/stages']" "budget_wall_s: 1800" "threads: $(THREADS)" \
+	    "report_json: report.json" "log_file: eq.log" > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml > $(realpath $(BUILD))/logs/eqcheck.log 2>&1
+endef
