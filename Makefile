@@ -1,0 +1,174 @@
+ifeq ($(wildcard $(PDK_ROOT)/ihp-sg13g2),)
+$(error PDK_ROOT must name the folder that holds ihp-sg13g2)
+endif
+ifeq ($(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl),)
+$(error FLOW_HOME must name the OpenROAD flow folder, whose IHP wire values the layout reads)
+endif
+
+DESIGN := edelweiss
+BUILD := build/$(DESIGN)
+THREADS ?= 8
+RTL ?= $(sort $(wildcard rtl/*.sv))
+FUNC_SDC ?= constraints/edelweiss_func.sdc
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+KIT := $(PDK_ROOT)/ihp-sg13g2
+KIT_SRAM := $(KIT)/libs.ref/sg13g2_sram
+WITHDRAWN_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist
+IMAGE := doc/images/placed.png
+
+export DESIGN BUILD THREADS FUNC_SDC ECO_EDITS ECO_SPEF
+
+include tools/tools.mk
+
+STAMP = python3 scripts/stamp.py
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+GDS_MERGE = klayout -zz -r scripts/merge_gds.py
+FLOW_COMMON = flow/setup.tcl flow/report.tcl flow/settings.tcl@DESIGN flow/settings.tcl@KIT $(BUILD)/kit/macros.txt $(FUNC_SDC)
+
+.PHONY: all setup synth floorplan pdn place cts groute route finish views eco sim eqcheck early signoff clean FORCE
+.DELETE_ON_ERROR:
+
+all: finish
+
+# SETUP
+setup: $(BUILD)/kit/macros.txt
+
+# The kit's macro list without the withdrawn shapes. Each listed macro gets
+# run-time copies of its LEF and of its slow and fast Liberty.
+$(BUILD)/kit/macros.txt: FORCE
+	@mkdir -p $(BUILD)/kit/lef $(BUILD)/kit/lib $(BUILD)/reports $(BUILD)/logs
+	@for lef in $(KIT_SRAM)/lef/*.lef; do \
+	    macro=$$(basename $$lef .lef); \
+	    case " $(WITHDRAWN_MACROS) " in *" $$macro "*) continue ;; esac; \
+	    slow=$(KIT_SRAM)/lib/$${macro}_slow_1p08V_125C.lib; \
+	    fast=$(KIT_SRAM)/lib/$${macro}_fast_1p32V_m55C.lib; \
+	    [ -f $$slow ] && [ -f $$fast ] || continue; \
+	    cmp -s $$lef $(BUILD)/kit/lef/$$macro.lef || cp $$lef $(BUILD)/kit/lef/; \
+	    cmp -s $$slow $(BUILD)/kit/lib/$$(basename $$slow) || cp $$slow $(BUILD)/kit/lib/; \
+	    cmp -s $$fast $(BUILD)/kit/lib/$$(basename $$fast) || cp $$fast $(BUILD)/kit/lib/; \
+	    echo $$macro; \
+	done > $@.new
+	@for macro in $(WITHDRAWN_MACROS); do rm -f $(BUILD)/kit/lef/$$macro.lef $(BUILD)/kit/lib/$${macro}_*.lib; done
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# SYNTHESIS
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.stamp: FORCE $(BUILD)/kit/macros.txt
+	@$(STAMP) $@ $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) $(BUILD)/kit/macros.txt THREADS=$(THREADS)
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	$(synthesize)
+
+# FLOORPLAN
+floorplan: $(BUILD)/floorplan.odb
+
+$(BUILD)/floorplan.stamp: FORCE $(BUILD)/synth.v
+	@$(STAMP) $@ $(FLOW_COMMON) $(BUILD)/synth.v flow/floorplan.tcl flow/scan_swap.tcl \
+	    flow/settings.tcl@FLOORPLAN flow/settings.tcl@SCAN
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
+	$(call layout,floorplan)
+
+# POWER GRID
+pdn: $(BUILD)/pdn.odb
+
+$(BUILD)/pdn.stamp: FORCE $(BUILD)/floorplan.odb
+	@$(STAMP) $@ $(FLOW_COMMON) $(BUILD)/floorplan.odb flow/pdn.tcl flow/settings.tcl@POWER_GRID
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.stamp
+	$(call layout,pdn)
+
+# PLACEMENT
+place: $(BUILD)/place.odb $(IMAGE)
+
+$(BUILD)/place.stamp: FORCE $(BUILD)/pdn.odb
+	@$(STAMP) $@ $(FLOW_COMMON) $(BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl \
+	    flow/settings.tcl@SCAN flow/settings.tcl@PLACEMENT
+
+$(BUILD)/place.odb: $(BUILD)/place.stamp
+	$(call layout,place)
+
+$(IMAGE): $(BUILD)/place.odb flow/image.tcl
+	@mkdir -p $(dir $@)
+	DEF=$(BUILD)/place.def IMAGE=$@ $(PICTURE) flow/image.tcl > $(BUILD)/logs/image.log 2>&1
+	@test -s $@
+
+# CLOCK TREE
+cts: $(BUILD)/cts.odb
+
+$(BUILD)/cts.stamp: FORCE $(BUILD)/place.odb
+	@$(STAMP) $@ $(FLOW_COMMON) $(BUILD)/place.odb flow/cts.tcl flow/settings.tcl@CLOCK_TREE
+
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	$(call layout,cts)
+
+# GLOBAL ROUTE
+groute: $(BUILD)/groute.odb
+
+$(BUILD)/groute.stamp: FORCE $(BUILD)/cts.odb
+	@$(STAMP) $@ $(FLOW_COMMON) $(BUILD)/cts.odb flow/groute.tcl flow/settings.tcl@ROUTING
+
+$(BUILD)/groute.odb: $(BUILD)/groute.stamp
+	$(call layout,groute)
+
+# DETAILED ROUTE
+route: $(BUILD)/route.odb
+
+$(BUILD)/route.stamp: FORCE $(BUILD)/groute.odb
+	@$(STAMP) $@ $(FLOW_COMMON) $(BUILD)/groute.odb flow/route.tcl flow/settings.tcl@ROUTING
+
+$(BUILD)/route.odb: $(BUILD)/route.stamp
+	$(call layout,route)
+
+# FINISHING
+finish: $(BUILD)/final.gds
+
+$(BUILD)/final.stamp: FORCE $(BUILD)/route.odb
+	@$(STAMP) $@ $(FLOW_COMMON) $(BUILD)/route.odb flow/finish.tcl flow/settings.tcl@FINISHING
+
+$(BUILD)/final.odb: $(BUILD)/final.stamp
+	$(call layout,finish)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb scripts/merge_gds.py
+	$(GDS_MERGE) -rd design_def=$(BUILD)/final.def -rd macros=$(BUILD)/kit/macros.txt -rd kit=$(KIT) -rd out=$@ \
+	    > $(BUILD)/logs/gds.log 2>&1
+
+# HAND-OFF VIEWS
+views: $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN)_slow.lib $(BUILD)/views/$(DESIGN)_fast.lib
+
+$(BUILD)/views/$(DESIGN).lef: $(BUILD)/final.odb flow/views.tcl
+	@mkdir -p $(BUILD)/views
+	$(call layout,views)
+
+$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final.odb flow/timing_model.tcl
+	@mkdir -p $(BUILD)/views
+	CORNER=$* $(call layout,timing_model,_$*)
+
+# ECO
+# A timing round on the final database, with the ECO's own edits (ECO_EDITS)
+# and sign-off's parasitics (ECO_SPEF) where they are given.
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/eco.odb: $(BUILD)/final.odb flow/eco.tcl $(ECO_EDITS)
+	$(call layout,eco)
+
+# SIMULATION AND EQUIVALENCE
+sim:
+	@mkdir -p $(BUILD)/logs
+	$(simulate)
+
+eqcheck: $(BUILD)/place.odb
+	$(prove)
+
+# CHECKS
+early: $(BUILD)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def
+
+signoff: finish views
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,83 @@
+# DESIGN
+set design $::env(DESIGN)
+set build $::env(BUILD)
+set threads $::env(THREADS)
+set func_sdc $::env(FUNC_SDC)
+
+# KIT
+set kit $::env(PDK_ROOT)/ihp-sg13g2
+set tech_lef $kit/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_libs [dict create \
+    slow $kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    fast $kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set macro_corners [dict create slow slow_1p08V_125C fast fast_1p32V_m55C]
+set macro_list $build/kit/macros.txt
+set macro_dir $build/kit
+set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rcx_rules $kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# FLOORPLAN
+set site CoreSite
+set core_width 2110
+set core_height 1320
+set core_margin 20
+set macro_halo 10
+set pin_edge_keepout 20
+set macro_gap 20
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set signal_layers Metal1-Metal5
+set clock_layers Metal2-Metal5
+
+# SCAN
+set scan_chains 8
+set scan_flops {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_bin_height 15.12
+
+# POWER GRID
+set rail_width 0.44
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_offset 4.5
+set metal5_strap_width 1.2
+set metal5_strap_pitch_rows 14
+set metal5_strap_offset_rows 3
+set top_strap_width 4.0
+set top_strap_pitch 50.4
+set top_strap_offset 12.6
+set feed_pitch 150
+
+# PLACEMENT
+set place_density 0.60
+set tie_separation 2
+set setup_margin 0.0
+
+# CLOCK TREE
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_buffer_distance 100
+set macro_early_limit 0.4
+set cts_max_skew 0.2
+set hold_margin 0.0
+set hold_uncertainty 0.05
+set macro_hold_margin 0.1
+
+# ROUTING
+set layer_adjustments {Metal1 0.5 Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set antenna_rounds 3
+set route_seed 42
+
+# FINISHING
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
