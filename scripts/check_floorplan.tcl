@@ -1,0 +1,518 @@
+# INPUTS
+set def_file build/edelweiss/place.def
+if {[info exists ::env(PLACED_DEF)]} {
+    set def_file $::env(PLACED_DEF)
+}
+set settings_file flow/settings.tcl
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    set settings_file $::env(FLOW_SETTINGS)
+}
+
+# PLAN
+set aspect_ratio 1.6
+set utilization_range {0.40 0.60}
+set macro_keepout 10.0
+set pin_edge_keepout 20.0
+set signal_layer_range {Metal1 Metal5}
+set macro_plan {
+    est4_0     {RM_IHPSG13_1P_512x32_c2_bm_bist north south}
+    est4_1     {RM_IHPSG13_1P_512x32_c2_bm_bist north south}
+    res8_even  {RM_IHPSG13_1P_512x32_c2_bm_bist north south}
+    res8_odd   {RM_IHPSG13_1P_512x32_c2_bm_bist north south}
+    est16_even {RM_IHPSG13_1P_256x32_c2_bm_bist south north}
+    est16_odd  {RM_IHPSG13_1P_256x32_c2_bm_bist south north}
+    res16_even {RM_IHPSG13_1P_256x32_c2_bm_bist south north}
+    res16_odd  {RM_IHPSG13_1P_256x32_c2_bm_bist south north}
+    est8       {RM_IHPSG13_1P_512x32_c2_bm_bist west east}
+    res4_above {RM_IHPSG13_2P_512x32_c2_bm_bist east west}
+}
+set chain_clocks {clk clk clk clk clk clk clk pclk}
+
+# REPORTING
+set failures 0
+
+proc verdict {passed item text} {
+    global failures
+    if {$passed} {
+        puts "PASS $item: $text"
+    } else {
+        puts "FAIL $item: $text"
+        incr failures
+    }
+}
+
+proc some {names} {
+    if {![llength $names]} {
+        return ""
+    }
+    set shown [lrange $names 0 4]
+    if {[llength $names] > 5} {
+        lappend shown "and [expr {[llength $names] - 5}] more"
+    }
+    return " ([join $shown {, }])"
+}
+
+# GEOMETRY
+proc um {value} {
+    expr {$value / double([[ord::get_db_block] getDefUnits])}
+}
+
+proc overlaps {a b} {
+    expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2]
+          && [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
+}
+
+proc box_of {rect} {
+    list [um [$rect xMin]] [um [$rect yMin]] [um [$rect xMax]] [um [$rect yMax]]
+}
+
+# NETLIST TRACING
+proc is_repeater {inst} {
+    regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
+}
+
+# The port or cell output that drives a pin, looking through repeaters, and through clock gates when
+# gates is set.
+proc driver_of {iterm {gates 0}} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName]]
+            }
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            return {none {}}
+        }
+        set inst [$driver getInst]
+        if {[is_repeater $inst]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {$gates && [$inst findITerm GCLK] ne "NULL"} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            return [list cell $driver]
+        }
+    }
+    return {none {}}
+}
+
+proc loads_of {net} {
+    set loads {}
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend loads [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_repeater $inst]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal]} {
+                        lappend pending [$out getNet]
+                    }
+                }
+            } else {
+                lappend loads [list pin $iterm]
+            }
+        }
+    }
+    return $loads
+}
+
+proc clock_of {inst} {
+    global clock_cache
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return none
+    }
+    set key [$net getName]
+    if {![info exists clock_cache($key)]} {
+        lassign [driver_of $iterm 1] kind source
+        set clock_cache($key) [expr {$kind eq "port" ? $source : "untraced"}]
+    }
+    return $clock_cache($key)
+}
+
+proc is_flop {inst} {
+    expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"}
+}
+
+proc is_scan_flop {inst} {
+    set master [$inst getMaster]
+    expr {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"}
+}
+
+proc check {} {
+    global def_file settings_file aspect_ratio utilization_range macro_keepout pin_edge_keepout signal_layer_range
+    global macro_plan chain_clocks
+
+    # LAYOUT
+    if {![file exists $def_file]} {
+        error "no placed layout at $def_file"
+    }
+    set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    set def_channel [open $def_file]
+    set used_macros [lsort -unique [regexp -all -inline {RM_IHPSG13_\w+} [read $def_channel]]]
+    close $def_channel
+    foreach macro $used_macros {
+        read_lef $kit/sg13g2_sram/lef/$macro.lef
+    }
+    read_def $def_file
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set die [box_of [$block getDieArea]]
+    set core [box_of [$block getCoreArea]]
+    lassign $core core_x0 core_y0 core_x1 core_y1
+    set core_width [expr {$core_x1 - $core_x0}]
+    set core_height [expr {$core_y1 - $core_y0}]
+    set aspect [expr {$core_width / $core_height}]
+    verdict [expr {abs($aspect / $aspect_ratio - 1) <= 0.02}] outline [format \
+        "core %.2f x %.2f um (%.3f:1, wanted %.1f:1 within 2%%), die %.2f x %.2f um, from %s" \
+        $core_width $core_height $aspect $aspect_ratio [lindex $die 2] [lindex $die 3] $def_file]
+
+    # UTILIZATION
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {[$master getType] ne "CORE_SPACER"} {
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+    lassign $utilization_range least most
+    verdict [expr {$utilization >= $least && $utilization <= $most}] utilization [format \
+        "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), allowed %.0f to %.0f%%" \
+        [expr {100 * $utilization}] $cell_area $macro_area [expr {$core_width * $core_height}] \
+        [expr {100 * $least}] [expr {100 * $most}]]
+
+    # MACROS
+    set found {}
+    set cells {}
+    set unplaced {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$inst isPlaced]} {
+            lappend unplaced [$inst getName]
+            continue
+        }
+        if {![$master isBlock]} {
+            if {[$master getType] ne "CORE_SPACER"} {
+                lappend cells [box_of [$inst getBBox]]
+            }
+            continue
+        }
+        set name [string map {\\ {}} [$inst getName]]
+        if {![regexp {^(\w+)[./]u_macro$} $name -> store] || ![dict exists $macro_plan $store]} {
+            verdict 0 macro/$name "is no macro of the plan"
+            continue
+        }
+        dict set found $store $inst
+    }
+    verdict [expr {![llength $unplaced]}] placement "[llength $unplaced] cells unplaced[some $unplaced]"
+    set core_middle_x [expr {($core_x0 + $core_x1) / 2}]
+    set core_middle_y [expr {($core_y0 + $core_y1) / 2}]
+    set macro_boxes {}
+    dict for {store plan} $macro_plan {
+        lassign $plan wanted_master wanted_place wanted_pins
+        if {![dict exists $found $store]} {
+            verdict 0 macro/$store "missing"
+            continue
+        }
+        set inst [dict get $found $store]
+        set master [[$inst getMaster] getName]
+        set box [box_of [$inst getBBox]]
+        lassign $box x0 y0 x1 y1
+        dict set macro_boxes $store $box
+
+        verdict [expr {$master eq $wanted_master}] macro/$store/master $master
+
+        set inside [expr {$x0 >= $core_x0 && $y0 >= $core_y0 && $x1 <= $core_x1 && $y1 <= $core_y1}]
+        verdict $inside macro/$store/core [format "(%.2f, %.2f) to (%.2f, %.2f)" {*}$box]
+
+        set middle_x [expr {($x0 + $x1) / 2}]
+        set middle_y [expr {($y0 + $y1) / 2}]
+        set place [dict create \
+            north [expr {$middle_y > $core_middle_y}] south [expr {$middle_y < $core_middle_y}] \
+            west [expr {$middle_x < $core_middle_x}] east [expr {$middle_x > $core_middle_x}]]
+        verdict [dict get $place $wanted_place] macro/$store/place \
+            [format "center at (%.2f, %.2f), wanted in the %s half of the core" $middle_x $middle_y $wanted_place]
+
+        # The pin edge is the one that every signal pin lies within a micron of.
+        set reach [dict create south 0.0 north 0.0 west 0.0 east 0.0]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ne "SIGNAL"} continue
+            lassign [box_of [$iterm getBBox]] pin_x0 pin_y0 pin_x1 pin_y1
+            dict set reach south [expr {max([dict get $reach south], $pin_y1 - $y0)}]
+            dict set reach north [expr {max([dict get $reach north], $y1 - $pin_y0)}]
+            dict set reach west [expr {max([dict get $reach west], $pin_x1 - $x0)}]
+            dict set reach east [expr {max([dict get $reach east], $x1 - $pin_x0)}]
+        }
+        set pins none
+        dict for {side distance} $reach {
+            if {$distance <= 1.0} {
+                set pins $side
+            }
+        }
+        verdict [expr {$pins eq $wanted_pins}] macro/$store/pins \
+            "face $pins, [$inst getOrient], wanted $wanted_pins"
+
+        set zone [list [expr {$x0 - $macro_keepout}] [expr {$y0 - $macro_keepout}] \
+            [expr {$x1 + $macro_keepout}] [expr {$y1 + $macro_keepout}]]
+        set grow [expr {$pin_edge_keepout - $macro_keepout}]
+        switch $pins {
+            south { lset zone 1 [expr {[lindex $zone 1] - $grow}] }
+            north { lset zone 3 [expr {[lindex $zone 3] + $grow}] }
+            west { lset zone 0 [expr {[lindex $zone 0] - $grow}] }
+            east { lset zone 2 [expr {[lindex $zone 2] + $grow}] }
+        }
+        set intruders 0
+        foreach cell $cells {
+            if {[overlaps $cell $zone]} {
+                incr intruders
+            }
+        }
+        verdict [expr {$intruders == 0}] macro/$store/keepout [format \
+            "%d cells inside (%.0f um at the pin edge, %.0f um elsewhere)" $intruders $pin_edge_keepout $macro_keepout]
+    }
+    set stacked {}
+    set stores [dict keys $macro_boxes]
+    foreach first $stores {
+        foreach second [lrange $stores [expr {[lsearch $stores $first] + 1}] end] {
+            if {[overlaps [dict get $macro_boxes $first] [dict get $macro_boxes $second]]} {
+                lappend stacked "$first/$second"
+            }
+        }
+    }
+    verdict [expr {![llength $stacked]}] macro/overlap "[llength $stacked] overlapping pairs[some $stacked]"
+
+    # PINS
+    set top_level [[$tech findLayer [lindex $signal_layer_range 1]] getRoutingLevel]
+    set misplaced {}
+    set high {}
+    set ports 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        incr ports
+        set wanted [expr {[string match in_* $name] ? "west" : [string match out_* $name] ? "east" : "south"}]
+        if {![llength [$bterm getBPins]] || [$bterm getFirstPinPlacementStatus] in {NONE UNPLACED}} {
+            lappend misplaced "$name unplaced"
+            continue
+        }
+        lassign [box_of [$bterm getBBox]] x0 y0 x1 y1
+        set side inside
+        if {$x0 <= [lindex $die 0]} {
+            set side west
+        } elseif {$x1 >= [lindex $die 2]} {
+            set side east
+        } elseif {$y0 <= [lindex $die 1]} {
+            set side south
+        } elseif {$y1 >= [lindex $die 3]} {
+            set side north
+        }
+        if {$side ne $wanted} {
+            lappend misplaced "$name $side"
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach shape [$bpin getBoxes] {
+                if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+                    lappend high "$name [[$shape getTechLayer] getName]"
+                }
+            }
+        }
+    }
+    verdict [expr {![llength $misplaced]}] pins/sides \
+        "[llength $misplaced] of $ports off their edge[some $misplaced]"
+    verdict [expr {![llength $high]}] pins/layers "[llength $high] above [lindex $signal_layer_range 1][some $high]"
+
+    # ROUTING LAYERS
+    if {![file exists $settings_file]} {
+        error "no flow settings at $settings_file"
+    }
+    set settings [interp create]
+    $settings eval [list set outside [array get ::env]]
+    $settings eval {
+        unset ::env
+        array set ::env $outside
+        trace add variable ::env read {apply {{name index operation} {
+            if {![info exists ::env($index)]} { set ::env($index) "" }
+        }}}
+    }
+    $settings eval [list source $settings_file]
+    lassign [lmap layer $signal_layer_range { [$tech findLayer $layer] getRoutingLevel }] low_level high_level
+    foreach variable {signal_layers clock_layers} {
+        if {![$settings eval [list info exists $variable]]} {
+            verdict 0 settings/$variable "not set in $settings_file"
+            continue
+        }
+        set range [$settings eval [list set $variable]]
+        set levels [lmap layer [split $range -] {
+            set found_layer [$tech findLayer $layer]
+            expr {$found_layer eq "NULL" ? -1 : [$found_layer getRoutingLevel]}
+        }]
+        set within [expr {[llength $levels] == 2 && [lindex $levels 0] >= $low_level
+                          && [lindex $levels 1] <= $high_level && -1 ni $levels}]
+        if {$variable eq "signal_layers"} {
+            set within [expr {$within && [lindex $levels 0] == $low_level && [lindex $levels 1] == $high_level}]
+        }
+        verdict $within settings/$variable "$range, wanted within [join $signal_layer_range -]"
+    }
+    interp delete $settings
+
+    # SCAN CHAINS
+    set scan_flops {}
+    set plain_flops {}
+    set scan_enables {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[is_scan_flop $inst]} {
+            dict set scan_flops [$inst getName] $inst
+        } elseif {[regexp {^sg13g2_(df|dlh|dll)} $master]} {
+            lappend plain_flops [$inst getName]
+        }
+        if {[$inst findITerm SCE] ne "NULL"} {
+            lappend scan_enables [$inst findITerm SCE]
+        }
+    }
+    verdict [expr {[dict size $scan_flops] > 0 && ![llength $plain_flops]}] scan/flops \
+        "[dict size $scan_flops] scan flops, [llength $plain_flops] flops or latches without scan[some $plain_flops]"
+
+    set loose {}
+    foreach iterm $scan_enables {
+        lassign [driver_of $iterm] kind source
+        if {$kind ne "port" || $source ne "scan_en"} {
+            lappend loose [[$iterm getInst] getName]
+        }
+    }
+    verdict [expr {![llength $loose]}] scan/enable "[llength $loose] of [llength $scan_enables] SCE pins not driven from scan_en[some $loose]"
+
+    set on_chain {}
+    set lengths {}
+    for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
+        set item scan/chain$chain
+        set wanted_clock [lindex $chain_clocks $chain]
+        set start [$block findBTerm "scan_in\[$chain\]"]
+        set finish "scan_out\[$chain\]"
+        if {$start eq "NULL" || [$block findBTerm $finish] eq "NULL"} {
+            verdict 0 $item "no port scan_in\[$chain\] or $finish"
+            continue
+        }
+        set net [$start getNet]
+        set flops {}
+        set problem ""
+        while {1} {
+            set links {}
+            set exits {}
+            foreach load [loads_of $net] {
+                lassign $load kind object
+                if {$kind eq "port"} {
+                    if {[string match scan_out* $object]} {
+                        lappend exits $object
+                    }
+                } elseif {[[$object getMTerm] getName] eq "SCD" && [is_scan_flop [$object getInst]]} {
+                    lappend links [$object getInst]
+                }
+            }
+            set here [expr {[llength $flops] ? "after [[lindex $flops end] getName]" : "at scan_in\[$chain\]"}]
+            if {[llength $links] > 1} {
+                set problem "forks into [llength $links] scan inputs $here"
+                break
+            }
+            if {[llength $links] == 1} {
+                set flop [lindex $links 0]
+                if {[dict exists $on_chain [$flop getName]]} {
+                    set problem "meets [$flop getName] a second time $here"
+                    break
+                }
+                dict set on_chain [$flop getName] $chain
+                lappend flops $flop
+                set net [[$flop findITerm Q] getNet]
+                continue
+            }
+            if {[llength $exits]} {
+                if {$exits ne [list $finish]} {
+                    set problem "ends at [join $exits {, }] $here"
+                }
+                break
+            }
+            set problem [expr {[llength $flops] ? "breaks $here" : "not stitched (scan_in\[$chain\] reaches no scan flop)"}]
+            break
+        }
+        if {$problem ne ""} {
+            verdict 0 $item $problem
+            continue
+        }
+        set strangers {}
+        foreach flop $flops {
+            if {[clock_of $flop] ne $wanted_clock} {
+                lappend strangers "[$flop getName] ([clock_of $flop])"
+            }
+        }
+        verdict [expr {[llength $flops] && ![llength $strangers]}] $item \
+            "[llength $flops] flops, [llength $strangers] not on $wanted_clock[some $strangers]"
+        lappend lengths [llength $flops]
+
+        # A chain must not end on the first stage of a synchronizer, whether it samples a flop of the
+        # other clock or releases a reset that comes straight from a port.
+        set last [lindex $flops end]
+        set first_stage 0
+        lassign [driver_of [$last findITerm D]] kind source
+        if {$kind eq "cell" && [is_flop [$source getInst]]} {
+            set first_stage [expr {[clock_of [$source getInst]] ne [clock_of $last]}]
+        }
+        set reset [$last findITerm RESET_B]
+        if {$reset ne "NULL" && [lindex [driver_of $reset] 0] eq "port"} {
+            foreach load [loads_of [[$last findITerm Q] getNet]] {
+                lassign $load kind object
+                if {$kind eq "pin" && [[$object getMTerm] getName] eq "D" && [is_flop [$object getInst]]} {
+                    set next_reset [[$object getInst] findITerm RESET_B]
+                    if {$next_reset ne "NULL" && [driver_of $next_reset] eq [driver_of $reset]} {
+                        set first_stage 1
+                    }
+                }
+            }
+        }
+        verdict [expr {!$first_stage}] $item/end \
+            [expr {$first_stage ? "[$last getName] is the first stage of a synchronizer" : [$last getName]}]
+    }
+    set missing {}
+    foreach name [dict keys $scan_flops] {
+        if {![dict exists $on_chain $name]} {
+            lappend missing $name
+        }
+    }
+    verdict [expr {![llength $missing]}] scan/coverage \
+        "[llength $missing] of [dict size $scan_flops] scan flops on no chain[some $missing]"
+    puts "chain lengths: [join $lengths { }]"
+}
+
+# VERDICT
+if {[catch check message]} {
+    verdict 0 check "could not run: $message"
+}
+if {$failures} {
+    puts "FLOORPLAN CHECK FAIL: $failures items"
+    exit 1
+}
+puts "FLOORPLAN CHECK PASS"
+exit 0
