@@ -195,8 +195,10 @@ Order error
 
 Short field
    A ``fld_start`` while the open field still expects entries closes it in the same way, with STATUS.SHORT_FIELD
-   set, and the strobe stays pending to open the next field. A ``fld_start`` after the input has taken the field's
-   last entry is pending only, and the field ends normally.
+   set, and the strobe stays pending to open the next field. A ``fld_start`` sampled at the edge just before the
+   one that takes the field's last entry, or at any later edge, is pending only, and the field ends normally. The
+   strobe and the last entry can cross the port a cycle apart in either order, so that edge is given one cycle of
+   grace.
 
 The output of a field that ends by an order error or a short close is a prefix of the model's full output for
 that field, possibly empty, with the same ``out_row_start`` marks. A field lost in a core reset also leaves a

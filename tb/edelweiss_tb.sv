@@ -14,6 +14,8 @@ module edelweiss_tb;
   localparam int APB_WAIT_LIMIT = 64;
   localparam int POLL_LIMIT = 64;
   localparam longint WATCHDOG_CYCLES = 250000;
+  localparam longint HD_WATCHDOG_CYCLES = 500000;
+  localparam longint HD_FIELD_LIMIT = 360000;     // 1080p at one block every two cycles
 
   // A short close stops the issue once the strobe has passed its three stages and the pending
   // flag. The FIFO (8) and the output register then hold at most nine issued blocks, and a few
@@ -21,14 +23,16 @@ module edelweiss_tb;
   localparam int SHORT_CLOSE_TAIL = 16;
 
   // CASE STORAGE
+  // The cases of a run share one store, which holds the 1080p case (170,160 entries).
   localparam int SLOTS = 3;
-  localparam int MAX_ENTRIES = 32768;
+  localparam int CAPACITY = 262144;
   localparam logic [35:0] EMPTY_ENTRY = '1;
 
   // RUN SETTINGS
   string test_name;
   int unsigned seed;
   real period_ns;
+  bit known_controls;   // +known_controls: no control output is X or Z once both resets have been applied
 
   // DUT PORTS
   logic        clk;
@@ -104,10 +108,14 @@ module edelweiss_tb;
   int unsigned sink_random;
 
   // CASES
-  logic [35:0] case_input [SLOTS * MAX_ENTRIES];
-  logic [35:0] case_output [SLOTS * MAX_ENTRIES];
+  logic [35:0] case_input [CAPACITY];
+  logic [35:0] case_output [CAPACITY];
   logic [31:0] case_config [SLOTS * CFG_LINES];
-  logic [35:0] file_buffer [MAX_ENTRIES];
+  logic [35:0] file_buffer [CAPACITY];
+  int          input_base [SLOTS];
+  int          output_base [SLOTS];
+  int          inputs_stored;
+  int          outputs_stored;
   logic [31:0] config_buffer [CFG_LINES];
   int          input_count [SLOTS];
   int          output_count [SLOTS];
@@ -149,6 +157,7 @@ module edelweiss_tb;
   int          fields_done;
   int          blocks_checked;
   longint      field_start_cycle;
+  longint      take_cycle;           // cycle of the last input transfer
   longint      field_done_cycle;
   bit          stall_previous;
   logic [32:0] stall_entry;
@@ -156,6 +165,7 @@ module edelweiss_tb;
   bit          done_previous;
   int          core_release_samples;
   int          apb_release_samples;
+  bit          resets_applied;
 
   // APB MASTER STATE
   typedef struct {
@@ -237,7 +247,7 @@ module edelweiss_tb;
   endtask
 
   task automatic watchdog();
-    #(period_ns * real'(WATCHDOG_CYCLES));
+    #(period_ns * real'(test_name == "hd" ? HD_WATCHDOG_CYCLES : WATCHDOG_CYCLES));
     fail("watchdog expired");
   endtask
 
@@ -249,6 +259,11 @@ module edelweiss_tb;
     forever begin
       @(clk_sample);
       cycle++;
+      if (rst_n === 1'b0 && presetn === 1'b0) resets_applied = 1'b1;
+      if (known_controls && resets_applied && $isunknown({in_ready, out_valid, out_row_start, fld_done, scan_out})) begin
+        fail($sformatf("unknown control output: in_ready %b, out_valid %b, out_row_start %b, fld_done %b, scan_out %b",
+                       in_ready, out_valid, out_row_start, fld_done, scan_out));
+      end
       if (rst_n !== 1'b1) begin
         core_release_samples = 0;
       end else if (core_release_samples < 8) begin
@@ -277,6 +292,7 @@ module edelweiss_tb;
       if (in_valid && in_ready) begin
         source_transferred = 1'b1;
         source_taken++;
+        take_cycle = cycle;
       end
 
       if (fld_start) begin
@@ -304,9 +320,9 @@ module edelweiss_tb;
         if (output_index >= output_count[field.slot]) begin
           fail($sformatf("field %s sent more than %0d blocks", case_name[field.slot], output_count[field.slot]));
         end
-        if ({out_row_start, out_data} !== case_output[field.slot * MAX_ENTRIES + output_index][32:0]) begin
+        if ({out_row_start, out_data} !== case_output[output_base[field.slot] + output_index][32:0]) begin
           fail($sformatf("field %s block %0d: expected %09h, got %09h", case_name[field.slot], output_index,
-                         case_output[field.slot * MAX_ENTRIES + output_index][32:0], {out_row_start, out_data}));
+                         case_output[output_base[field.slot] + output_index][32:0], {out_row_start, out_data}));
         end
         output_index++;
         blocks_checked++;
@@ -421,10 +437,18 @@ module edelweiss_tb;
     forever begin
       @(pclk_sample);
       if (samples < 8) samples++;
+      if (known_controls && resets_applied && $isunknown({pready, pslverr})) begin
+        fail($sformatf("unknown control output: pready %b, pslverr %b", pready, pslverr));
+      end
       if (presetn !== 1'b1) begin
         apb_release_samples = 0;
       end else if (apb_release_samples < 8) begin
         apb_release_samples++;
+      end
+      // Test mode bypasses the reset synchronizer, so pready follows presetn at once.
+      if (test_mode === 1'b1) begin
+        if (pready !== presetn) fail("pready does not follow presetn in test mode");
+        continue;
       end
       if (samples > 2 && apb_release_samples <= 2 && pready !== 1'b0) fail("pready is not low in APB reset");
 
@@ -543,12 +567,12 @@ module edelweiss_tb;
 
   task automatic read_entries(input string path, input int count);
     require_file(path);
-    for (int i = 0; i < MAX_ENTRIES; i++) file_buffer[i] = EMPTY_ENTRY;
+    for (int i = 0; i < CAPACITY; i++) file_buffer[i] = EMPTY_ENTRY;
     $readmemh(path, file_buffer);
     for (int i = 0; i < count; i++) begin
       if (file_buffer[i] === EMPTY_ENTRY || $isunknown(file_buffer[i])) fail($sformatf("%s has fewer than %0d lines", path, count));
     end
-    if (count < MAX_ENTRIES && file_buffer[count] !== EMPTY_ENTRY) fail($sformatf("%s has more than %0d lines", path, count));
+    if (count < CAPACITY && file_buffer[count] !== EMPTY_ENTRY) fail($sformatf("%s has more than %0d lines", path, count));
   endtask
 
   task automatic load_case(input int slot, input string name);
@@ -556,7 +580,6 @@ module edelweiss_tb;
     int    width;
     int    height;
     int    blocks;
-    int    base;
     path = {"tests/cases/", name, ".cfg"};
     require_file(path);
     for (int i = 0; i < CFG_LINES; i++) config_buffer[i] = '1;
@@ -575,18 +598,23 @@ module edelweiss_tb;
     input_count[slot] = int'(config_buffer[CFG_INPUT_COUNT]);
     output_count[slot] = int'(config_buffer[CFG_OUTPUT_COUNT]);
     if (input_count[slot] != blocks || output_count[slot] != width * height) fail($sformatf("%s counts disagree with its geometry", path));
-    if (input_count[slot] > MAX_ENTRIES) fail($sformatf("%s is larger than the bench holds", path));
+    if (inputs_stored + input_count[slot] > CAPACITY || outputs_stored + output_count[slot] > CAPACITY) begin
+      fail($sformatf("%s does not fit beside the run's other cases", path));
+    end
 
-    base = slot * MAX_ENTRIES;
+    input_base[slot] = inputs_stored;
+    output_base[slot] = outputs_stored;
+    inputs_stored += input_count[slot];
+    outputs_stored += output_count[slot];
     read_entries({"tests/cases/", name, ".in.hex"}, input_count[slot]);
     for (int i = 0; i < input_count[slot]; i++) begin
       if (file_buffer[i][35] != (i == 0) || file_buffer[i][34:33] == 2'd3) fail($sformatf("%s.in.hex line %0d is malformed", name, i));
-      case_input[base + i] = file_buffer[i];
+      case_input[input_base[slot] + i] = file_buffer[i];
     end
     read_entries({"tests/cases/", name, ".out.hex"}, output_count[slot]);
     for (int i = 0; i < output_count[slot]; i++) begin
       if (file_buffer[i][35:33] != 3'b000) fail($sformatf("%s.out.hex line %0d is malformed", name, i));
-      case_output[base + i] = file_buffer[i];
+      case_output[output_base[slot] + i] = file_buffer[i];
     end
     case_name[slot] = name;
   endtask
@@ -604,7 +632,7 @@ module edelweiss_tb;
   endfunction
 
   function automatic logic [35:0] case_entry(int slot, int index);
-    return case_input[slot * MAX_ENTRIES + index];
+    return case_input[input_base[slot] + index];
   endfunction
 
   // CONFIGURATION
@@ -680,6 +708,28 @@ module edelweiss_tb;
     fld_start = 1'b1;
     @(clk_drive);
     fld_start = 1'b0;
+  endtask
+
+  // The field's last entry is held back until the skid is empty and in_ready is steady, so that
+  // it crosses the port two edges after it is queued. The strobe is sampled `offset` edges after that.
+  task automatic strobe_near_last_entry(input int slot, input int offset);
+    int push_step;
+    int strobe_step;
+    push_step = 2;
+    strobe_step = push_step + 1 + offset;
+    wait_taken(source_pushed);
+    wait_cycles(4);
+    if (in_ready !== 1'b1) fail("in_ready is low before the last entry of the field");
+    for (int step = 0; step <= strobe_step + 1; step++) begin
+      @(clk_drive);
+      #(0.2);
+      if (step == push_step) offer_entries(slot, input_count[slot] - 1, input_count[slot] - 1);
+      fld_start = (step == strobe_step);
+    end
+    wait_taken(source_pushed);
+    if (field_start_cycle - take_cycle != longint'(offset)) begin
+      fail($sformatf("the strobe came %0d cycles after the last entry, not %0d", field_start_cycle - take_cycle, offset));
+    end
   endtask
 
   task automatic wait_cycles(input int count);
@@ -759,6 +809,22 @@ module edelweiss_tb;
     strobe_field_start();
     wait_fields_done(1);
     $display("FIGURE field_cycles %0d", field_done_cycle - field_start_cycle);
+    expect_ended(1'b0, 1'b0, 1);
+  endtask
+
+  // TEST: HD
+  // The 1080p field under the same conditions as the workload. It takes about 340,000 cycles,
+  // so it is run on its own rather than with the sign-off runs.
+  task automatic test_hd();
+    longint cycles;
+    configure(0);
+    offer_field(0);
+    expect_field(0);
+    strobe_field_start();
+    wait_fields_done(1);
+    cycles = field_done_cycle - field_start_cycle;
+    $display("FIGURE hd_field_cycles %0d", cycles);
+    if (cycles > HD_FIELD_LIMIT) fail($sformatf("the 1080p field took %0d cycles, more than %0d", cycles, HD_FIELD_LIMIT));
     expect_ended(1'b0, 1'b0, 1);
   endtask
 
@@ -920,6 +986,19 @@ module edelweiss_tb;
       wait_fields_done(fields_done + 1);
       expect_ended(1'b0, 1'b0, 1);
     end
+
+    // APB reset in test mode, where the monitor expects pready to follow presetn without the
+    // synchronizer's delay. Test mode also holds the macro enables low, so the core must be idle.
+    @(pclk_drive);
+    test_mode = 1'b1;
+    assert_apb_reset();
+    repeat (2) @(pclk_drive);
+    presetn = 1'b1;
+    expect_staging_reset();
+    repeat (2) @(pclk_drive);
+    test_mode = 1'b0;
+    configure(1);
+    run_field(1, 2);
   endtask
 
   task automatic expect_staging_reset();
@@ -1098,6 +1177,7 @@ module edelweiss_tb;
     logic [35:0] entry;
     int cut;
     int count = 0;
+    int last_offsets [4] = '{-2, -1, 0, 1};
     configure(0);
 
     // Back to back, the second strobe while the first field drains
@@ -1212,6 +1292,24 @@ module edelweiss_tb;
     wait_fields_done(count + 1);
     count++;
     expect_ended(1'b0, 1'b0, count);
+
+    // Strobes next to the last entry. One sampled at the edge that takes the entry, or at the
+    // next, comes after the field has all its entries and must stay pending, although the entry
+    // is still on its way to the store. One sampled two edges before closes the field short.
+    foreach (last_offsets[i]) begin
+      offer_entries(0, 0, input_count[0] - 2);
+      expect_field(0, last_offsets[i] < -1 ? FIELD_SHORT : FIELD_FULL);
+      strobe_field_start();
+      strobe_near_last_entry(0, last_offsets[i]);
+      offer_field(0);
+      expect_field(0);
+      wait_fields_done(count + 1);
+      count++;
+      expect_ended(1'b0, last_offsets[i] < -1, count);
+      wait_fields_done(count + 1);
+      count++;
+      expect_ended(1'b0, 1'b0, count);
+    end
 
     // Commit during a field takes effect for the next one
     offer_field(0);
@@ -1351,6 +1449,7 @@ module edelweiss_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.4175;
+    known_controls = $test$plusargs("known_controls");
     if (period_ns < 4.0) begin
       $display("BENCH FAIL bad period_ns %f", period_ns);
       $finish;
@@ -1366,6 +1465,7 @@ module edelweiss_tb;
     failed = 1'b0;
     cycle = 0;
     field_start_cycle = 0;
+    take_cycle = 0;
     field_done_cycle = 0;
     apb_submitted = 0;
     apb_completed = 0;
@@ -1384,12 +1484,15 @@ module edelweiss_tb;
     strobe_output_index = 0;
     fields_done = 0;
     blocks_checked = 0;
+    inputs_stored = 0;
+    outputs_stored = 0;
     stall_previous = 1'b0;
     stall_entry = '0;
     transfer_previous = 1'b0;
     done_previous = 1'b0;
     core_release_samples = 0;
     apb_release_samples = 0;
+    resets_applied = 1'b0;
     rst_n = 1'b1;
     presetn = 1'b1;
     fld_start = 1'b0;
@@ -1426,6 +1529,7 @@ module edelweiss_tb;
     // Each test names its cases here, so the loader is built once.
     case (test_name)
       "workload": names = '{"workload", "", ""};
+      "hd": names = '{"hd", "", ""};
       "stalls", "abort_recovery": names = '{"odd", "", ""};
       "resets": names = '{"odd", "min", ""};
       "apb": names = '{"odd", "min", ""};
@@ -1447,6 +1551,14 @@ module edelweiss_tb;
     @(test_start);
     if (test_name == "workload") begin
       test_workload();
+      pass();
+    end
+  end
+
+  initial begin : hd_run
+    @(test_start);
+    if (test_name == "hd") begin
+      test_hd();
       pass();
     end
   end
