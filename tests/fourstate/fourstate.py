@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+TIME_LIMIT_S = 600
+
+# A short field with random gaps and stalls, then two fields back to back.
+RUN = ["+test=min", "+seed=8", "+period_ns=8.4175", "+known_controls"]
+
+MACROS = [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_core_behavioral_bm_bist",
+    "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal",
+]
+
+
+def fail(message):
+    print(f"four-state run: FAIL {message}")
+    sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--rtl", help="folder that replaces rtl/, for a modified copy of the design")
+    parser.add_argument("--work", default=str(ROOT / "build" / "edelweiss" / "fourstate"))
+    args = parser.parse_args()
+
+    # INPUTS
+    simulator = os.environ.get("SIMULATOR_4STATE", "")
+    if not simulator:
+        fail("SIMULATOR_4STATE names no simulator command")
+    if "PDK_ROOT" not in os.environ:
+        fail("PDK_ROOT is not set")
+    kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref"
+    design = json.loads((ROOT / "design.json").read_text())
+    sources = [ROOT / name for name in design["files"]]
+    if args.rtl:
+        sources = [Path(args.rtl).resolve() / source.name for source in sources]
+    bench = [ROOT / name for name in design["bench"]["files"]]
+    models = [kit / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v",
+              kit / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v"]
+    models += [kit / "sg13g2_sram" / "verilog" / f"{macro}.v" for macro in MACROS]
+    for path in models + sources + bench:
+        if not path.is_file():
+            fail(f"no file at {path}")
+
+    # SIMULATION
+    # The kit's SRAM models need FUNCTIONAL where their timing checks are off.
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+    file_list = work / "fourstate.f"
+    lines = ["+define+FUNCTIONAL"] + [f"-v {model}" for model in models] + [str(path) for path in sources + bench]
+    file_list.write_text("\n".join(lines) + "\n")
+    log_path = work / "fourstate.log"
+    command = shlex.split(simulator) + ["-f", str(file_list)] + RUN
+    try:
+        with open(log_path, "w") as log:
+            result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=TIME_LIMIT_S)
+    except subprocess.TimeoutExpired:
+        fail(f"the simulation ran past {TIME_LIMIT_S} s, see {log_path}")
+    except OSError as error:
+        fail(f"the simulator did not start: {error}")
+
+    # VERDICT
+    verdicts = [line for line in log_path.read_text(errors="replace").splitlines() if line.startswith("BENCH")]
+    for line in verdicts:
+        if line.startswith("BENCH FAIL"):
+            fail(f"{line}, see {log_path}")
+    if result.returncode != 0:
+        fail(f"the simulator exited with {result.returncode}, see {log_path}")
+    if not verdicts or verdicts[-1] != "BENCH PASS":
+        fail(f"the bench did not finish, see {log_path}")
+    print("four-state run: PASS, every control output known in every cycle after reset")
+
+
+if __name__ == "__main__":
+    main()
