@@ -111,31 +111,4 @@ if {$unconnected > 0} {
     error "pdn: $unconnected macro supply stripes are not connected"
 }
 
-# FEED POINTS
-# The chip's TopMetal2 grid feeds the block where it crosses the TopMetal1
-# straps: VDD lines on multiples of its pitch, VSS lines half a pitch between.
-# The points are written as sign-off's supply sources.
-set dbu [$block getDefUnits]
-set sources [open $build/reports/power_sources.toml w]
-puts $sources {[power]}
-foreach {net offset} [list VDD 0 VSS [expr {$feed_pitch / 2.0}]] {
-    set points {}
-    foreach swire [[$block findNet $net] getSWires] {
-        foreach sbox [$swire getWires] {
-            if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "TopMetal1"} continue
-            set box [$sbox getBox]
-            if {[$box dy] < [$box dx]} continue
-            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            for {set y [expr {$offset + $feed_pitch}]} {$y * $dbu < [$box yMax]} {set y [expr {$y + $feed_pitch}]} {
-                if {$y * $dbu > [$box yMin]} {
-                    lappend points [format {["TopMetal1", %.2f, %.2f]} $x $y]
-                }
-            }
-        }
-    }
-    puts $sources "sources.$net = \[[join [lsort -unique $points] {, }]\]"
-    puts "pdn: [llength [lsort -unique $points]] feed points on $net"
-}
-close $sources
-
 write_db $build/pdn.odb

@@ -151,4 +151,4 @@ for {set k 0} {$k < $scan_chains} {incr k} {
         [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
 }
 close $report
-puts "scan: [llength [concat {*}[dict values $flops]]] flops on $scan_chains chains, [dict size $first_stages] synchronizer first stages kept off the chain ends"
+puts "scan: [llength [concat {*}[dict values $flops]]] flops on $scan_chains chains, [dict size $first_stages] crossing or constant captures kept off the chain ends"

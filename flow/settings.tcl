@@ -55,7 +55,6 @@ set metal5_strap_offset_rows 3
 set top_strap_width 4.0
 set top_strap_pitch 50.4
 set top_strap_offset 12.6
-set feed_pitch 150
 
 # PLACEMENT
 set place_density 0.60
@@ -65,11 +64,11 @@ set setup_margin 0.0
 # CLOCK TREE
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
-set cts_buffer_distance 100
+set cts_buffer_distance 151.2
 set macro_early_limit 0.4
 set cts_max_skew 0.2
 set hold_margin 0.0
-set hold_uncertainty 0.05
+set hold_uncertainty 0.05  ;# the constraints' own hold uncertainty
 set macro_hold_margin 0.1
 
 # ROUTING

@@ -70,5 +70,7 @@ This is the first routed run whose cell area can size the frozen outline:
 1,388 um at 1.6:1, against the provisional 2,109.6 x 1,319.2 um on which it
 reached 55.4%.
 
-Not run: static IR drop and power (they need the workload simulation), DRC
-and LVS, gate-level simulation and the scan shift simulation.
+Not run: static IR drop and power (they need the workload simulation), LVS,
+gate-level simulation and the scan shift simulation. A DRC run of sign-off on
+this GDS was stopped unfinished after 80 minutes, with two of the kit's extra
+rule decks still running on one core each, so the GDS has no DRC result yet.
