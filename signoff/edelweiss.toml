@@ -74,3 +74,8 @@ reason = "the tenth and eleventh candidates exist only for CANDIDATES of 10 and 
 # DECKS
 [decks]
 extra_rules = false
+
+[[allow]]
+what = "constant_output"
+names = ["prdata[16]", "prdata[17]", "prdata[18]", "prdata[19]", "prdata[20]", "prdata[21]", "prdata[22]", "prdata[23]", "prdata[24]", "prdata[25]", "prdata[26]", "prdata[27]", "prdata[28]", "prdata[29]", "prdata[30]", "prdata[31]"]
+reason = "no register has fields above bit 15, so the upper read data bits are zero"
