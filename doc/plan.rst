@@ -122,8 +122,8 @@ We follow these rules at the input:
   the sequencer issues no more blocks, the blocks already issued leave the output, and ``fld_done`` follows. The
   offending entry is discarded, except that an entry with ``in_field_start`` set is held for the next field.
 - A ``fld_start`` while the open field still expects entries closes that field as short, with the same drain and
-  ``fld_done``, and the strobe stays pending for the next field. A ``fld_start`` after the input has taken the last
-  entry is only pending.
+  ``fld_done``, and the strobe stays pending for the next field. A ``fld_start`` sampled from the edge before the
+  one that takes the last entry onwards is only pending.
 - ``fld_start`` passes through three flops without reset before the pending flag. That is one stage more than the
   reset synchronizer, so a strobe in the last cycle before ``rst_n`` rises, or in any cycle after, is kept.
 

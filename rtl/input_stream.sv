@@ -223,14 +223,20 @@ module input_stream (
   end
 
   logic refuse;
+  logic stray;
 
-  assign refuse = position_ready && head_valid && !match;
+  // Leftovers of an aborted field can still arrive after the next field has opened, so until the
+  // marked first entry comes every unmarked entry is dropped rather than refused.
+  assign stray = field_open && first_entry && head_valid && !head.field_start;
+  assign refuse = position_ready && head_valid && !match && !stray;
   assign write_now = position_ready && head_valid && match && store_idle && slot_free;
 
   // Outside a field every entry is dropped except the first entry of a field, which waits for the field to open.
   always_comb begin
     if (!field_open) begin
       take = head_valid && !head.field_start;
+    end else if (stray) begin
+      take = 1'b1;
     end else if (refuse) begin
       take = !head.field_start;
     end else begin

@@ -1404,6 +1404,19 @@ module edelweiss_tb;
     wait_fields_done(4);
     expect_ended(1'b0, 1'b0, 4);
 
+    // Short close with every leftover entry still offered, so that they arrive after the next field opens
+    offer_field(0);
+    expect_field(0, FIELD_SHORT);
+    strobe_field_start();
+    wait_taken(source_pushed - input_count[0] / 2);
+    strobe_field_start();
+    offer_field(0);
+    expect_field(0);
+    wait_fields_done(5);
+    expect_ended(1'b0, 1'b1, 5);
+    wait_fields_done(6);
+    expect_ended(1'b0, 1'b0, 6);
+
     // Core reset
     sink_mode = SINK_READY;
     offer_field(0);
@@ -1419,7 +1432,7 @@ module edelweiss_tb;
     expect_field(0);
     wait_taken(next_start);
     strobe_field_start();
-    wait_fields_done(5);
+    wait_fields_done(7);
     expect_ended(1'b0, 1'b0, 1);
   endtask
 
