@@ -136,7 +136,9 @@ rules. Every fix below is part of the Edelweiss-MVP plan and interface notes.
        flag.
      - bench run +test=resets
 
-Of these covers, the model's checks have been run. ``python3 model/test_model.py`` checks the R1 window, ties,
-masks and clamping, and ``python3 model/generate_cases.py`` checks that the R1 field gives (0,0) with nine
-candidates and (100,0) with seven. Both pass. The bench runs, the elaboration with seven candidates, the floorplan
-check script and the sign-off run had not been run when this table was written.
+Every cover named above has been run. The bench runs pass on the RTL, and on the synthesized and routed netlists
+in the sign-off's gate-level simulation. The elaboration check refuses 7, 8 and 12 candidates. The floorplan check
+passes on the placed layout and fails on each of its planted faults. The sign-off runs are recorded in ``runs/``.
+The bench first missed S1 after a short close, because its estimator dropped the aborted field's leftovers. With
+every leftover still offered, +test=abort_recovery failed on the RTL, and it passes since the input drops unmarked
+entries while a new field waits for its first entry.
