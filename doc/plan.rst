@@ -519,6 +519,11 @@ cells come to about 645,000 um2 after scan, the clock tree and repair. With 747,
 / 0.50. Sizing it from the synthesized area alone would end near 57%, because scan flops, the tree and repair add
 15 to 20% to the cells.
 
+The block came out larger than estimated: 47,600 cells after synthesis, 38,000 of them in the resolver, and
+794,475 um2 of cells in the first routed run. At RTL freeze the core therefore became (747,204 + 794,475) / 0.50 =
+3,083,358 um2, which rounds to 2,220.96 x 1,387.26 um (4,627 sites by 367 rows, 1.601:1). The die adds the core ring
+(20.16 um west and east, 22.68 um south and north) and measures 2,261.28 x 1,432.62 um.
+
 .. list-table::
    :header-rows: 1
 
@@ -546,7 +551,9 @@ and no signal crosses a channel between macros.
 - Each row holds 4 x 416.64 = 1,666.56 um of macro and 80 um of keep-outs. The south row also leaves the free span
   between its pairs for the APB, strobe, clock, reset and test pins (about 105). The rows fit any core wider than
   about 1,900 um.
-- Between the rows lie 1,320 - 191.34 - 118.78 - 40 = 969.88 um, which hold ``res4_above`` standing 685.49 um tall.
+- Between the rows lie 1,387.26 - 191.34 - 118.78 - 40 = 1,037.14 um on the frozen core, which hold ``res4_above``
+  standing 685.49 um tall. The two rotated macros stand 20 um plus a lift of 40.32 um (96 tracks) above the south row,
+  so that the ends of the south row's pin edges that they cover keep a band of rows for the cells at those pins.
 - The input pins use the west edge beside ``est8``, and the output pins the east edge beside ``res4_above``.
 - Signals route on Metal1 to Metal5.
 
