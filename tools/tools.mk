@@ -33,6 +33,12 @@ define simulate
 	    > $(BUILD)/logs/sim_$(TEST).log 2>&1
 endef
 
+# The scan shift and four-state scripts take their simulator command from the
+# environment. The scan bench runs the routed netlist without its timing checks.
+SIMULATOR_SCAN := poppy sim -nospecify --timescale 1ns/1ps --threads 4 --top scan_shift_tb
+SIMULATOR_4STATE := poppy sim --timescale 1ns/1ps --threads 4 --top edelweiss_tb
+export SIMULATOR_SCAN SIMULATOR_4STATE
+
 # EQUIVALENCE
 # The checker refuses paths through a symbolic link and inputs in its working
 # folder, so it runs in the real build folder with its inputs one level below.
