@@ -14,6 +14,7 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 KIT := $(PDK_ROOT)/ihp-sg13g2
 KIT_SRAM := $(KIT)/libs.ref/sg13g2_sram
 WITHDRAWN_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist
+MACRO_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C
 IMAGE := doc/images/placed.png
 
 export DESIGN BUILD THREADS FUNC_SDC ECO_EDITS ECO_SPEF
@@ -25,7 +26,9 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 GDS_MERGE = klayout -zz -r scripts/merge_gds.py
 FLOW_COMMON = flow/setup.tcl flow/report.tcl flow/settings.tcl@DESIGN flow/settings.tcl@KIT $(BUILD)/kit/macros.txt $(FUNC_SDC)
 
-.PHONY: all setup synth floorplan pdn place cts groute route finish views eco sim eqcheck early signoff clean FORCE
+.PHONY: all setup synth floorplan pdn place cts groute route finish views eco sim equivalence function early \
+    check-floorplan test-check-floorplan scan-shift fourstate hd elaboration model-check feed-points ci signoff \
+    clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -34,18 +37,16 @@ all: finish
 setup: $(BUILD)/kit/macros.txt
 
 # The kit's macro list without the withdrawn shapes. Each listed macro gets
-# run-time copies of its LEF and of its slow and fast Liberty.
+# run-time copies of its LEF and of its slow, typical and fast Liberty.
 $(BUILD)/kit/macros.txt: FORCE
 	@mkdir -p $(BUILD)/kit/lef $(BUILD)/kit/lib $(BUILD)/reports $(BUILD)/logs
 	@for lef in $(KIT_SRAM)/lef/*.lef; do \
 	    macro=$$(basename $$lef .lef); \
 	    case " $(WITHDRAWN_MACROS) " in *" $$macro "*) continue ;; esac; \
-	    slow=$(KIT_SRAM)/lib/$${macro}_slow_1p08V_125C.lib; \
-	    fast=$(KIT_SRAM)/lib/$${macro}_fast_1p32V_m55C.lib; \
-	    [ -f $$slow ] && [ -f $$fast ] || continue; \
+	    libs="$(foreach corner,$(MACRO_CORNERS),$(KIT_SRAM)/lib/$${macro}_$(corner).lib)"; \
+	    ls $$libs > /dev/null 2>&1 || continue; \
 	    cmp -s $$lef $(BUILD)/kit/lef/$$macro.lef || cp $$lef $(BUILD)/kit/lef/; \
-	    cmp -s $$slow $(BUILD)/kit/lib/$$(basename $$slow) || cp $$slow $(BUILD)/kit/lib/; \
-	    cmp -s $$fast $(BUILD)/kit/lib/$$(basename $$fast) || cp $$fast $(BUILD)/kit/lib/; \
+	    for lib in $$libs; do cmp -s $$lib $(BUILD)/kit/lib/$$(basename $$lib) || cp $$lib $(BUILD)/kit/lib/; done; \
 	    echo $$macro; \
 	done > $@.new
 	@for macro in $(WITHDRAWN_MACROS); do rm -f $(BUILD)/kit/lef/$$macro.lef $(BUILD)/kit/lib/$${macro}_*.lib; done
@@ -135,14 +136,25 @@ $(BUILD)/final.gds: $(BUILD)/final.odb scripts/merge_gds.py
 	    > $(BUILD)/logs/gds.log 2>&1
 
 # HAND-OFF VIEWS
-views: $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN)_slow.lib $(BUILD)/views/$(DESIGN)_fast.lib
+# The views folder holds the merged GDS beside the views. One session writes
+# the abstract, the netlist, the constraints and the parasitics of every
+# corner. Each corner's timing model is written in a session of its own, with
+# that corner's libraries alone.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef .v .sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).spef))
 
-$(BUILD)/views/$(DESIGN).lef: $(BUILD)/final.odb flow/views.tcl
-	@mkdir -p $(BUILD)/views
+views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).gds
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEW_FILES) &: $(BUILD)/final.odb flow/views.tcl $(FUNC_SDC)
+	@mkdir -p $(VIEWS)
 	$(call layout,views)
 
-$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final.odb flow/timing_model.tcl
-	@mkdir -p $(BUILD)/views
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef flow/timing_model.tcl $(FUNC_SDC)
 	CORNER=$* $(call layout,timing_model,_$*)
 
 # ECO
@@ -158,15 +170,61 @@ sim:
 	@mkdir -p $(BUILD)/logs
 	$(simulate)
 
-eqcheck: $(BUILD)/place.odb
+equivalence: $(BUILD)/place.odb
 	$(prove)
 
-# CHECKS
-early: $(BUILD)/place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def
+# OWN CHECKS
+model-check:
+	python3 model/test_model.py
+	python3 model/generate_cases.py --check
 
-signoff: finish views
-	signoff run $(SIGNOFF_CONFIG)
+elaboration:
+	python3 tests/elaboration/check_candidates.py
+
+check-floorplan: $(BUILD)/place.odb
+	PLACED_DEF=$(BUILD)/place.def openroad -no_init -exit scripts/check_floorplan.tcl
+
+test-check-floorplan: $(BUILD)/place.odb
+	python3 tests/check_floorplan/faults.py --def $(BUILD)/place.def
+
+fourstate:
+	python3 tests/fourstate/fourstate.py --work $(BUILD)/fourstate
+
+scan-shift: $(BUILD)/final.odb
+	python3 tests/scan/scan_shift.py $(BUILD)/final.v --work $(BUILD)/scan
+
+hd:
+	python3 tests/hd/hd_field.py --work $(BUILD)/hd
+
+# SIGN-OFF
+SIGNOFF_RUNS := $(BUILD)/signoff
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(SIGNOFF_RUNS)/ci_function
+
+early: $(BUILD)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j $(THREADS) --out $(SIGNOFF_RUNS)/ci_early
+
+# Feed points for static IR drop follow the TopMetal1 straps of the routed
+# layout, so they are written again whenever the outline or the grid changes.
+feed-points: $(BUILD)/final.odb
+	python3 scripts/power_sources.py $(BUILD)/final.def signoff/$(DESIGN).power.toml
+
+ci: model-check elaboration function place equivalence early check-floorplan test-check-floorplan fourstate
+
+# The own checks run whatever the command's verdict, and make fails if any
+# of them or the command fails. SIGNOFF_FLAGS=--record renews the figures in
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff: finish views $(IMAGE)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	for check in scan-shift fourstate hd check-floorplan elaboration; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

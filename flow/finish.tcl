@@ -6,6 +6,7 @@ load_stage route 1
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+check_supply_pins
 
 # DATABASE
 write_db $build/final.odb

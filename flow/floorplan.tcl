@@ -21,8 +21,8 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site_master getWidth] / double($dbu)}]
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
-set core_sites [expr {int($core_width / $site_width)}]
-set core_rows [expr {int($core_height / $row_height)}]
+set core_sites [expr {round($core_width / $site_width)}]
+set core_rows [expr {round($core_height / $row_height)}]
 set core_x0 [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_y0 [expr {ceil($core_margin / $row_height) * $row_height}]
 set core_x1 [expr {$core_x0 + $core_sites * $site_width}]
@@ -77,7 +77,8 @@ set north_x [list \
     res8_even [expr {$core_x1 - 2 * $north_width - $macro_gap}] \
     res8_odd [expr {$core_x1 - $north_width}]]
 dict for {store x} $north_x {
-    place_macro -macro_name [[macro_of $store] getName] -location [list $x $north_y] -orientation R0 -exact
+    place_macro -macro_name [[macro_of $store] getName] -location [list $x $north_y] \
+        -orientation [dict get $macro_orientations $store] -exact
 }
 
 set south_width [lindex [macro_size est16_even] 0]
@@ -88,16 +89,21 @@ set south_x [list \
     res16_even [expr {$core_x1 - 2 * $south_width - $macro_gap}] \
     res16_odd [expr {$core_x1 - $south_width}]]
 dict for {store x} $south_x {
-    place_macro -macro_name [[macro_of $store] getName] -location [list $x $core_y0] -orientation MX -exact
+    place_macro -macro_name [[macro_of $store] getName] -location [list $x $core_y0] \
+        -orientation [dict get $macro_orientations $store] -exact
 }
 
-# The rotated macros stand a macro gap above the south row, so their keep-outs
-# and those of the south row just meet.
-set side_y [expr {$core_y0 + $south_height + $macro_gap}]
-place_macro -macro_name [[macro_of est8] getName] -location [list $core_x0 $side_y] -orientation R90 -exact
+# The rotated macros cover the west end of est16_even's pin edge and the east
+# end of res16_odd's. They are lifted off the south row's keep-out, so that the
+# registers and tie cells of the pins below them sit beside those pins rather
+# than 200 um away. The lift is a whole number of horizontal tracks, which keeps
+# the dense pin edges of the rotated macros where the router reached them.
+set side_y [expr {$core_y0 + $south_height + $macro_gap + $side_lift}]
+place_macro -macro_name [[macro_of est8] getName] -location [list $core_x0 $side_y] \
+    -orientation [dict get $macro_orientations est8] -exact
 set res4_depth [lindex [macro_size res4_above] 1]
 place_macro -macro_name [[macro_of res4_above] getName] \
-    -location [list [expr {$core_x1 - $res4_depth}] $side_y] -orientation R270 -exact
+    -location [list [expr {$core_x1 - $res4_depth}] $side_y] -orientation [dict get $macro_orientations res4_above] -exact
 
 # KEEP-OUTS
 proc pin_side {inst} {

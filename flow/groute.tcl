@@ -10,7 +10,7 @@ global_route -congestion_report_file $build/reports/groute_congestion.rpt
 
 # REPAIR
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 set_macro_hold_margin $macro_hold_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -1,6 +1,43 @@
 source flow/setup.tcl
 load_stage pdn
 
+# MACROS
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macro_faults {}
+set placed_macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set store [lindex [split $name .] 0]
+    if {![dict exists $macro_orientations $store]} {
+        lappend macro_faults "$name is no store of the floorplan"
+    } elseif {[$inst getOrient] ne [dict get $macro_orientations $store]} {
+        lappend macro_faults "$name is turned [$inst getOrient], not [dict get $macro_orientations $store]"
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend macro_faults "$name reaches outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} {
+        lappend macro_faults "$name at ($x, $y) is off the manufacturing grid"
+    }
+    foreach other $placed_macros {
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+            && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            lappend macro_faults "$name overlaps [$other getName]"
+        }
+    }
+    lappend placed_macros $inst
+}
+if {[llength $macro_faults]} {
+    error "place: [join $macro_faults {; }]"
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
@@ -23,13 +60,14 @@ repair_tie_fanout -separation $tie_separation
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_supply_pins
 
 # REPORTS
 estimate_parasitics -placement

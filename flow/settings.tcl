@@ -10,8 +10,10 @@ set tech_lef $kit/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set cell_libs [dict create \
     slow $kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    typical $kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     fast $kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
-set macro_corners [dict create slow slow_1p08V_125C fast fast_1p32V_m55C]
+set macro_corners [dict create slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C]
+set flow_corners {slow fast}
 set macro_list $build/kit/macros.txt
 set macro_dir $build/kit
 set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -20,12 +22,22 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # FLOORPLAN
 set site CoreSite
-set core_width 2110
-set core_height 1320
+# The outline is frozen at RTL freeze: (macro area + cell area that sign-off
+# measured on the last routed layout before it) / 0.50 at 1.6:1, that is
+# (747,204 + 794,475) um2 / 0.50 = 3,083,358 um2, rounded to whole sites and
+# rows.
+set core_width 2220.96
+set core_height 1387.26
 set core_margin 20
 set macro_halo 10
 set pin_edge_keepout 20
 set macro_gap 20
+set side_lift 40.32  ;# 96 tracks of 0.42 um, a 30 um band of rows
+set macro_orientations {
+    est4_0 R0 est4_1 R0 res8_even R0 res8_odd R0
+    est16_even MX est16_odd MX res16_even MX res16_odd MX
+    est8 R90 res4_above R270
+}
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
@@ -60,6 +72,11 @@ set top_strap_offset 12.6
 set place_density 0.60
 set tie_separation 2
 set setup_margin 0.0
+# Sign-off's slow corner takes the nominal wire capacitance times 1.12, and
+# detailed routes run longer than their estimates, so design repair keeps a
+# share of each slew and capacitance limit in hand.
+set slew_margin 15
+set cap_margin 15
 
 # CLOCK TREE
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

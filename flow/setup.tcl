@@ -11,13 +11,14 @@ foreach macro $macros {
     read_lef $macro_dir/lef/$macro.lef
 }
 
-# A run that writes one corner's timing model loads that corner alone.
+# A run that writes one corner's timing view loads that corner alone.
+set corners $flow_corners
 if {[info exists ::env(CORNER)]} {
-    set cell_libs [dict filter $cell_libs key $::env(CORNER)]
+    set corners [list $::env(CORNER)]
 }
-define_corners {*}[dict keys $cell_libs]
-dict for {corner lib} $cell_libs {
-    read_liberty -corner $corner $lib
+define_corners {*}$corners
+foreach corner $corners {
+    read_liberty -corner $corner [dict get $cell_libs $corner]
     foreach macro $macros {
         read_liberty -corner $corner $macro_dir/lib/${macro}_[dict get $macro_corners $corner].lib
     }
@@ -25,12 +26,15 @@ dict for {corner lib} $cell_libs {
 set_dont_use $dont_use
 
 # A constraint that matches nothing is only a warning of the timer, so the
-# flow stops on it here.
-proc read_constraints {} {
+# flow stops on it here. The timer may add a suggestion behind the message.
+proc read_constraints {{file ""}} {
     global func_sdc
-    with_output_to_variable messages {read_sdc $func_sdc}
+    if {$file eq ""} {
+        set file $func_sdc
+    }
+    with_output_to_variable messages {read_sdc $file}
     puts -nonewline $messages
-    if {[regexp -line {^\[WARNING STA-\d+\] .* not found\.$} $messages unmatched]} {
+    if {[regexp -line {^\[WARNING STA-\d+\] .* not found\..*$} $messages unmatched]} {
         error "constraints: $unmatched"
     }
 }
@@ -63,4 +67,24 @@ proc set_macro_hold_margin {margin} {
         }
     }
     set_clock_uncertainty -hold [expr {$hold_uncertainty + $margin}] $pins
+}
+
+# The grid check follows shapes alone, so a cell whose supply pin has lost its
+# net passes it. Each pin is therefore held to a net of its own kind.
+proc check_supply_pins {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set kind [$iterm getSigType]
+            if {$kind ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $kind} {
+                lappend open [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "supply: [llength $open] supply pins without a supply net, first [lrange $open 0 4]"
+    }
+    puts "supply: every supply pin is connected"
 }

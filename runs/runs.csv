@@ -4,3 +4,8 @@ pdn-rotated-macros,2026-12-20,f49d457,pdn,,,,,,,
 first-route,2026-12-20,f49d457,final,0.395,0.000,0.037,0,0,1538041,54668
 tie-and-port-cells,2026-12-20,f49d457,final,0.682,0.000,0.054,0,0,1541679,54969
 signoff-full1,2026-12-20,8a1991b,signoff,0.764,0.000,0.091,0,0,1541679,54969
+placement-checks,2026-12-20,7e1a75d,place,,,,,,,
+rtl-freeze-unlifted,2026-12-20,7e1a75d,final,0.437,0.000,0.030,0,0,1546081,55607
+rtl-freeze-lift-offtrack,2026-12-20,7e1a75d,final,0.412,0.000,0.073,0,1,1543421,55343
+rtl-freeze-no-margin,2026-12-20,7e1a75d,final,0.306,0.000,0.068,0,0,1546928,55666
+rtl-freeze,2026-12-20,7e1a75d,final,0.308,0.000,0.060,0,0,1544321,55631
