@@ -16,6 +16,7 @@ KIT_SRAM := $(KIT)/libs.ref/sg13g2_sram
 WITHDRAWN_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist
 MACRO_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C
 IMAGE := doc/images/placed.png
+ROUTED_IMAGE := doc/images/routed.png
 
 export DESIGN BUILD THREADS FUNC_SDC ECO_EDITS ECO_SPEF
 
@@ -135,6 +136,11 @@ $(BUILD)/final.gds: $(BUILD)/final.odb scripts/merge_gds.py
 	$(GDS_MERGE) -rd design_def=$(BUILD)/final.def -rd macros=$(BUILD)/kit/macros.txt -rd kit=$(KIT) -rd out=$@ \
 	    > $(BUILD)/logs/gds.log 2>&1
 
+$(ROUTED_IMAGE): $(BUILD)/final.odb flow/image.tcl
+	@mkdir -p $(dir $@)
+	DEF=$(BUILD)/final.def IMAGE=$@ $(PICTURE) flow/image.tcl > $(BUILD)/logs/image_routed.log 2>&1
+	@test -s $@
+
 # HAND-OFF VIEWS
 # The views folder holds the merged GDS beside the views. One session writes
 # the abstract, the netlist, the constraints and the parasitics of every
@@ -218,7 +224,7 @@ ci: model-check elaboration function place equivalence early check-floorplan tes
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: finish views $(IMAGE)
+signoff: finish views $(IMAGE) $(ROUTED_IMAGE)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in scan-shift fourstate hd check-floorplan elaboration; do \
