@@ -10,3 +10,4 @@ rtl-freeze-lift-offtrack,2026-12-20,7e1a75d,final,0.412,0.000,0.073,0,1,1543421,
 rtl-freeze-no-margin,2026-12-20,7e1a75d,final,0.306,0.000,0.068,0,0,1546928,55666
 rtl-freeze,2026-12-20,7e1a75d,final,0.308,0.000,0.060,0,0,1544321,55631
 signoff-final,2026-12-20,0c74f2f,signoff,0.842,0.000,0.102,0,0,1544321,55631
+cell-count,2026-12-20,8a1991b,synth,,,,,,,47593
