@@ -4,7 +4,9 @@ Edelweiss-MVP design review
 The plan was reviewed before any design work by reviewers who had no part in it and got only the requirements and
 the plan. They worked concrete cases through it and kept only faults they could show. Their findings are R1 to R13.
 A second review of the changed plan, against the same rules, found S1 to S4 in the field, configuration and reset
-rules. Every fix below is part of the Edelweiss-MVP plan and interface notes.
+rules. After the block had signed off with nine candidates, the range of ``CANDIDATES`` was reviewed again against
+the requirements, the plan and the built design, by reading, and V1 to V4 came out of it. Every fix below is part
+of the Edelweiss-MVP plan and interface notes.
 
 .. list-table::
    :header-rows: 1
@@ -20,9 +22,9 @@ rules. Every fix below is part of the Edelweiss-MVP plan and interface notes.
        then filters to (100,0) (sum 300 against 400) instead of (0,0) (400 against 500), and every L8 and L4 block
        below inherits it. A second L16 pass costs 1,840 cycles at 640x360, more than the spare.
      - serious
-     - ``CANDIDATES`` is 9 to 11. An elaboration check refuses other values.
-     - bench run +test=r1_median, the R1 check of the case generator, and an elaboration with ``CANDIDATES`` = 7,
-       which must fail
+     - The median keeps its nine lanes at every value of ``CANDIDATES`` (V1), so the window gives (0,0) at every
+       legal value.
+     - bench run +test=r1_median, the model's R1 checks and the case generator's R1 check at 7 to 11
    * - R2
      - At 640x360, step 1, the median of L16 row 0 reads ``est16_even`` in cycles 44 to 124 while the input writes
        L16 row 2 into it in cycles 80 to 120. In step 2 the input writes L8 row 1 into ``est8`` while row 0 is read.
@@ -135,6 +137,39 @@ rules. Every fix below is part of the Edelweiss-MVP plan and interface notes.
      - ``fld_start`` passes through three flops without reset, one more than the synchronizer, before the pending
        flag.
      - bench run +test=resets
+
+   * - V1
+     - The requirements set ``CANDIDATES`` by trial synthesis, nearest the estimate of about 31,000 cells, from 7
+       to 11. The plan refused 7 and 8 because the median shared the lanes (R1), so the block was sized at 9 with
+       46,893 cells, about 50% over.
+     - serious
+     - The resolver keeps max(9, ``CANDIDATES``) lanes, and only the weighed lanes have products. Trial synthesis
+       at 7, 8 and 9 picks the nearest value.
+     - the table of trial counts in the cell-count run record, and the elaboration check, which accepts 7 to 11
+       and refuses 6 and 12
+   * - V2
+     - At 7 the nine lanes keep 36 distance units, nine sums and 36 comparators. Only 30 of 72 multipliers go,
+       about 8,600 cells, so the block stays near 39,000 cells, not 31,000.
+     - serious
+     - The plan expects about 39,000 cells at 7 and 43,000 at 8, and the planned size is corrected to the measured
+       count. Folding the products over two cycles stays an area recovery for later.
+     - the trial counts with the resolver's own count, recorded with their commit
+   * - V3
+     - A model that takes the first N window slots drops SW and SE from the median at 7, and its L4 candidates are
+       own, parent, the four parent neighbors and one block above. For L4 block (2,3) with equal costs, own (40,0),
+       L8 (1,1), (0,1), (1,0), (1,2) at (0,0), and L8 (2,1) and the L4 blocks above at (40,0), the plan's seven
+       pick own and that model's seven pick the parent.
+     - serious
+     - Model, cases (each naming its ``CANDIDATES``) and RTL masks follow the lane table of the plan, with the
+       near neighbors chosen by the block's quadrant.
+     - the model's window checks (seen to fail on a planted set that ignores the quadrant), the V3 check in the
+       model's tests, the bench's full set of runs at 7, and a short run at every legal value
+   * - V4
+     - At the field's edges the near neighbor clamps onto the parent. At L4 (0,0) the seven would be own and three
+       copies of the parent.
+     - minor
+     - Where the near neighbor is clamped, the far neighbor on that axis takes its place.
+     - the ``edge`` case, whose field resolves differently without the rule, in bench run +test=edge
 
 Every cover named above has been run. The bench runs pass on the RTL, and on the synthesized and routed netlists
 in the sign-off's gate-level simulation. The elaboration check refuses 7, 8 and 12 candidates. The floorplan check

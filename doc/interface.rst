@@ -6,8 +6,9 @@ another, and is set up through APB registers. Field timing comes from two strobe
 every port and register, fully enough to verify the block from them. The data format, the stream order and the
 candidate rules are in the Edelweiss-MVP plan, sections Data, Stream order and Candidates.
 
-The top module ``edelweiss`` has one parameter, ``CANDIDATES`` (default 9). The values 10 and 11 are legal, and
-elaboration fails for any other value.
+The top module ``edelweiss`` has one parameter, ``CANDIDATES`` (default 7). The values 7 to 11 are
+legal, and elaboration fails for any other value. The parameter changes which candidates an L8 or L4 block weighs,
+and so the output field, but nothing else that is seen at the ports and registers.
 
 Ports
 -----

@@ -73,7 +73,8 @@ candidate windows:
 - The median window moves one column a block, so every block needs a new column of three L16 estimates (rows r-1, r
   and r+1). Rows r-1 and r+1 have the same parity and share a bank, which is then read in both cycles.
 - An L8 block's parent candidates use parent column c/2 in rows r/2-1, r/2 and r/2+1, and the parent row's
-  neighbours to the left and right. A new parent column is needed every two blocks, so res16 sees three reads in
+  neighbours to the left and right. All of them are read at every value of ``CANDIDATES``, and with 7 or 8 the
+  window keeps only the near ones. A new parent column is needed every two blocks, so res16 sees three reads in
   four cycles, spread over both banks. The same holds for res8 during the L4 rows.
 - During the L8 rows res8 gives one read of the row above and takes one write of the result. The two rows have
   different parity, so they lie in different banks.

@@ -3,7 +3,7 @@ Edelweiss-MVP plan
 
 Edelweiss-MVP cleans the motion vector field of our 1080p frame-rate converter. It takes the estimator's 16x16,
 8x8 and 4x4 vector fields (levels L16, L8 and L4), filters the L16 field with a 3x3 vector median, resolves every
-L8 block and then every L4 block from nine candidates, and sends the resolved L4 field to the frame interpolator.
+L8 block and then every L4 block from its candidates, and sends the resolved L4 field to the frame interpolator.
 One resolver does the work of all three levels.
 
 The block is one flat level, ``edelweiss``, on the IHP SG13G2 PDK with ten SRAM macros. The core clock ``clk``
@@ -160,73 +160,134 @@ the nearest block, and all weights are one.
      - SE
 
 An L8 or L4 block at row r and column c takes its candidates from its own level and from the coarser level P (L16
-for L8, L8 for L4). The index is also the priority.
+for L8, L8 for L4). The parameter ``CANDIDATES`` of ``edelweiss`` sets how many of them the resolver weighs, from 7
+to 11, and an elaboration check refuses any other value. The block is built with the legal value whose cell count
+comes nearest the estimate in trial synthesis of 7, 8 and 9 (see the size under Floorplan).
 
 .. list-table::
    :header-rows: 1
 
-   * - Index
-     - Candidate
+   * - Candidate
      - Source
-   * - 0
-     - own estimate
+   * - own estimate
      - estimate (r, c)
+   * - parent
+     - resolved P (r/2, c/2)
+   * - parent above, parent below
+     - resolved P (r/2-1, c/2) and (r/2+1, c/2)
+   * - parent left, parent right
+     - resolved P (r/2, c/2-1) and (r/2, c/2+1)
+   * - near vertical
+     - parent above if r is even, parent below if r is odd
+   * - near horizontal
+     - parent left if c is even, parent right if c is odd
+   * - above, above left, above right
+     - resolved (r-1, c), (r-1, c-1), (r-1, c+1)
+   * - second above left, second above right
+     - resolved (r-1, c-2), (r-1, c+2)
+
+The near neighbors are the parent's neighbors on the block's own sides, given by its quadrant in the parent. Where
+the near neighbor would be clamped onto the parent at the field's edge (parent row 0 for an upper-half block, the
+last parent row for a lower-half one, and the same for columns), the far neighbor on that axis takes its place.
+
+The resolver has max(9, ``CANDIDATES``) lanes. The lane number is also the priority.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - 7
+     - 8
+     - 9
+     - 10, 11
+   * - 0
+     - own
+     - own
+     - own
+     - own
    * - 1
      - parent
-     - resolved P (r/2, c/2)
+     - parent
+     - parent
+     - parent
    * - 2
+     - near vertical
      - parent above
-     - resolved P (r/2-1, c/2)
+     - parent above
+     - parent above
    * - 3
+     - near horizontal
      - parent below
-     - resolved P (r/2+1, c/2)
+     - parent below
+     - parent below
    * - 4
-     - parent left
-     - resolved P (r/2, c/2-1)
-   * - 5
-     - parent right
-     - resolved P (r/2, c/2+1)
-   * - 6
      - above
-     - resolved (r-1, c)
-   * - 7
+     - near horizontal
+     - parent left
+     - parent left
+   * - 5
      - above left
-     - resolved (r-1, c-1)
-   * - 8
+     - above
+     - parent right
+     - parent right
+   * - 6
      - above right
-     - resolved (r-1, c+1)
+     - above left
+     - above
+     - above
+   * - 7
+     - masked
+     - above right
+     - above left
+     - above left
+   * - 8
+     - masked
+     - masked
+     - above right
+     - above right
    * - 9
+     -
+     -
+     -
      - second above left
-     - resolved (r-1, c-2), only with ``CANDIDATES`` of 10 or 11
    * - 10
-     - second above right
-     - resolved (r-1, c+2), only with ``CANDIDATES`` of 11
+     -
+     -
+     -
+     - second above right (11 only)
+
+With 8 the far vertical neighbor is the one added back, because the three blocks above already look to both sides
+of the block and nothing else looks below it.
 
 Divisions round down. Coordinates outside a level are clamped to its range, and a clamped duplicate still counts as
-a candidate of its own. On row 0 of a level, candidates 6 and up are masked because no resolved row lies above. In
-the median, slots past 8 are masked. A masked candidate is never chosen and adds nothing to the other sums. The own
-estimate (or the center of the median) is never masked.
+a candidate of its own (the far-neighbor rule applies only to the near neighbors). Lanes at or past ``CANDIDATES``
+are masked in L8 and L4, and on row 0 of a level the lanes of the blocks above are masked too, because no resolved
+row lies above. In the median, lanes 9 and 10 are masked. A masked candidate is never chosen and adds nothing to
+the other sums. The own estimate (or the center of the median) is never masked.
 
-The parameter ``CANDIDATES`` of ``edelweiss`` is 9, and 10 or 11 are legal. An elaboration check refuses any other
-value. The requirements allow 7 and 8, but the median shares the resolver and needs all nine window positions.
-With seven, the window C=W=E=NW=(100,0), N=S=NE=SW=SE=(0,0) filters to (100,0) instead of (0,0), and every finer
-block below inherits the error.
+The median keeps all nine window positions at every value of ``CANDIDATES``. The window C=W=E=NW=(100,0),
+N=S=NE=SW=SE=(0,0) therefore filters to (0,0) at every value. A median of the first seven positions would give
+(100,0), and every finer block below would inherit the error.
 
 Resolver arithmetic
 -------------------
 
-For candidates i and j, the resolver computes:
+For lanes i and j, the resolver computes:
 
 - the distance d(i,j) = \|mvx_i - mvx_j\| + \|mvy_i - mvy_j\|, from 0 to 3070,
 - the weight w_j, which is 1 for the median and ``WEIGHT[cost_j[10:7]]`` (0 to 63) for L8 and L4,
 - the sum S_i of w_j d(i,j) over every unmasked j other than i.
 
-The winner is the unmasked candidate with the smallest sum, and equal sums go to the lower index. Distances are 12
-bits and weighted terms 18 bits (at most 63 x 3070 = 193,410). A sum has at most ten terms, 1,934,100 in all, so 21
-bits hold it and no stage wraps or saturates.
+The winner is the unmasked lane with the smallest sum, and equal sums go to the lower lane. Distances are 12 bits
+and weighted terms 18 bits (at most 63 x 3070 = 193,410). A sum has at most ten terms, 1,934,100 in all, so 21 bits
+hold it and no stage wraps or saturates.
 
-With nine candidates the resolver has 36 distance units, 72 weighted terms, nine sums of eight terms and a nine-way
-minimum. Eleven candidates take 55 distance units.
+Only the terms among the weighed lanes (below ``CANDIDATES``) are products, ``CANDIDATES`` x (``CANDIDATES`` - 1) of
+them: 42 at 7, 56 at 8 and 72 at 9. A lane at or past ``CANDIDATES`` has weight 1 in the median and is masked in L8
+and L4, and its own sum counts only in the median, where every weight is 1. The terms that involve such a lane are
+therefore distances gated by the mask, with no multiplier. With seven candidates the resolver has 36 distance
+units, 42 products, 30 gated distances, nine sums of eight terms and a nine-way minimum. Eleven candidates take 55
+distance units and 110 products.
 
 Units
 -----
