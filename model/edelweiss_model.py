@@ -5,7 +5,9 @@ LEVEL_L8 = 1
 LEVEL_L4 = 2
 
 DEFAULT_WEIGHTS = tuple(48 - 3 * k for k in range(16))
-CANDIDATE_COUNTS = (9, 10, 11)
+CANDIDATE_COUNTS = (7, 8, 9, 10, 11)
+BUILT_CANDIDATES = 7
+MEDIAN_SLOTS = 9
 SUM_WIDTH = 21
 
 StreamEntry = namedtuple("StreamEntry", "field_start level row_start data")
@@ -126,44 +128,66 @@ def pick(entries, present, weights=None):
 
 # CANDIDATE WINDOWS
 
-def median_window(row, column, size, candidates=9):
-    """est16 positions of the L16 window, None where a slot is masked."""
+def lane_count(candidates):
+    """The resolver's lanes: nine for the median at any value, more where more candidates are weighed."""
+    return max(MEDIAN_SLOTS, candidates)
+
+
+def median_window(row, column, size):
+    """est16 positions of the nine L16 window slots, clamped at the field edges."""
     width, height = size
     offsets = ((0, 0), (-1, 0), (1, 0), (0, -1), (0, 1), (-1, -1), (-1, 1), (1, -1), (1, 1))
-    window = []
-    for slot in range(candidates):
-        if slot >= len(offsets):
-            window.append(None)
-            continue
-        row_offset, column_offset = offsets[slot]
-        window.append((clamp(row + row_offset, 0, height - 1), clamp(column + column_offset, 0, width - 1)))
-    return window
+    return [(clamp(row + row_offset, 0, height - 1), clamp(column + column_offset, 0, width - 1))
+            for row_offset, column_offset in offsets]
 
 
-def fine_window(row, column, size, parent_size, candidates=9):
-    """Sources of the L8 or L4 candidates as (store, row, column), None where masked.
+def near_vertical(row, parent_row, parent_height):
+    """Parent row of the near vertical neighbor: above for an upper-half block, below for a lower-half one, and
+    the far one where the near one would clamp onto the parent."""
+    if row % 2 == 0:
+        return parent_row - 1 if parent_row > 0 else parent_row + 1
+    return parent_row + 1 if parent_row < parent_height - 1 else parent_row - 1
+
+
+def near_horizontal(column, parent_column, parent_width):
+    """Parent column of the near horizontal neighbor, chosen as near_vertical chooses rows."""
+    if column % 2 == 0:
+        return parent_column - 1 if parent_column > 0 else parent_column + 1
+    return parent_column + 1 if parent_column < parent_width - 1 else parent_column - 1
+
+
+def fine_window(row, column, size, parent_size, candidates=BUILT_CANDIDATES):
+    """Sources of the L8 or L4 lanes as (store, row, column), None where masked.
 
     store is "own" (this level's estimate), "parent" (the coarser level's resolved field) or "above"
-    (this level's resolved field).
+    (this level's resolved field). The list has one entry for each lane of the resolver.
     """
+    if candidates not in CANDIDATE_COUNTS:
+        raise ValueError(f"candidates {candidates} not supported")
     width, _ = size
     parent_width, parent_height = parent_size
+    if parent_width < 2 or parent_height < 2:
+        raise ValueError("the coarser level needs two blocks each way")
     parent_row = row // 2
     parent_column = column // 2
-    window = [
-        ("own", row, column),
-        ("parent", parent_row, parent_column),
-        ("parent", clamp(parent_row - 1, 0, parent_height - 1), parent_column),
-        ("parent", clamp(parent_row + 1, 0, parent_height - 1), parent_column),
-        ("parent", parent_row, clamp(parent_column - 1, 0, parent_width - 1)),
-        ("parent", parent_row, clamp(parent_column + 1, 0, parent_width - 1)),
-    ]
-    for column_offset in (0, -1, 1, -2, 2):
-        if row == 0:
-            window.append(None)
-        else:
-            window.append(("above", row - 1, clamp(column + column_offset, 0, width - 1)))
-    return window[:candidates]
+    own = ("own", row, column)
+    parent = ("parent", parent_row, parent_column)
+    parent_above = ("parent", clamp(parent_row - 1, 0, parent_height - 1), parent_column)
+    parent_below = ("parent", clamp(parent_row + 1, 0, parent_height - 1), parent_column)
+    parent_left = ("parent", parent_row, clamp(parent_column - 1, 0, parent_width - 1))
+    parent_right = ("parent", parent_row, clamp(parent_column + 1, 0, parent_width - 1))
+    vertical = ("parent", near_vertical(row, parent_row, parent_height), parent_column)
+    horizontal = ("parent", parent_row, near_horizontal(column, parent_column, parent_width))
+    above = [None if row == 0 else ("above", row - 1, clamp(column + offset, 0, width - 1))
+             for offset in (0, -1, 1, -2, 2)]
+
+    if candidates == 7:
+        window = [own, parent, vertical, horizontal] + above[:3]
+    elif candidates == 8:
+        window = [own, parent, parent_above, parent_below, horizontal] + above[:3]
+    else:
+        window = [own, parent, parent_above, parent_below, parent_left, parent_right] + above[:candidates - 6]
+    return window + [None] * (lane_count(candidates) - len(window))
 
 
 # FIELD RESOLUTION
@@ -172,14 +196,13 @@ class OrderError(Exception):
     pass
 
 
-def resolve_levels(field, weights=DEFAULT_WEIGHTS, candidates=9):
+def resolve_levels(field, weights=DEFAULT_WEIGHTS, candidates=BUILT_CANDIDATES):
     """Resolved fields of all three levels, computed row by row in the resolver's step order.
 
     Reading an estimate row that the stream has not yet sent, or a resolved row that the schedule has not yet
     resolved, raises OrderError.
     """
-    # Seven candidates are accepted only to show the median fault that rules them out.
-    if candidates not in CANDIDATE_COUNTS and candidates != 7:
+    if candidates not in CANDIDATE_COUNTS:
         raise ValueError(f"candidates {candidates} not supported")
     if len(weights) != 16 or any(not 0 <= weight <= 63 for weight in weights):
         raise ValueError("weights must be 16 values of 0..63")
@@ -204,9 +227,9 @@ def resolve_levels(field, weights=DEFAULT_WEIGHTS, candidates=9):
             out_row = []
             for column in range(width):
                 if level == LEVEL_L16:
-                    window = median_window(row, column, sizes[level], candidates)
-                    entries = [0 if slot is None else estimate(LEVEL_L16, *slot) for slot in window]
-                    winner = pick(entries, [slot is not None for slot in window])
+                    window = median_window(row, column, sizes[level])
+                    entries = [estimate(LEVEL_L16, *slot) for slot in window]
+                    winner = pick(entries, [True] * len(window))
                 else:
                     window = fine_window(row, column, sizes[level], sizes[level - 1], candidates)
                     entries = []
@@ -225,12 +248,12 @@ def resolve_levels(field, weights=DEFAULT_WEIGHTS, candidates=9):
     return resolved
 
 
-def resolve_field(field, weights=DEFAULT_WEIGHTS, candidates=9):
+def resolve_field(field, weights=DEFAULT_WEIGHTS, candidates=BUILT_CANDIDATES):
     """The resolved L4 field as a list of rows of 32-bit entries."""
     return resolve_levels(field, weights, candidates)[LEVEL_L4]
 
 
-def output_entries(field, weights=DEFAULT_WEIGHTS, candidates=9):
+def output_entries(field, weights=DEFAULT_WEIGHTS, candidates=BUILT_CANDIDATES):
     """Output blocks of one field in transfer order."""
     return [OutputEntry(column == 0, data)
             for row in resolve_field(field, weights, candidates)

@@ -106,60 +106,169 @@ def r1_field():
 
 
 def r1_demonstration(field):
+    """The median of the R1 window is (0, 0) at every legal CANDIDATES, since the median keeps its nine slots."""
     row, column = R1_BLOCK
     window = model.median_window(row, column, model.level_sizes(field.width, field.height)[0])
     entries = [field.estimates[model.LEVEL_L16][r][c] for r, c in window]
-    results = {}
-    for candidates in (9, 7):
-        present = [True] * candidates
-        sums = model.candidate_sums(entries[:candidates], present)
-        winner = model.pick(entries[:candidates], present)
-        vector = model.unpack_entry(entries[winner])[:2]
-        results[candidates] = vector
-        print(f"r1: L16 median at block {R1_BLOCK} with {candidates} candidates is {vector} "
-              f"(sums {sums}, winner slot {winner})")
-    assert results[9] == (0, 0), "nine-candidate median must be (0, 0)"
-    assert results[7] == (100, 0), "seven-candidate median must be (100, 0)"
+    sums = model.candidate_sums(entries, [True] * len(entries))
+    vector = model.unpack_entry(entries[model.pick(entries, [True] * len(entries))])[:2]
+    print(f"r1: L16 median at block {R1_BLOCK} is {vector} (sums {sums})")
+    assert vector == (0, 0), "the nine-slot median must be (0, 0)"
+    for candidates in model.CANDIDATE_COUNTS:
+        resolved = model.resolve_levels(field, candidates=candidates)
+        median = model.unpack_entry(resolved[model.LEVEL_L16][row][column])[:2]
+        assert median == (0, 0), f"the median at CANDIDATES {candidates} must be (0, 0), not {median}"
+    print(f"r1: (0, 0) at CANDIDATES {', '.join(str(value) for value in model.CANDIDATE_COUNTS)}")
 
-    nine = model.resolve_levels(field, candidates=9)
-    seven = model.resolve_levels(field, candidates=7)
-    assert nine[model.LEVEL_L16][row][column] != seven[model.LEVEL_L16][row][column]
-    under = [(r, c) for r in range(4 * row, 4 * row + 4) for c in range(4 * column, 4 * column + 4)]
-    changed = [(r, c) for r, c in under if nine[model.LEVEL_L4][r][c] != seven[model.LEVEL_L4][r][c]]
-    print(f"r1: {len(changed)} of the {len(under)} L4 blocks under it differ between 9 and 7 candidates")
-    assert changed, "the L4 output must show the median difference"
+
+# V3 QUADRANT CASE
+
+V3_BLOCK = (2, 3)
+V3_VECTOR = (40, 0)
+V3_COST = 40
+V3_WEIGHTS = model.DEFAULT_WEIGHTS[:15] + (0,)
+
+
+def v3_conditions(field, resolved):
+    """The review's case at L4 block (2, 3): own (40,0); L8 (1,1), (0,1), (1,0), (1,2) at (0,0); L8 (2,1) and
+    the L4 blocks above at (40,0)."""
+    l8 = resolved[model.LEVEL_L8]
+    l4 = resolved[model.LEVEL_L4]
+    vector = lambda entry: model.unpack_entry(entry)[:2]
+    row, column = V3_BLOCK
+    return (vector(field.estimates[model.LEVEL_L4][row][column]) == V3_VECTOR
+            and all(vector(l8[r][c]) == (0, 0) for r, c in ((1, 1), (0, 1), (1, 0), (1, 2)))
+            and vector(l8[2][1]) == V3_VECTOR
+            and all(vector(l4[row - 1][c]) == V3_VECTOR for c in (column - 1, column, column + 1)))
+
+
+def v3_field():
+    """A 16 x 8 field of (0,0) and (40,0) at cost 40, laid out so that the resolved levels meet the review's case.
+
+    Ties between equal weights decide most blocks, and they go to lane 0, the own estimate. L16 (0,0) alone has a
+    cost of weight zero, so that as the near vertical neighbor of L8 (2,1) it does not outvote the parent below it.
+    """
+    zero = model.pack_entry(0, 0, V3_COST)
+    forty = model.pack_entry(*V3_VECTOR, V3_COST)
+    light_zero = model.pack_entry(0, 0, 2040)
+    l16 = [[light_zero, zero, zero, zero],
+           [forty, forty, forty, forty]]
+    l8 = [[forty, zero, forty] + [zero] * 5,
+          [zero] * 8,
+          [forty] * 8,
+          [forty] * 8]
+    l4 = [[forty] * 16,
+          [forty] * 16,
+          [zero] * 3 + [forty] + [zero] * 12] + [[zero] * 16 for _ in range(5)]
+    field = model.Field(16, 8, [l16, l8, l4])
+    if not v3_conditions(field, model.resolve_levels(field, V3_WEIGHTS, candidates=7)):
+        raise RuntimeError("the V3 field does not meet the review's case")
+    return field
+
+
+def v3_demonstration(field):
+    """The plan's seven pick own (40,0). The first seven of the nine-candidate list would pick the parent."""
+    row, column = V3_BLOCK
+    sizes = model.level_sizes(field.width, field.height)
+    resolved = model.resolve_levels(field, V3_WEIGHTS, candidates=7)
+    window = model.fine_window(row, column, sizes[model.LEVEL_L4], sizes[model.LEVEL_L8], 7)
+    expected = [("own", 2, 3), ("parent", 1, 1), ("parent", 0, 1), ("parent", 1, 2),
+                ("above", 1, 3), ("above", 1, 2), ("above", 1, 4), None, None]
+    assert window == expected, f"V3 window {window}"
+    assert resolved[model.LEVEL_L4][row][column] == field.estimates[model.LEVEL_L4][row][column], \
+        "own (40,0) must win at seven candidates"
+    nine_list = model.fine_window(row, column, sizes[model.LEVEL_L4], sizes[model.LEVEL_L8], 9)[:7]
+    entries = []
+    for store, source_row, source_column in nine_list:
+        if store == "own":
+            entries.append(field.estimates[model.LEVEL_L4][source_row][source_column])
+        elif store == "parent":
+            entries.append(resolved[model.LEVEL_L8][source_row][source_column])
+        else:
+            entries.append(resolved[model.LEVEL_L4][source_row][source_column])
+    rejected = model.pick(entries, [True] * 7, V3_WEIGHTS)
+    assert rejected == 1, "the first seven of the nine-candidate list must pick the parent"
+    print(f"v3: L4 block {V3_BLOCK} takes own {V3_VECTOR} at seven candidates, the parent with the first seven "
+          f"of the nine-candidate list")
+
+
+# V4 EDGE CASE
+
+def edge_field():
+    """Vertical and horizontal gradients with outliers, so that blocks at the field's edges resolve differently
+    when a clamped near neighbor is kept instead of the far one."""
+    return synthetic_field(16, 8, 44)
+
+
+def edge_demonstration(field):
+    """Count the edge blocks whose result depends on the far neighbor standing in for a clamped near one."""
+    substituted = model.resolve_levels(field, candidates=7)
+    near_vertical = model.near_vertical
+    near_horizontal = model.near_horizontal
+    try:
+        model.near_vertical = lambda row, parent_row, height: \
+            model.clamp(parent_row - 1 if row % 2 == 0 else parent_row + 1, 0, height - 1)
+        model.near_horizontal = lambda column, parent_column, width: \
+            model.clamp(parent_column - 1 if column % 2 == 0 else parent_column + 1, 0, width - 1)
+        clamped = model.resolve_levels(field, candidates=7)
+    finally:
+        model.near_vertical = near_vertical
+        model.near_horizontal = near_horizontal
+    differences = {}
+    for level in (model.LEVEL_L8, model.LEVEL_L4):
+        differences[level] = sum(a != b for row_a, row_b in zip(substituted[level], clamped[level])
+                                 for a, b in zip(row_a, row_b))
+    print(f"edge: {differences[model.LEVEL_L8]} L8 and {differences[model.LEVEL_L4]} L4 blocks change when the far "
+          f"neighbor stands in for a clamped near one")
+    assert differences[model.LEVEL_L8] and differences[model.LEVEL_L4], "the edge case must show the substitution"
 
 
 # CASES
 
+# Each case is built for one value of CANDIDATES, which its configuration file names.
+BUILT = model.BUILT_CANDIDATES
+
+
 def workload_case():
-    return synthetic_field(160, 90, 360), WORKLOAD_WEIGHTS
+    return synthetic_field(160, 90, 360), WORKLOAD_WEIGHTS, BUILT
 
 
-def min_case():
-    return synthetic_field(16, 8, 16), model.DEFAULT_WEIGHTS
+def min_case(candidates=BUILT):
+    return synthetic_field(16, 8, 16), model.DEFAULT_WEIGHTS, candidates
 
 
 def odd_case():
-    return synthetic_field(37, 13, 37), random_weights(13)
+    return synthetic_field(37, 13, 37), random_weights(13), BUILT
 
 
 def r1_case():
     field = r1_field()
     r1_demonstration(field)
-    return field, model.DEFAULT_WEIGHTS
+    return field, model.DEFAULT_WEIGHTS, BUILT
+
+
+def v3_case():
+    field = v3_field()
+    v3_demonstration(field)
+    return field, V3_WEIGHTS, 7
+
+
+def edge_case():
+    field = edge_field()
+    edge_demonstration(field)
+    return field, model.DEFAULT_WEIGHTS, 7
 
 
 def geo_a_case():
-    return synthetic_field(24, 10, 24), model.DEFAULT_WEIGHTS
+    return synthetic_field(24, 10, 24), model.DEFAULT_WEIGHTS, BUILT
 
 
 def geo_b_case():
-    return synthetic_field(20, 9, 20), model.DEFAULT_WEIGHTS
+    return synthetic_field(20, 9, 20), model.DEFAULT_WEIGHTS, BUILT
 
 
 def hd_case():
-    return synthetic_field(480, 270, 1080), WORKLOAD_WEIGHTS
+    return synthetic_field(480, 270, 1080), WORKLOAD_WEIGHTS, BUILT
 
 
 CASES = {
@@ -167,24 +276,32 @@ CASES = {
     "min": min_case,
     "odd": odd_case,
     "r1": r1_case,
+    "v3": v3_case,
+    "edge": edge_case,
     "geo_a": geo_a_case,
     "geo_b": geo_b_case,
     "hd": hd_case,
 }
 
+# The smallest field at every other legal value, for the short runs of each build.
+for other in model.CANDIDATE_COUNTS:
+    if other != BUILT:
+        CASES[f"min_{other}"] = lambda candidates=other: min_case(candidates)
+
 
 def write_case(folder, name):
-    field, weights = CASES[name]()
+    field, weights, candidates = CASES[name]()
     inputs = model.stream_entries(field)
-    outputs = model.output_entries(field, weights)
-    config = [field.width, field.height, *weights, len(inputs), len(outputs)]
+    outputs = model.output_entries(field, weights, candidates)
+    config = [field.width, field.height, *weights, len(inputs), len(outputs), candidates]
     with open(os.path.join(folder, name + ".cfg"), "w") as handle:
         handle.writelines(f"{value:08x}\n" for value in config)
     with open(os.path.join(folder, name + ".in.hex"), "w") as handle:
         handle.writelines(f"{model.input_word(entry):09x}\n" for entry in inputs)
     with open(os.path.join(folder, name + ".out.hex"), "w") as handle:
         handle.writelines(f"{model.output_word(entry):09x}\n" for entry in outputs)
-    print(f"{name}: {field.width} x {field.height}, {len(inputs)} input and {len(outputs)} output entries")
+    print(f"{name}: {field.width} x {field.height}, CANDIDATES {candidates}, {len(inputs)} input and "
+          f"{len(outputs)} output entries")
 
 
 def case_files(folder):

@@ -87,31 +87,102 @@ sums = model.candidate_sums(far, [True] * 9, [63] * 16)
 expect("widest distance and sum", (sums[0], sums[1]), (8 * 63 * 3070, 63 * 3070))
 expect("widest pick", model.pick(far, [True] * 9, [63] * 16), 1)
 
-# CLAMPING AT EDGES, 16 x 8
+# MEDIAN WINDOW, 16 x 8
 
 l8 = (8, 4)
 l16 = (4, 2)
-expect("L8 corner window", model.fine_window(0, 0, l8, l16), [
-    ("own", 0, 0), ("parent", 0, 0), ("parent", 0, 0), ("parent", 1, 0), ("parent", 0, 0), ("parent", 0, 1),
-    None, None, None])
-expect("L8 far corner window", model.fine_window(3, 7, l8, l16, 11), [
-    ("own", 3, 7), ("parent", 1, 3), ("parent", 0, 3), ("parent", 1, 3), ("parent", 1, 2), ("parent", 1, 3),
-    ("above", 2, 7), ("above", 2, 6), ("above", 2, 7), ("above", 2, 5), ("above", 2, 7)])
-expect("L4 odd width parent", model.fine_window(5, 36, (37, 13), (19, 7))[1:6], [
-    ("parent", 2, 18), ("parent", 1, 18), ("parent", 3, 18), ("parent", 2, 17), ("parent", 2, 18)])
 expect("L16 corner window", model.median_window(0, 0, l16), [
     (0, 0), (0, 0), (1, 0), (0, 0), (0, 1), (0, 0), (0, 1), (1, 0), (1, 1)])
-expect("L16 slots past nine masked", model.median_window(1, 3, l16, 11)[8:], [(1, 3), None, None])
+expect("L16 window has nine slots", len(model.median_window(1, 3, l16)), 9)
+
+
+# CANDIDATE SETS
+# The expected windows are written out from the plan's table, so a wrong set in the model fails here.
+
+def check_sets():
+    """Return the names of the failed window checks."""
+    before = len(failures)
+    l4 = (16, 8)
+    expect("lanes at each value", [model.lane_count(n) for n in (7, 8, 9, 10, 11)], [9, 9, 9, 10, 11])
+    expect("L4 (2,3) at 7, upper right quadrant", model.fine_window(2, 3, l4, l8, 7), [
+        ("own", 2, 3), ("parent", 1, 1), ("parent", 0, 1), ("parent", 1, 2),
+        ("above", 1, 3), ("above", 1, 2), ("above", 1, 4), None, None])
+    expect("L4 (3,2) at 7, lower left quadrant", model.fine_window(3, 2, l4, l8, 7)[:4], [
+        ("own", 3, 2), ("parent", 1, 1), ("parent", 2, 1), ("parent", 1, 0)])
+    expect("L4 (0,0) at 7, both near neighbors clamped", model.fine_window(0, 0, l4, l8, 7), [
+        ("own", 0, 0), ("parent", 0, 0), ("parent", 1, 0), ("parent", 0, 1), None, None, None, None, None])
+    expect("L4 (7,15) at 7, far corner clamped", model.fine_window(7, 15, l4, l8, 7), [
+        ("own", 7, 15), ("parent", 3, 7), ("parent", 2, 7), ("parent", 3, 6),
+        ("above", 6, 15), ("above", 6, 14), ("above", 6, 15), None, None])
+    expect("L4 (5,36) at 7, odd width keeps the left neighbor", model.fine_window(5, 36, (37, 13), (19, 7), 7)[:4], [
+        ("own", 5, 36), ("parent", 2, 18), ("parent", 3, 18), ("parent", 2, 17)])
+    expect("L4 (2,3) at 8", model.fine_window(2, 3, l4, l8, 8), [
+        ("own", 2, 3), ("parent", 1, 1), ("parent", 0, 1), ("parent", 2, 1), ("parent", 1, 2),
+        ("above", 1, 3), ("above", 1, 2), ("above", 1, 4), None])
+    expect("L8 (0,0) at 8, vertical pair keeps its clamped copy", model.fine_window(0, 0, l8, l16, 8), [
+        ("own", 0, 0), ("parent", 0, 0), ("parent", 0, 0), ("parent", 1, 0), ("parent", 0, 1),
+        None, None, None, None])
+    expect("L8 (0,0) at 9", model.fine_window(0, 0, l8, l16, 9), [
+        ("own", 0, 0), ("parent", 0, 0), ("parent", 0, 0), ("parent", 1, 0), ("parent", 0, 0), ("parent", 0, 1),
+        None, None, None])
+    expect("L8 (3,7) at 11", model.fine_window(3, 7, l8, l16, 11), [
+        ("own", 3, 7), ("parent", 1, 3), ("parent", 0, 3), ("parent", 1, 3), ("parent", 1, 2), ("parent", 1, 3),
+        ("above", 2, 7), ("above", 2, 6), ("above", 2, 7), ("above", 2, 5), ("above", 2, 7)])
+    expect("L8 (1,4) at 10", model.fine_window(1, 4, l8, l16, 10)[6:], [
+        ("above", 0, 4), ("above", 0, 3), ("above", 0, 5), ("above", 0, 2)])
+    return failures[before:]
+
+
+set_failures = check_sets()
+
+
+# PLANTED WRONG SET
+# The window checks must fail when the model takes the near neighbors by position alone, as a set that ignores
+# the block's quadrant would.
+
+near_vertical = model.near_vertical
+near_horizontal = model.near_horizontal
+saved_failures = list(failures)
+model.near_vertical = lambda row, parent_row, height: model.clamp(parent_row - 1, 0, height - 1)
+model.near_horizontal = lambda column, parent_column, width: model.clamp(parent_column - 1, 0, width - 1)
+print("planted: the near neighbors ignore the quadrant")
+planted = check_sets()
+model.near_vertical = near_vertical
+model.near_horizontal = near_horizontal
+failures[:] = saved_failures
+expect("planted wrong set is caught", bool(planted), True)
+
+
+# V3 CASE
+# L4 block (2,3) at seven candidates with equal costs: own (40,0), the parent and its two near neighbors at (0,0),
+# the three blocks above at (40,0).
+
+forty = pack_entry(40, 0, 40)
+zero = pack_entry(0, 0, 40)
+v3 = [forty, zero, zero, zero, forty, forty, forty]
+expect("V3 sums", model.candidate_sums(v3, [True] * 7, model.DEFAULT_WEIGHTS),
+       [48 * 120, 48 * 160, 48 * 160, 48 * 160, 48 * 120, 48 * 120, 48 * 120])
+expect("V3 own wins", model.pick(v3, [True] * 7, model.DEFAULT_WEIGHTS), 0)
+nine_first_seven = [forty, zero, zero, forty, zero, zero, forty]
+expect("V3 first seven of nine pick the parent", model.pick(nine_first_seven, [True] * 7, model.DEFAULT_WEIGHTS), 1)
+
 
 # R1 WINDOW
+# The median keeps all nine slots at every value.
 
 hundred = pack_entry(100, 0, 0)
 zero = pack_entry(0, 0, 0)
 window = [hundred, zero, zero, hundred, hundred, hundred, zero, zero, zero]
 expect("R1 nine sums", model.candidate_sums(window, [True] * 9), [500, 400, 400, 500, 500, 500, 400, 400, 400])
 expect("R1 nine picks N", model.pick(window, [True] * 9), 1)
-expect("R1 seven sums", model.candidate_sums(window[:7], [True] * 7), [300, 400, 400, 300, 300, 300, 400])
-expect("R1 seven picks C", model.pick(window[:7], [True] * 7), 0)
+expect("R1 seven slots would pick C", model.pick(window[:7], [True] * 7), 0)
+for value in model.CANDIDATE_COUNTS:
+    field = model.Field(16, 12, [
+        [[hundred, zero, zero, zero], [hundred, hundred, hundred, zero], [zero, zero, zero, zero]],
+        [[zero] * 8 for _ in range(6)],
+        [[zero] * 16 for _ in range(12)]])
+    median = model.resolve_levels(field, candidates=value)[LEVEL_L16][1][1]
+    expect(f"R1 median at {value} candidates", model.unpack_entry(median)[:2], (0, 0))
 
 if failures:
     print(f"{len(failures)} check(s) failed")
