@@ -1,6 +1,6 @@
 // Motion vector field post-processor that filters the 16x16 field and resolves the 8x8 and 4x4 fields.
 module edelweiss #(
-  parameter int CANDIDATES = 9
+  parameter int CANDIDATES = 7
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -39,11 +39,13 @@ module edelweiss #(
   output logic [7:0]  scan_out
 );
 
-  // The L16 median uses all nine window positions, so fewer candidates are refused.
-  if ((CANDIDATES < 9) || (CANDIDATES > 11)) begin : g_candidates_check
-    $fatal(1, "edelweiss: CANDIDATES must be 9, 10 or 11");
+  // RANGE CHECK
+  if ((CANDIDATES < 7) || (CANDIDATES > 11)) begin : g_candidates_check
+    $fatal(1, "edelweiss: CANDIDATES must be 7 to 11");
   end
 
+  // The median keeps its nine lanes at any number of candidates.
+  localparam int LANES = (CANDIDATES > 9) ? CANDIDATES : 9;
   localparam int TAG_WIDTH = 14;
 
   assign scan_out = '0;
@@ -213,8 +215,8 @@ module edelweiss #(
 
   // ROW FETCH
   logic                        window_valid;
-  logic [CANDIDATES-1:0][31:0] window_entry;
-  logic [CANDIDATES-1:0]       window_present;
+  logic [LANES-1:0][31:0]      window_entry;
+  logic [LANES-1:0]            window_present;
   logic                        window_median;
   logic [TAG_WIDTH-1:0]        window_tag;
   logic                        pick_valid;

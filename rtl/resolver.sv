@@ -1,14 +1,15 @@
 // Weighted vector median over one candidate window.
 module resolver #(
   parameter int CANDIDATES = 9,
-  parameter int TAG_WIDTH = 32
+  parameter int TAG_WIDTH = 32,
+  localparam int LANES = (CANDIDATES > 9) ? CANDIDATES : 9
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
   input  logic                        window_valid,
-  input  logic [CANDIDATES-1:0][31:0] window_entry,
-  input  logic [CANDIDATES-1:0]       window_present,
+  input  logic [LANES-1:0][31:0]      window_entry,
+  input  logic [LANES-1:0]            window_present,
   input  logic                        window_median,
   input  logic [TAG_WIDTH-1:0]        window_tag,
   output logic [CANDIDATES-1:0][3:0]  weight_index,
@@ -19,20 +20,25 @@ module resolver #(
 );
 
   // SIZES
-  localparam int PAIRS = CANDIDATES * (CANDIDATES - 1) / 2;
-  localparam int OTHERS = CANDIDATES - 1;
+  // Lanes from CANDIDATES up serve the median alone, where every weight is one. Their
+  // terms are distances, gated by the lane's mask where a weighed lane sums them.
+  localparam int PAIRS = LANES * (LANES - 1) / 2;
+  localparam int OTHERS = LANES - 1;
+  localparam int PRODUCTS = CANDIDATES - 1;
+  localparam int MEDIAN_LANES = LANES - CANDIDATES;
   localparam int MAX_DISTANCE = 2047 + 1023;
   localparam int MAX_TERM = 63 * MAX_DISTANCE;
   localparam int DISTANCE_WIDTH = $clog2(MAX_DISTANCE + 1);
   localparam int TERM_WIDTH = $clog2(MAX_TERM + 1);
-  localparam int SUM_WIDTH = $clog2(OTHERS * MAX_TERM + 1);
+  localparam int SUM_WIDTH = $clog2(PRODUCTS * MAX_TERM + MEDIAN_LANES * MAX_DISTANCE + 1);
+  localparam int MEDIAN_SUM_WIDTH = $clog2(OTHERS * MAX_DISTANCE + 1);
 
   function automatic int pair_of(int first, int second);
     int low;
     int high;
     low = first < second ? first : second;
     high = first < second ? second : first;
-    return low * CANDIDATES - low * (low + 1) / 2 + high - low - 1;
+    return low * LANES - low * (low + 1) / 2 + high - low - 1;
   endfunction
 
   function automatic int other_of(int self, int slot);
@@ -102,8 +108,8 @@ module resolver #(
   // PAIRWISE DISTANCES
   logic [PAIRS-1:0][DISTANCE_WIDTH-1:0] distance_next;
 
-  for (genvar i = 0; i < CANDIDATES; i++) begin : g_row
-    for (genvar j = i + 1; j < CANDIDATES; j++) begin : g_pair
+  for (genvar i = 0; i < LANES; i++) begin : g_row
+    for (genvar j = i + 1; j < LANES; j++) begin : g_pair
       logic signed [11:0] x_delta;
       logic signed [10:0] y_delta;
       logic [10:0]        x_size;
@@ -120,8 +126,8 @@ module resolver #(
   // EDGE 3 REGISTERS
   logic [PAIRS-1:0][DISTANCE_WIDTH-1:0] distance;
   logic [CANDIDATES-1:0][5:0]           weight;
-  logic [CANDIDATES-1:0][31:0]          entry;
-  logic [CANDIDATES-1:0]                present;
+  logic [LANES-1:0][31:0]               entry;
+  logic [LANES-1:0]                     present;
   logic [TAG_WIDTH-1:0]                 tag;
 
   always_ff @(posedge distance_clk) begin
@@ -133,28 +139,31 @@ module resolver #(
   end
 
   // EDGE 4 REGISTERS
-  logic [CANDIDATES-1:0][OTHERS-1:0][TERM_WIDTH-1:0] term;
+  logic [CANDIDATES-1:0][PRODUCTS-1:0][TERM_WIDTH-1:0] term;
 
   always_ff @(posedge term_clk) begin
     for (int i = 0; i < CANDIDATES; i++)
-      for (int k = 0; k < OTHERS; k++)
+      for (int k = 0; k < PRODUCTS; k++)
         term[i][k] <= TERM_WIDTH'(weight[other_of(i, k)] * distance[pair_of(i, other_of(i, k))]);
   end
 
   // EDGE 5 REGISTERS
-  // Entries, mask and tag skip the edge 4 register, because a window arrives at most
-  // every second cycle and the edge 3 copy is still unchanged at edge 5.
+  // Entries, mask, tag and the median lanes' distances skip the edge 4 register,
+  // because a window arrives at most every second cycle and the edge 3 copy is
+  // still unchanged at edge 5.
   logic [CANDIDATES-1:0][SUM_WIDTH-1:0] sum;
-  logic [CANDIDATES-1:0][31:0]          sum_entry;
-  logic [CANDIDATES-1:0]                sum_present;
+  logic [LANES-1:0][31:0]               sum_entry;
+  logic [LANES-1:0]                     sum_present;
   logic [TAG_WIDTH-1:0]                 sum_tag;
   logic [CANDIDATES-1:0][SUM_WIDTH-1:0] sum_next;
 
   always_comb begin
     for (int i = 0; i < CANDIDATES; i++) begin
       sum_next[i] = '0;
-      for (int k = 0; k < OTHERS; k++)
+      for (int k = 0; k < PRODUCTS; k++)
         sum_next[i] = sum_next[i] + SUM_WIDTH'(term[i][k]);
+      for (int j = CANDIDATES; j < LANES; j++)
+        sum_next[i] = sum_next[i] + SUM_WIDTH'(distance[pair_of(i, j)] & {DISTANCE_WIDTH{present[j]}});
     end
   end
 
@@ -165,23 +174,47 @@ module resolver #(
     sum_tag <= tag;
   end
 
-  // MINIMUM SEARCH
-  logic [PAIRS-1:0]      lower_wins;
-  logic [CANDIDATES-1:0] winner;
+  // MEDIAN LANE SUMS
+  // A lane from CANDIDATES up is present only in the median, where all nine lanes
+  // are, so its sum adds every distance without a mask.
+  logic [LANES-1:0][SUM_WIDTH-1:0] lane_sum;
 
-  for (genvar i = 0; i < CANDIDATES; i++) begin : g_compare_row
-    for (genvar j = i + 1; j < CANDIDATES; j++) begin : g_compare
-      assign lower_wins[pair_of(i, j)] = sum[i] <= sum[j];
+  assign lane_sum[CANDIDATES-1:0] = sum;
+
+  for (genvar i = CANDIDATES; i < LANES; i++) begin : g_median_lane
+    logic [MEDIAN_SUM_WIDTH-1:0] median_sum_next;
+    logic [MEDIAN_SUM_WIDTH-1:0] median_sum;
+
+    always_comb begin
+      median_sum_next = '0;
+      for (int k = 0; k < OTHERS; k++)
+        median_sum_next = median_sum_next + MEDIAN_SUM_WIDTH'(distance[pair_of(i, other_of(i, k))]);
+    end
+
+    always_ff @(posedge sum_clk) begin
+      median_sum <= median_sum_next;
+    end
+
+    assign lane_sum[i] = SUM_WIDTH'(median_sum);
+  end
+
+  // MINIMUM SEARCH
+  logic [PAIRS-1:0] lower_wins;
+  logic [LANES-1:0] winner;
+
+  for (genvar i = 0; i < LANES; i++) begin : g_compare_row
+    for (genvar j = i + 1; j < LANES; j++) begin : g_compare
+      assign lower_wins[pair_of(i, j)] = lane_sum[i] <= lane_sum[j];
     end
   end
 
   always_comb begin
-    for (int i = 0; i < CANDIDATES; i++) begin
+    for (int i = 0; i < LANES; i++) begin
       winner[i] = sum_present[i];
       for (int j = 0; j < i; j++)
         if (sum_present[j] && lower_wins[pair_of(j, i)])
           winner[i] = 1'b0;
-      for (int j = i + 1; j < CANDIDATES; j++)
+      for (int j = i + 1; j < LANES; j++)
         if (sum_present[j] && !lower_wins[pair_of(i, j)])
           winner[i] = 1'b0;
     end
@@ -189,7 +222,7 @@ module resolver #(
 
   always_comb begin
     pick_entry = '0;
-    for (int i = 0; i < CANDIDATES; i++)
+    for (int i = 0; i < LANES; i++)
       pick_entry = pick_entry | (sum_entry[i] & {32{winner[i]}});
   end
 

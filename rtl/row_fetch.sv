@@ -1,7 +1,8 @@
 // Reads the row stores, builds each block's candidate window and writes the resolved stores.
 module row_fetch #(
   parameter int CANDIDATES = 9,
-  parameter int TAG_WIDTH = 14
+  parameter int TAG_WIDTH = 14,
+  localparam int LANES = (CANDIDATES > 9) ? CANDIDATES : 9
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -24,8 +25,8 @@ module row_fetch #(
   input  logic [31:0]                   store_data,
 
   output logic                          window_valid,
-  output logic [CANDIDATES-1:0][31:0]   window_entry,
-  output logic [CANDIDATES-1:0]         window_present,
+  output logic [LANES-1:0][31:0]        window_entry,
+  output logic [LANES-1:0]              window_present,
   output logic                          window_median,
   output logic [TAG_WIDTH-1:0]          window_tag,
 
@@ -414,30 +415,37 @@ module row_fetch #(
   end
 
   // WINDOW LOADS
-  localparam int ABOVE_COUNT = CANDIDATES - 6;
+  // The median keeps the nine lanes of C, N, S, W, E, NW, NE, SW, SE at every
+  // value. With seven or eight candidates, L8 and L4 keep the parent's right
+  // neighbour in lane 8, which they mask, and the left lane ends up with the near
+  // horizontal neighbour.
+  //
+  //   CANDIDATES  left  parent  right  vertical  above (r-1, c), c-1, c+1, c-2, c+2
+  //   7           3     1       8      2 (near)  4, 5, 6
+  //   8           4     1       8      2, 3      5, 6, 7
+  //   9 to 11     4     1       5      2, 3      6, 7, 8, 9, 10
+  localparam int LEFT_LANE = (CANDIDATES == 7) ? 3 : 4;
+  localparam int RIGHT_LANE = (CANDIDATES < 9) ? 8 : 5;
+  localparam int VERTICAL_LANES = (CANDIDATES == 7) ? 1 : 2;
+  localparam int ABOVE_LANE = (CANDIDATES < 9) ? CANDIDATES - 3 : 6;
+  localparam int BEHIND = (CANDIDATES > 9) ? 2 : 1;    // above-row columns left of the block
 
-  // Above-row candidate at position k, counted from the oldest column.
-  function automatic int above_slot(input int k);
-    int first;
-    first = (CANDIDATES == 9) ? 1 : 0;
-    case (k + first)
-      0: above_slot = 9;
-      1: above_slot = 7;
-      2: above_slot = 6;
-      3: above_slot = 8;
-      default: above_slot = 10;
-    endcase
+  // Lane of the above-row block at column c + offset.
+  function automatic int above_lane(input int offset);
+    return ABOVE_LANE + ((offset < 0) ? -2 * offset - 1 : 2 * offset);
   endfunction
+
+  logic [LANES-1:0]                window_load;
+  logic [LANES-1:0][31:0]          window_next;
+  logic [VERTICAL_LANES-1:0]       vertical_load;
+  logic [VERTICAL_LANES-1:0][31:0] vertical_next;
 
   // In the median the upper row shifts through NW, N, NE (5, 1, 6), the center
   // row through W, C, E (3, 0, 4) and the lower row through SW, S, SE (7, 2, 8).
-  // In L8 and L4 the center row shifts through the parent and its left and
-  // right neighbours (4, 1, 5), the upper and lower rows load the parent's
-  // vertical neighbours (2, 3), and the above row shifts through 9, 7, 6, 8, 10
-  // from the oldest column to the newest.
-  logic [CANDIDATES-1:0]       window_load;
-  logic [CANDIDATES-1:0][31:0] window_next;
-
+  // In L8 and L4 the center row shifts through the parent's left neighbour, the
+  // parent and its right neighbour, the upper and lower rows load the parent's
+  // vertical neighbours, and the above row shifts from the oldest column to the
+  // newest.
   always_comb begin
     window_load = '0;
     window_next = '0;
@@ -467,7 +475,7 @@ module row_fetch #(
         window_next[8] = incoming_lower;
       end
       if (load.clear_high) begin
-        for (int i = 9; i < CANDIDATES; i++) begin
+        for (int i = 9; i < LANES; i++) begin
           window_load[i] = 1'b1;
         end
       end
@@ -476,76 +484,135 @@ module row_fetch #(
         window_load[0] = 1'b1;
         window_next[0] = incoming_own;
       end
-      if (load.read_upper) begin
-        window_load[2] = 1'b1;
-        window_next[2] = incoming_upper;
-      end
-      if (load.read_lower) begin
-        window_load[3] = 1'b1;
-        window_next[3] = incoming_lower;
+      for (int v = 0; v < VERTICAL_LANES; v++) begin
+        if (vertical_load[v]) begin
+          window_load[2 + v] = 1'b1;
+          window_next[2 + v] = vertical_next[v];
+        end
       end
       if (load.read_center) begin
-        window_load[4] = 1'b1;
+        window_load[LEFT_LANE] = 1'b1;
         window_load[1] = 1'b1;
-        window_load[5] = 1'b1;
-        window_next[4] = load.fill ? incoming_center : window_entry[1];
-        window_next[1] = load.fill ? incoming_center : window_entry[5];
-        window_next[5] = incoming_center;
+        window_load[RIGHT_LANE] = 1'b1;
+        window_next[LEFT_LANE] = load.fill ? incoming_center : window_entry[1];
+        window_next[1] = load.fill ? incoming_center : window_entry[RIGHT_LANE];
+        window_next[RIGHT_LANE] = incoming_center;
       end
       if (load.read_above) begin
-        for (int i = 6; i < CANDIDATES; i++) begin
-          window_load[i] = 1'b1;
+        for (int offset = -BEHIND; offset <= AHEAD; offset++) begin
+          window_load[above_lane(offset)] = 1'b1;
         end
         if (load.above_fill) begin
-          for (int i = 6; i < CANDIDATES; i++) begin
-            window_next[i] = incoming_above;
+          for (int offset = -BEHIND; offset <= AHEAD; offset++) begin
+            window_next[above_lane(offset)] = incoming_above;
           end
         end else begin
-          for (int k = 0; k < ABOVE_COUNT - 1; k++) begin
-            window_next[above_slot(k)] = window_entry[above_slot(k + 1)];
+          for (int offset = -BEHIND; offset < AHEAD; offset++) begin
+            window_next[above_lane(offset)] = window_entry[above_lane(offset + 1)];
           end
-          window_next[above_slot(ABOVE_COUNT - 1)] = incoming_above;
+          window_next[above_lane(AHEAD)] = incoming_above;
         end
       end
       if (load.clear_above) begin
-        for (int i = 6; i < CANDIDATES; i++) begin
-          window_load[i] = 1'b1;
+        for (int offset = -BEHIND; offset <= AHEAD; offset++) begin
+          window_load[above_lane(offset)] = 1'b1;
         end
       end
     end
   end
 
-  // WINDOW REGISTERS
-  logic [CANDIDATES-1:0] window_clock;
+  // NEAR VERTICAL NEIGHBOUR
+  // An even row takes the parent above unless the row is 0, and an odd row the
+  // parent below unless that is clamped onto the parent, where the lower row
+  // shares the center's bank. The choice is fixed for the row and follows its
+  // reads to the load.
+  if (CANDIDATES == 7) begin : g_near_vertical
+    logic       near_upper;
+    logic [2:0] near_upper_stage;         // request, macro, pin
 
-  for (genvar i = 0; i < CANDIDATES; i++) begin : g_window
+    assign near_upper = row_bits[0] ? lower_first : above_present;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        near_upper_stage <= '0;
+      end else begin
+        near_upper_stage <= {near_upper_stage[1:0], near_upper};
+      end
+    end
+
+    assign vertical_load[0] = near_upper_stage[2] ? load.read_upper : load.read_lower;
+    assign vertical_next[0] = near_upper_stage[2] ? incoming_upper : incoming_lower;
+  end else begin : g_vertical_pair
+    assign vertical_load = {load.read_lower, load.read_upper};
+    assign vertical_next = {incoming_lower, incoming_upper};
+  end
+
+  // WINDOW REGISTERS
+  // With seven or eight candidates the left lane holds the near horizontal
+  // neighbour of L8 and L4, so no mux follows the registers. Column 0 takes the
+  // parent's right neighbour as it arrives, and an odd column copies it from the
+  // right lane at its last load, unless it is clamped onto the parent. The next
+  // even column no longer needs the left neighbour it overwrites.
+  logic [LANES-1:0] window_clock;
+
+  for (genvar i = 0; i < LANES; i++) begin : g_window
+    logic        enable;
+    logic [31:0] next;
+    logic [31:0] entry;
+
+    if ((CANDIDATES < 9) && (i == LEFT_LANE)) begin : g_near
+      logic       near_right;
+      logic [2:0] near_right_stage;       // request, macro, pin
+      logic       copy;
+
+      assign near_right = column[0] ? ({1'b0, column[8:1]} != parent_last) : (column == 9'd0);
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          near_right_stage <= '0;
+        end else begin
+          near_right_stage <= {near_right_stage[1:0], near_right};
+        end
+      end
+
+      assign copy = (load.level != LEVEL16) && load.block_end && near_right_stage[2];
+      assign enable = window_load[i] || copy;
+      assign next = copy ? (load.read_center ? incoming_center : window_entry[RIGHT_LANE]) : window_next[i];
+    end else begin : g_row
+      assign enable = window_load[i];
+      assign next = window_next[i];
+    end
+
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (window_load[i]),
+      .enable     (enable),
       .test_enable(scan_en),
       .gated_clk  (window_clock[i])
     );
 
-    logic [31:0] entry;
-
     always_ff @(posedge window_clock[i]) begin
-      entry <= window_next[i];
+      entry <= next;
     end
 
     assign window_entry[i] = entry;
   end
 
   // WINDOW STATUS
-  logic [CANDIDATES-1:0] present_median;
-  logic [CANDIDATES-1:0] present_first_row;
+  logic [LANES-1:0] present_median;
+  logic [LANES-1:0] present_fine;
+  logic [LANES-1:0] present_first_row;
 
   always_comb begin
     present_median = '0;
+    present_fine = '0;
     present_first_row = '0;
     for (int i = 0; i < 9; i++) begin
       present_median[i] = 1'b1;
     end
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < CANDIDATES; i++) begin
+      present_fine[i] = 1'b1;
+    end
+    for (int i = 0; i < ABOVE_LANE; i++) begin
       present_first_row[i] = 1'b1;
     end
   end
@@ -564,7 +631,7 @@ module row_fetch #(
         if (load.level == LEVEL16) begin
           window_present <= present_median;
         end else if (load.above_present) begin
-          window_present <= '1;
+          window_present <= present_fine;
         end else begin
           window_present <= present_first_row;
         end

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Elaborate the top at every CANDIDATES value and hold each to the legal range of 9 to 11."""
+"""Elaborate the top at every CANDIDATES value and hold each to the legal range of 7 to 11."""
 import json
 import os
 import subprocess
@@ -8,8 +8,8 @@ import tempfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-LEGAL = range(9, 12)
-TRIED = [7, 8, 9, 10, 11, 12]
+LEGAL = range(7, 12)
+TRIED = [6, 7, 8, 9, 10, 11, 12]
 MESSAGE = "CANDIDATES must be"
 
 MACROS = [
