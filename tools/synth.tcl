@@ -12,7 +12,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-read_rtl -top $::env(DESIGN) {*}$::env(RTL_FILES)
+set parameter_options {}
+foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend parameter_options -parameter $parameter
+}
+read_rtl -top $::env(DESIGN) {*}$parameter_options {*}$::env(RTL_FILES)
 link_design $::env(DESIGN)
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
 

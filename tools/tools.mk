@@ -9,7 +9,7 @@ define synthesize
 	SLOW_LIBS="$(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $$(sed 's|.*|$(BUILD)/kit/lib/&_slow_1p08V_125C.lib|' $(BUILD)/kit/macros.txt)" \
 	TECH_LEF=$(KIT_CELLS)/lef/sg13g2_tech.lef CELL_LEF=$(KIT_CELLS)/lef/sg13g2_stdcell.lef \
 	DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2" \
-	RTL_FILES="$(RTL)" SDC_FILE=$(FUNC_SDC) SDC_HELPER_DIR=/opt/signoff \
+	RTL_FILES="$(RTL)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SDC_FILE=$(FUNC_SDC) SDC_HELPER_DIR=/opt/signoff \
 	NETLIST=$@ REPORTS=$(BUILD)/reports STAGES=$(BUILD)/stages \
 	gatesyn $(SYNTH_SCRIPT) > $(BUILD)/logs/synth.log 2>&1
 endef
