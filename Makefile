@@ -9,6 +9,7 @@ DESIGN := edelweiss
 BUILD := build/$(DESIGN)
 THREADS ?= 8
 RTL ?= $(sort $(wildcard rtl/*.sv))
+SYNTH_PARAMETERS ?=
 FUNC_SDC ?= constraints/edelweiss_func.sdc
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 KIT := $(PDK_ROOT)/ihp-sg13g2
@@ -27,7 +28,7 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 GDS_MERGE = klayout -zz -r scripts/merge_gds.py
 FLOW_COMMON = flow/setup.tcl flow/report.tcl flow/settings.tcl@DESIGN flow/settings.tcl@KIT $(BUILD)/kit/macros.txt $(FUNC_SDC)
 
-.PHONY: all setup synth floorplan pdn place cts groute route finish views eco sim equivalence function early \
+.PHONY: all setup synth trial floorplan pdn place cts groute route finish views eco sim equivalence function early \
     check-floorplan test-check-floorplan scan-shift fourstate hd elaboration model-check feed-points ci signoff \
     clean FORCE
 .DELETE_ON_ERROR:
@@ -57,10 +58,26 @@ $(BUILD)/kit/macros.txt: FORCE
 synth: $(BUILD)/synth.v
 
 $(BUILD)/synth.stamp: FORCE $(BUILD)/kit/macros.txt
-	@$(STAMP) $@ $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) $(BUILD)/kit/macros.txt THREADS=$(THREADS)
+	@$(STAMP) $@ $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) $(BUILD)/kit/macros.txt THREADS=$(THREADS) \
+	    "SYNTH_PARAMETERS=$(SYNTH_PARAMETERS)"
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	$(synthesize)
+
+# TRIAL SYNTHESIS
+# The whole design and the resolver alone, synthesized by the flow's script
+# at each value of CANDIDATES that the trial compares. The counts go to
+# runs/cell-count.rst by hand, with the commit.
+TRIAL_VALUES ?= 7 8 9
+TRIAL := $(BUILD)/trial
+
+trial:
+	@for value in $(TRIAL_VALUES); do \
+	    $(MAKE) --no-print-directory synth BUILD=$(TRIAL)/edelweiss_$$value SYNTH_PARAMETERS=CANDIDATES=$$value || exit 1; \
+	    $(MAKE) --no-print-directory synth BUILD=$(TRIAL)/resolver_$$value DESIGN=resolver \
+	        FUNC_SDC=constraints/resolver_trial.sdc SYNTH_PARAMETERS=CANDIDATES=$$value || exit 1; \
+	done
+	python3 scripts/trial_counts.py $(TRIAL) $(TRIAL_VALUES)
 
 # FLOORPLAN
 floorplan: $(BUILD)/floorplan.odb

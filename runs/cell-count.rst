@@ -1,26 +1,36 @@
 Cell count and the number of candidates
 =======================================
 
-The specification estimates about 31,000 cells and lets ``CANDIDATES`` take 9 to 11 after trial synthesis, at the
-same rate. We synthesized the whole RTL at the slow corner once for each value, with the same script and
-libraries as the flow but a scratch constraint file, and counted the cells of the netlist.
+The specification estimates about 31,000 cells and lets ``CANDIDATES`` take 7 to 11 at the same rate, set by
+trial synthesis to the legal value whose count comes nearest the estimate. The first build used 9, because the
+median then shared the resolver's lanes and needed all nine (design review R1). Since the resolver keeps nine lanes
+at any value (V1), 7 and 8 are legal too.
 
-===========  ========  =========  ======================
-CANDIDATES   cells     registers  resolver cells
-===========  ========  =========  ======================
-9            46,893    4,727      38,023
-10           57,385    5,289
-11           68,066    5,892
-===========  ========  =========  ======================
+We ran ``make trial`` on the RTL of commit e6bd26f (nine lanes, products only among the weighed lanes). It
+synthesizes the whole design with the flow's own script and functional constraints at 7, 8 and 9, and the resolver
+alone with a clock-only constraint file, and counts the cells of each netlist (``scripts/trial_counts.py``).
+Registers are every flop and latch cell, and the ten macros are counted among the cells.
 
-Nine candidates come nearest to 31,000, and eleven would exceed the limits' ceiling of 62,000. The block is built
-with nine. The first synthesis of the flow with the project's constraints then gave 47,593 cells (45,238 without
-buffers), and the synthesis of the frozen RTL gives 47,557.
+.. code-block:: text
 
-The estimate was low because of the resolver. Its 72 weighted terms (a 12-bit distance times a 6-bit weight each)
-and the nine 21-bit sums take 38,000 cells, against about 9,000 for the rest of the block. A variant that adds the
-terms in groups of four in the same stage as the products saved 1,600 cells and 936 flops in a trial synthesis of
-the resolver alone, with 2.3 ns of logic slack. It was not adopted, since the block met timing and routed at 50%
-without it.
+   CANDIDATES    cells  registers  resolver cells
+            7   36,967      4,234          27,690
+            8   42,019      4,495          32,984
+            9   47,567      4,792          37,870
 
-The per-value counts come from trial runs whose netlists were not kept. Only the flow's count is rebuilt by make.
+Seven comes nearest the estimate and is the built value. The step of about 5,300 cells from one value to the next
+is the resolver's multipliers (14 and 16 products more) and the window and term registers that go with them.
+Nine gives the same 47,567 cells as the committed RTL before the change, so the lanes added for the median cost
+nothing at 9.
+
+The block stays about 6,000 cells above the estimate at 7. The resolver alone is 27,690 cells: its 36 distance
+units, 42 products of a 12-bit distance and a 6-bit weight, nine 21-bit sums and 36 comparators. The plan's size is
+corrected to the measured count, and nothing was added or taken away to reach the estimate. Folding the products
+over two cycles, which the one-block-every-two-cycles rate would allow, is left as an area recovery for later.
+
+Earlier figures
+---------------
+
+The first trial, on the RTL that refused values below 9, gave 46,893 cells at 9, 57,385 at 10 and 68,066 at 11,
+with a scratch constraint file. Eleven would have exceeded the limits' ceiling of 62,000 cells. Those netlists were
+not kept.
