@@ -19,6 +19,10 @@ define layout
 	laypnr -exit flow/$(1).tcl > $(BUILD)/logs/$(1)$(2).log 2>&1
 endef
 
+# The views check runs its own sessions with the command from the environment.
+LAYOUT_SESSION := laypnr -exit
+export LAYOUT_SESSION
+
 # SIMULATION
 SIM_TOP ?= edelweiss_tb
 TEST ?= workload
