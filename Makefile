@@ -29,7 +29,7 @@ GDS_MERGE = klayout -zz -r scripts/merge_gds.py
 FLOW_COMMON = flow/setup.tcl flow/report.tcl flow/settings.tcl@DESIGN flow/settings.tcl@KIT $(BUILD)/kit/macros.txt $(FUNC_SDC)
 
 .PHONY: all setup synth trial floorplan pdn place cts groute route finish views eco sim equivalence function early \
-    check-floorplan test-check-floorplan scan-shift fourstate hd elaboration model-check feed-points ci signoff \
+    check-floorplan test-check-floorplan check-views test-check-views scan-shift fourstate hd elaboration model-check feed-points ci signoff \
     clean FORCE
 .DELETE_ON_ERROR:
 
@@ -209,6 +209,12 @@ check-floorplan: $(BUILD)/place.odb
 
 test-check-floorplan: $(BUILD)/place.odb
 	python3 tests/check_floorplan/faults.py --def $(BUILD)/place.def
+
+check-views: views
+	python3 tests/views/check_views.py --build $(BUILD) --work $(BUILD)/views_check
+
+test-check-views: views
+	python3 tests/views/check_views.py --build $(BUILD) --work $(BUILD)/views_check --faults
 
 fourstate:
 	python3 tests/fourstate/fourstate.py --work $(BUILD)/fourstate

@@ -18,5 +18,30 @@ set ::clock_tree_built 1
 read_constraints $model_sdc
 set_propagated_clock [all_clocks]
 
+# CROSSINGS
+# The model carries no exception that ends on a clock, so the bound on the clk
+# to pclk crossing would turn into setup and hold checks of scan_en against
+# pclk. Its pclk loads are scan enables that scan_en alone drives, so their
+# checks are disabled here instead, and the crossing stays bounded inside the
+# block.
+set crossing_loads {}
+foreach path [find_timing_paths -from [get_ports scan_en] -to [get_clocks pclk] -path_delay max \
+        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend crossing_loads [get_property $path endpoint]
+}
+foreach pin $crossing_loads {
+    set sources [lmap source [get_fanin -to $pin -startpoints_only] { get_full_name $source }]
+    if {$sources ne "scan_en"} {
+        error "timing model: [get_full_name $pin] in the pclk domain is driven from $sources, not scan_en alone"
+    }
+}
+foreach pin $crossing_loads {
+    set cell [get_property $pin instance]
+    foreach clock_pin [get_pins -of_objects $cell -filter "is_clock && direction == input"] {
+        set_disable_timing -from [get_property $clock_pin name] -to [get_property $pin name] $cell
+    }
+}
+puts "timing model: [llength $crossing_loads] pclk loads of scan_en left out of its checks"
+
 # MODEL
 write_timing_model -corner $corner -library_name ${design}_$corner $views/${design}_$corner.lib
