@@ -29,7 +29,7 @@ GDS_MERGE = klayout -zz -r scripts/merge_gds.py
 FLOW_COMMON = flow/setup.tcl flow/report.tcl flow/settings.tcl@DESIGN flow/settings.tcl@KIT $(BUILD)/kit/macros.txt $(FUNC_SDC)
 
 .PHONY: all setup synth trial floorplan pdn place cts groute route finish views eco sim equivalence function early \
-    check-floorplan test-check-floorplan check-views test-check-views scan-shift fourstate hd elaboration model-check feed-points ci signoff \
+    check-floorplan test-check-floorplan check-views test-check-views scan-shift fourstate hd elaboration candidates model-check feed-points ci signoff \
     clean FORCE
 .DELETE_ON_ERROR:
 
@@ -204,6 +204,9 @@ model-check:
 elaboration:
 	python3 tests/elaboration/check_candidates.py
 
+candidates:
+	python3 tests/candidates/short_runs.py --work $(BUILD)/candidates
+
 check-floorplan: $(BUILD)/place.odb
 	PLACED_DEF=$(BUILD)/place.def openroad -no_init -exit scripts/check_floorplan.tcl
 
@@ -240,7 +243,7 @@ early: $(BUILD)/place.odb
 feed-points: $(BUILD)/final.odb
 	python3 scripts/power_sources.py $(BUILD)/final.def signoff/$(DESIGN).power.toml
 
-ci: model-check elaboration function place equivalence early check-floorplan test-check-floorplan fourstate
+ci: model-check elaboration candidates function place equivalence early check-floorplan test-check-floorplan fourstate
 
 # The own checks run whatever the command's verdict, and make fails if any
 # of them or the command fails. SIGNOFF_FLAGS=--record renews the figures in
@@ -250,7 +253,7 @@ SIGNOFF_FLAGS ?=
 signoff: finish views $(IMAGE) $(ROUTED_IMAGE)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	for check in scan-shift fourstate hd check-floorplan elaboration; do \
+	for check in scan-shift fourstate hd check-floorplan check-views elaboration candidates; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -195,32 +195,37 @@ def v3_demonstration(field):
 # V4 EDGE CASE
 
 def edge_field():
-    """Vertical and horizontal gradients with outliers, so that blocks at the field's edges resolve differently
-    when a clamped near neighbor is kept instead of the far one."""
-    return synthetic_field(16, 8, 44)
+    """Gradients with outliers in the smallest field, where most blocks lie at an edge of their level."""
+    return synthetic_field(16, 8, 40)
 
 
-def edge_demonstration(field):
-    """Count the edge blocks whose result depends on the far neighbor standing in for a clamped near one."""
+def changed_blocks(field, keep_vertical, keep_horizontal):
+    """L8 and L4 blocks that resolve differently when a clamped near neighbor is kept on the named axes."""
     substituted = model.resolve_levels(field, candidates=7)
     near_vertical = model.near_vertical
     near_horizontal = model.near_horizontal
     try:
-        model.near_vertical = lambda row, parent_row, height: \
-            model.clamp(parent_row - 1 if row % 2 == 0 else parent_row + 1, 0, height - 1)
-        model.near_horizontal = lambda column, parent_column, width: \
-            model.clamp(parent_column - 1 if column % 2 == 0 else parent_column + 1, 0, width - 1)
+        if keep_vertical:
+            model.near_vertical = lambda row, parent_row, height: \
+                model.clamp(parent_row - 1 if row % 2 == 0 else parent_row + 1, 0, height - 1)
+        if keep_horizontal:
+            model.near_horizontal = lambda column, parent_column, width: \
+                model.clamp(parent_column - 1 if column % 2 == 0 else parent_column + 1, 0, width - 1)
         clamped = model.resolve_levels(field, candidates=7)
     finally:
         model.near_vertical = near_vertical
         model.near_horizontal = near_horizontal
-    differences = {}
-    for level in (model.LEVEL_L8, model.LEVEL_L4):
-        differences[level] = sum(a != b for row_a, row_b in zip(substituted[level], clamped[level])
-                                 for a, b in zip(row_a, row_b))
-    print(f"edge: {differences[model.LEVEL_L8]} L8 and {differences[model.LEVEL_L4]} L4 blocks change when the far "
-          f"neighbor stands in for a clamped near one")
-    assert differences[model.LEVEL_L8] and differences[model.LEVEL_L4], "the edge case must show the substitution"
+    return sum(a != b for level in (model.LEVEL_L8, model.LEVEL_L4)
+               for row_a, row_b in zip(substituted[level], clamped[level]) for a, b in zip(row_a, row_b))
+
+
+def edge_demonstration(field):
+    """Each axis's far-neighbor rule must change some blocks on its own."""
+    vertical = changed_blocks(field, True, False)
+    horizontal = changed_blocks(field, False, True)
+    print(f"edge: {vertical} blocks change if the clamped vertical neighbor is kept, {horizontal} if the clamped "
+          f"horizontal one is")
+    assert vertical and horizontal, "the edge case must show the far-neighbor rule on both axes"
 
 
 # CASES
@@ -233,8 +238,8 @@ def workload_case():
     return synthetic_field(160, 90, 360), WORKLOAD_WEIGHTS, BUILT
 
 
-def min_case(candidates=BUILT):
-    return synthetic_field(16, 8, 16), model.DEFAULT_WEIGHTS, candidates
+def min_case():
+    return synthetic_field(16, 8, 16), model.DEFAULT_WEIGHTS, BUILT
 
 
 def odd_case():
@@ -253,10 +258,11 @@ def v3_case():
     return field, V3_WEIGHTS, 7
 
 
-def edge_case():
+def edge_case(candidates=7):
     field = edge_field()
-    edge_demonstration(field)
-    return field, model.DEFAULT_WEIGHTS, 7
+    if candidates == 7:
+        edge_demonstration(field)
+    return field, model.DEFAULT_WEIGHTS, candidates
 
 
 def geo_a_case():
@@ -283,10 +289,10 @@ CASES = {
     "hd": hd_case,
 }
 
-# The smallest field at every other legal value, for the short runs of each build.
+# The edge field at every other legal value, for the short runs of each build.
 for other in model.CANDIDATE_COUNTS:
     if other != BUILT:
-        CASES[f"min_{other}"] = lambda candidates=other: min_case(candidates)
+        CASES[f"edge_{other}"] = lambda candidates=other: edge_case(candidates)
 
 
 def write_case(folder, name):

@@ -1,6 +1,8 @@
 `timescale 1ns / 1ps
 
-module edelweiss_tb;
+module edelweiss_tb #(
+  parameter int CANDIDATES = 7            // the value the design is built with, which the cases must match
+);
 
   import edelweiss_tb_pkg::*;
 
@@ -587,6 +589,10 @@ module edelweiss_tb;
     for (int i = 0; i < CFG_LINES; i++) begin
       if (config_buffer[i] === '1 || $isunknown(config_buffer[i])) fail($sformatf("%s line %0d is missing", path, i));
       case_config[slot * CFG_LINES + i] = config_buffer[i];
+    end
+
+    if (int'(config_buffer[CFG_CANDIDATES]) != CANDIDATES) begin
+      fail($sformatf("%s is made for CANDIDATES %0d, the bench is set for %0d", path, config_buffer[CFG_CANDIDATES], CANDIDATES));
     end
 
     // Geometry and counts must agree with the stream order.
@@ -1354,10 +1360,13 @@ module edelweiss_tb;
     run_field(0, 4);
   endtask
 
-  // TEST: R1 MEDIAN
-  task automatic test_r1_median();
-    configure(0);
-    run_field(0, 1);
+  // TEST: REVIEW CASES
+  // The R1 median, V3 and V4 edge cases, one field each with its own configuration.
+  task automatic test_review();
+    for (int slot = 0; slot < 3; slot++) begin
+      configure(slot);
+      run_field(slot, slot + 1);
+    end
   endtask
 
   // TEST: ABORT RECOVERY
@@ -1459,7 +1468,9 @@ module edelweiss_tb;
   // RUN
   initial begin : run
     string names [SLOTS];
+    string min_case;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("case=%s", min_case)) min_case = "min";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.4175;
     known_controls = $test$plusargs("known_controls");
@@ -1548,8 +1559,8 @@ module edelweiss_tb;
       "apb": names = '{"odd", "min", ""};
       "fields": names = '{"min", "odd", ""};
       "geometry": names = '{"geo_a", "geo_b", "odd"};
-      "r1_median": names = '{"r1", "", ""};
-      "min": names = '{"min", "", ""};
+      "review": names = '{"r1", "v3", "edge"};
+      "min": names = '{min_case, "", ""};
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     foreach (names[slot]) begin
@@ -1616,10 +1627,10 @@ module edelweiss_tb;
     end
   end
 
-  initial begin : r1_median_run
+  initial begin : review_run
     @(test_start);
-    if (test_name == "r1_median") begin
-      test_r1_median();
+    if (test_name == "review") begin
+      test_review();
       pass();
     end
   end

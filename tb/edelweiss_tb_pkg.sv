@@ -21,12 +21,13 @@ package edelweiss_tb_pkg;
   localparam logic [31:0] SHORT_FIELD = 32'h10;
 
   // CASE FILE LAYOUT
-  localparam int CFG_LINES = 20;
+  localparam int CFG_LINES = 21;
   localparam int CFG_WIDTH = 0;
   localparam int CFG_HEIGHT = 1;
   localparam int CFG_WEIGHT = 2;
   localparam int CFG_INPUT_COUNT = 18;
   localparam int CFG_OUTPUT_COUNT = 19;
+  localparam int CFG_CANDIDATES = 20;
 
   // SOURCE AND SINK MODES
   typedef enum int {
