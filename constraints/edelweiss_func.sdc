@@ -89,9 +89,14 @@ set_input_delay {*}$apb -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb -max [expr {0.5 * $pclk_period}] [get_ports {scan_out[7]}]
 set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[7]}]
 
-# scan_en is timed against clk alone. Its loads in the pclk domain fall under the crossing bound below.
+# scan_en is timed against clk. In layout, where it is free, its loads in the pclk domain are bounded like
+# test_mode by one pclk period, since scan_en changes only between modes and the shift constraints time it
+# against both clocks at the shift period.
 set_input_delay {*}$core -max [expr {0.5 * $clk_period}] [get_ports scan_en]
 set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+if {![info exists ::SIGNOFF_MODE]} {
+    set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk] $pclk_period
+}
 
 # RESETS
 

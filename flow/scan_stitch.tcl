@@ -41,13 +41,30 @@ foreach {source target} {clk pclk pclk clk} {
         }
     }
 }
+# Synthesis may have buffered or inverted a tie cell's net, so the trace goes
+# back through buffers and inverters to the cell that sets the value.
+proc tied_net {net} {
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return 1
+        }
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
 foreach clock {clk pclk} {
     foreach entry [dict get $flops $clock] {
         set inst [lindex $entry 0]
-        set net [[$inst findITerm D] getNet]
-        if {$net eq "NULL"} continue
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        if {[tied_net [[$inst findITerm D] getNet]]} {
             dict set first_stages [$inst getName] 1
         }
     }
