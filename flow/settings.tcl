@@ -22,12 +22,13 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # FLOORPLAN
 set site CoreSite
-# The outline is frozen at RTL freeze: (macro area + cell area that sign-off
-# measured on the last routed layout before it) / 0.50 at 1.6:1, that is
-# (747,204 + 794,475) um2 / 0.50 = 3,083,358 um2, rounded to whole sites and
+# The outline is frozen at RTL freeze: (macro area + routed cell area) / 0.50
+# at 1.6:1. The cell area is that of every standard cell but the fill cells in
+# the routed layout of the last run before the freeze (seven candidates),
+# (747,204 + 658,266) um2 / 0.50 = 2,810,940 um2, rounded to whole sites and
 # rows.
-set core_width 2220.96
-set core_height 1387.26
+set core_width 2120.64
+set core_height 1326.78
 set core_margin 20
 set macro_halo 10
 set pin_edge_keepout 20
