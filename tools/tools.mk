@@ -66,3 +66,41 @@ define prove
 	    "report_json: report.json" "log_file: eq.log" > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > $(realpath $(BUILD))/logs/eqcheck.log 2>&1
 endef
+
+# REGISTER POINTS
+# Every register bit becomes an output port of the reference and of a copy of
+# the netlist, so that the checker compares it as a point. The stages' hints
+# are left out, since this proof needs none and takes less than half the time
+# without them.
+POINTS_NETLIST ?= $(BUILD)/final.v
+POINTS_DIR ?= $(realpath $(BUILD))/eq_points
+POINTS_UNITS ?=
+POINTS_BUDGET_S ?= 600
+REGISTER_POINTS := python3 tools/register_points.py
+
+define prove_points
+	@test -s $(POINTS_NETLIST) || { echo "no netlist $(POINTS_NETLIST)"; exit 1; }
+	@test -s $(BUILD)/stages/ladder.txt || { echo "no register record $(BUILD)/stages/ladder.txt from synthesis"; exit 1; }
+	rm -rf $(POINTS_DIR) && mkdir -p $(POINTS_DIR)/in $(POINTS_DIR)/source
+	gatesyn ref --top $(DESIGN) --lib $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    $$(sed 's|.*|--lib $(realpath $(BUILD))/kit/lib/&_slow_1p08V_125C.lib|' $(BUILD)/kit/macros.txt) \
+	    $(addprefix -G ,$(SYNTH_PARAMETERS)) --remove-port scan_out --findings $(POINTS_DIR)/source/findings.txt \
+	    -o $(POINTS_DIR)/source/ref.v $(RTL) \
+	    > $(POINTS_DIR)/ref.log 2>&1
+	cp $(POINTS_DIR)/source/ref.v.boxes $(POINTS_DIR)/in/ref.v.boxes
+	$(REGISTER_POINTS) expose --reference $(POINTS_DIR)/source/ref.v --netlist $(POINTS_NETLIST) \
+	    --ladder $(BUILD)/stages/ladder.txt --remove-port scan_out $(addprefix --unit ,$(POINTS_UNITS)) \
+	    --reference-out $(POINTS_DIR)/in/ref.v --netlist-out $(POINTS_DIR)/in/net.v --points $(POINTS_DIR)/points.tsv
+	printf '%s\n' \
+	    "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: $(DESIGN)" "verilog_design2_top: $(DESIGN)" \
+	    "liberty_files: ['$(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib'$$(sed "s|.*|, '$(realpath $(BUILD))/kit/lib/&_slow_1p08V_125C.lib'|" $(BUILD)/kit/macros.txt | tr -d '\n')]" \
+	    "mode: replace" "golden_x: free" "coarse_cells: true" "clock: [clk, pclk]" "control_rule: off" \
+	    "constants: {scan_en: 0, test_mode: 0}" "budget_wall_s: $(POINTS_BUDGET_S)" "threads: $(THREADS)" \
+	    "report_json: report.json" "log_file: eq.log" > $(POINTS_DIR)/job.yaml
+	status=0; cd $(POINTS_DIR) && eqcheck --config job.yaml > checker.log 2>&1 || status=$$?; cd $(CURDIR) && \
+	$(REGISTER_POINTS) summarize --report $(POINTS_DIR)/report.json --log $(POINTS_DIR)/eq.log \
+	    --points $(POINTS_DIR)/points.tsv --reference $(POINTS_DIR)/source/ref.v --checker-exit $$status \
+	    --result $(POINTS_DIR)/result.json > $(POINTS_DIR)/summary.txt || status=1; \
+	cat $(POINTS_DIR)/summary.txt; exit $$status
+endef
