@@ -30,7 +30,7 @@ FLOW_COMMON = flow/setup.tcl flow/report.tcl flow/settings.tcl@DESIGN flow/setti
 
 .PHONY: all setup synth trial floorplan pdn place cts groute route finish views eco sim equivalence function early \
     check-floorplan test-check-floorplan check-views test-check-views scan-shift fourstate hd elaboration candidates model-check feed-points ci signoff \
-    clean FORCE
+    equivalence-routed test-equivalence-routed clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -196,6 +196,16 @@ sim:
 equivalence: $(BUILD)/place.odb
 	$(prove)
 
+# The routed netlist as it stands in the build, with every register bit
+# compared as a point beside the ports and the macro pins. POINTS_UNITS limits
+# the register points to some units (u_resolver, say), and POINTS_NETLIST
+# names another netlist.
+equivalence-routed:
+	$(prove_points)
+
+test-equivalence-routed:
+	python3 tests/equivalence/faults.py $(BUILD)/final.v --work $(BUILD)/equivalence_faults
+
 # OWN CHECKS
 model-check:
 	python3 model/test_model.py
@@ -253,7 +263,7 @@ SIGNOFF_FLAGS ?=
 signoff: finish views $(IMAGE) $(ROUTED_IMAGE)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	for check in scan-shift fourstate hd check-floorplan check-views elaboration candidates; do \
+	for check in scan-shift fourstate hd check-floorplan check-views elaboration candidates equivalence-routed; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
