@@ -683,6 +683,36 @@ module edelweiss_tb #(
     offer_entries(slot, 0, input_count[slot] - 1);
   endtask
 
+  // Offers the markers of a case's field with the data of every entry replaced.
+  task automatic offer_field_as(input int slot, input logic [31:0] data);
+    logic [35:0] entry;
+    for (int i = 0; i < input_count[slot]; i++) begin
+      entry = case_entry(slot, i);
+      offer_entry({entry[35:32], data});
+    end
+  endtask
+
+  // In a field whose entries all carry the same data every candidate is that entry, so
+  // every block resolves to it. The case keeps the geometry and weights of its pattern.
+  task automatic make_uniform_case(input int slot, input int pattern, input logic [31:0] data);
+    logic [35:0] entry;
+    for (int i = 0; i < CFG_LINES; i++) case_config[slot * CFG_LINES + i] = case_config[pattern * CFG_LINES + i];
+    input_count[slot] = input_count[pattern];
+    output_count[slot] = output_count[pattern];
+    input_base[slot] = inputs_stored;
+    output_base[slot] = outputs_stored;
+    inputs_stored += input_count[slot];
+    outputs_stored += output_count[slot];
+    for (int i = 0; i < input_count[slot]; i++) begin
+      entry = case_entry(pattern, i);
+      case_input[input_base[slot] + i] = {entry[35:32], data};
+    end
+    for (int i = 0; i < output_count[slot]; i++) begin
+      case_output[output_base[slot] + i] = {3'b000, i % case_width(pattern) == 0, data};
+    end
+    case_name[slot] = {case_name[pattern], "_uniform"};
+  endtask
+
   task automatic expect_field(input int slot, input field_end_t ending = FIELD_FULL);
     field_t field;
     field.slot = slot;
@@ -864,6 +894,8 @@ module edelweiss_tb #(
   task automatic test_resets();
     logic [31:0] data;
     bit error;
+    int lightest;
+    int heaviest;
     int count;  // FIELD_COUNT, one behind fields_done after the second core reset
     configure(0);
 
@@ -1005,6 +1037,32 @@ module edelweiss_tb #(
     test_mode = 1'b0;
     configure(1);
     run_field(1, 2);
+
+    // A field in test mode. The macro enables are held low, so the stores take none of the
+    // field's entries and keep returning what they returned last, which a uniform field in
+    // function makes one known entry. Every block must repeat it. The offered data gets the
+    // heaviest weight and the stored entry the lightest, so that an offered entry that reached
+    // a window would beat all the stored candidates, of which there are ten at most.
+    lightest = 0;
+    heaviest = 0;
+    for (int k = 1; k < 16; k++) begin
+      if (case_weight(1, k) < case_weight(1, lightest)) lightest = k;
+      if (case_weight(1, k) > case_weight(1, heaviest)) heaviest = k;
+    end
+    if (case_weight(1, heaviest) < 10 * case_weight(1, lightest)) fail("the weights of min cannot show an offered entry");
+    make_uniform_case(2, 1, {11'd100, 10'h3CE, 4'(lightest), 7'd5});
+    run_field(2, 3);
+    @(clk_drive);
+    test_mode = 1'b1;
+    offer_field_as(1, {11'h6D4, 10'd200, 4'(heaviest), 7'd9});
+    expect_field(2);
+    strobe_field_start();
+    wait_fields_done(fields_done + 1);
+    expect_ended(1'b0, 1'b0, 4);
+    wait_status(FIELD_OPEN, 32'h0, "an idle core in test mode");
+    @(clk_drive);
+    test_mode = 1'b0;
+    run_field(1, 5);
   endtask
 
   task automatic expect_staging_reset();
