@@ -298,6 +298,9 @@ def read_sdc_view(path):
             ports = re.findall(r"get_ports \{([^}]+)\}", options)
             if not ports:
                 crossings.append(line)
+            elif ports == ["scan_en"] and re.search(r"-to \[get_clocks \{pclk\}\]", options):
+                # The model script takes these loads out of the model's checks, so the top has none to bound.
+                crossings.append(line)
             elif re.search(r"-to\b|-through\b|get_clocks|get_pins", options):
                 raise CannotRun(f"an exception that the test top can't carry: {line}")
             elif command == "max_delay" and "-ignore_clock_latency" in options and value is not None:
