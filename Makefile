@@ -26,7 +26,8 @@ include tools/tools.mk
 STAMP = python3 scripts/stamp.py
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 GDS_MERGE = klayout -zz -r scripts/merge_gds.py
-FLOW_COMMON = flow/setup.tcl flow/report.tcl flow/settings.tcl@DESIGN flow/settings.tcl@KIT $(BUILD)/kit/macros.txt $(FUNC_SDC)
+FLOW_COMMON = flow/setup.tcl flow/report.tcl flow/settings.tcl@DESIGN flow/settings.tcl@KIT $(BUILD)/kit/macros.txt \
+    $(BUILD)/kit/lef.sum $(FUNC_SDC)
 
 .PHONY: all setup synth trial floorplan pdn place cts groute route finish views eco sim equivalence function early \
     check-floorplan test-check-floorplan check-views test-check-views scan-shift fourstate hd elaboration candidates model-check feed-points ci signoff \
@@ -40,6 +41,10 @@ setup: $(BUILD)/kit/macros.txt
 
 # The kit's macro list without the withdrawn shapes. Each listed macro gets
 # run-time copies of its LEF and of its slow, typical and fast Liberty.
+# A few macro pins have their gate area given for Metal3 alone. Sign-off's
+# antenna check counts it from Metal2 up, and the router's repair counts only
+# what the LEF names, so the LEF copy gives the same area for Metal2 too.
+# lef.sum follows the copies' content into the layout stages' stamps.
 $(BUILD)/kit/macros.txt: FORCE
 	@mkdir -p $(BUILD)/kit/lef $(BUILD)/kit/lib $(BUILD)/reports $(BUILD)/logs
 	@for lef in $(KIT_SRAM)/lef/*.lef; do \
@@ -47,11 +52,15 @@ $(BUILD)/kit/macros.txt: FORCE
 	    case " $(WITHDRAWN_MACROS) " in *" $$macro "*) continue ;; esac; \
 	    libs="$(foreach corner,$(MACRO_CORNERS),$(KIT_SRAM)/lib/$${macro}_$(corner).lib)"; \
 	    ls $$libs > /dev/null 2>&1 || continue; \
-	    cmp -s $$lef $(BUILD)/kit/lef/$$macro.lef || cp $$lef $(BUILD)/kit/lef/; \
+	    sed -E 's/^( *)ANTENNAGATEAREA ([0-9.]+) LAYER Metal3 ;/&\n\1ANTENNAGATEAREA \2 LAYER Metal2 ;/' $$lef \
+	        > $(BUILD)/kit/lef/$$macro.lef.new; \
+	    cmp -s $(BUILD)/kit/lef/$$macro.lef.new $(BUILD)/kit/lef/$$macro.lef && rm $(BUILD)/kit/lef/$$macro.lef.new \
+	        || mv $(BUILD)/kit/lef/$$macro.lef.new $(BUILD)/kit/lef/$$macro.lef; \
 	    for lib in $$libs; do cmp -s $$lib $(BUILD)/kit/lib/$$(basename $$lib) || cp $$lib $(BUILD)/kit/lib/; done; \
 	    echo $$macro; \
 	done > $@.new
 	@for macro in $(WITHDRAWN_MACROS); do rm -f $(BUILD)/kit/lef/$$macro.lef $(BUILD)/kit/lib/$${macro}_*.lib; done
+	@cd $(BUILD)/kit && sha256sum lef/*.lef > lef.sum.new && { cmp -s lef.sum.new lef.sum && rm lef.sum.new || mv lef.sum.new lef.sum; }
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # SYNTHESIS
@@ -140,11 +149,24 @@ $(BUILD)/route.stamp: FORCE $(BUILD)/groute.odb
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call layout,route)
 
+# ECO
+# A repair round on the routed database with extracted wires, or with
+# sign-off's parasitics (ECO_SPEF), and the ECO's own edits (ECO_EDITS) where
+# they are given. Only new, resized and moved cells are placed and routed again.
+ECO_INPUTS = $(ECO_EDITS) $(ECO_SPEF)
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/eco.stamp: FORCE $(BUILD)/route.odb
+	@$(STAMP) $@ $(FLOW_COMMON) $(BUILD)/route.odb flow/eco.tcl flow/settings.tcl@ROUTING $(ECO_INPUTS)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	$(call layout,eco)
+
 # FINISHING
 finish: $(BUILD)/final.gds
 
-$(BUILD)/final.stamp: FORCE $(BUILD)/route.odb
-	@$(STAMP) $@ $(FLOW_COMMON) $(BUILD)/route.odb flow/finish.tcl flow/settings.tcl@FINISHING
+$(BUILD)/final.stamp: FORCE $(BUILD)/eco.odb
+	@$(STAMP) $@ $(FLOW_COMMON) $(BUILD)/eco.odb flow/finish.tcl flow/settings.tcl@FINISHING
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
 	$(call layout,finish)
@@ -179,14 +201,6 @@ $(VIEW_FILES) &: $(BUILD)/final.odb flow/views.tcl $(FUNC_SDC)
 
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef flow/timing_model.tcl $(FUNC_SDC)
 	CORNER=$* $(call layout,timing_model,_$*)
-
-# ECO
-# A timing round on the final database, with the ECO's own edits (ECO_EDITS)
-# and sign-off's parasitics (ECO_SPEF) where they are given.
-eco: $(BUILD)/eco.odb
-
-$(BUILD)/eco.odb: $(BUILD)/final.odb flow/eco.tcl $(ECO_EDITS)
-	$(call layout,eco)
 
 # SIMULATION AND EQUIVALENCE
 sim:

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/report.tcl
-load_stage final 1
+load_stage route 1
 set block [ord::get_db_block]
 
 # PARASITICS
@@ -15,11 +15,14 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
 }
-remove_fillers
 global_route -start_incremental
 if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
     source $::env(ECO_EDITS)
 }
+# Hold repair may size a buffer into a delay cell whose weak output then drives
+# a long net, which only the extracted wires show (one drove the data inputs of
+# both est4 macros over their slew limit), so the design rules come first.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 set_macro_hold_margin $macro_hold_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -65,11 +68,20 @@ for {set round 0} {$round < $antenna_rounds} {incr round} {
     repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
     detailed_route -output_drc $build/reports/eco_drc.rpt -or_seed $route_seed -verbose 1
 }
-filler_placement $fill_cells
-global_connect
 
 write_db $build/eco.odb
-write_def $build/eco.def
-write_verilog -remove_cells $fill_cells $build/eco.v
-extract_parasitics -ext_model_file $rcx_rules
+
+# REPORTS
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        incr added
+    } elseif {[lindex [dict get $before $name] 0] ne [$inst getMaster]} {
+        incr resized
+    }
+}
+puts "eco: $added cells added, $resized resized, [detailed_route_num_drvs] violations left"
+extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_stage eco

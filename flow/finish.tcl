@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/report.tcl
-load_stage route 1
+load_stage eco 1
 
 # FILL
 filler_placement $fill_cells
