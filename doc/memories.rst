@@ -6,9 +6,12 @@ PDK. Each macro word holds one 32-bit entry, so one read returns one block. The 
 several rows in one block time (two cycles) are split into even and odd row banks, and the est4 rows alternate
 between two macros so that the input always writes the one the resolver is not reading.
 
-The design was first planned on single-port 512x64 macros with two adjacent blocks in a word. The current kit
-release withdraws that shape, so the flow's setup removes ``RM_IHPSG13_1P_512x64_c2_bm_bist`` from its run-time
-copy of the kit's macro list, and the flow stops if the netlist uses a macro that is not on that list.
+The design was first planned on single-port 512x64 macros with two adjacent blocks in a word, one macro for each
+store. The current kit release withdraws that shape, and the flow runs without it. The flow's setup removes
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` from its run-time copy of the kit's macro list and copies no LEF or Liberty of
+it, and the flow stops if the netlist uses a macro that is not on that list. In the run signoff-refreeze the list
+(``build/edelweiss/kit/macros.txt``) held 27 of the kit's 28 SRAM macros, without the 512x64, and the routed
+netlist used only the three shapes below.
 
 Row stores
 ----------
@@ -26,37 +29,37 @@ Widths are given at the widest legal field (512 4x4 blocks a row, so 256 L8 and 
      - Accesses in one block time
    * - est16
      - 4 of 128 blocks
-     - 1P 512x64, 1,024 blocks
+     - 1 x 1P 512x64, two blocks a word, 1,024 blocks
      - 2 x 1P 256x32 (``est16_even``, ``est16_odd``)
      - row parity, two rows a bank
      - 3 reads during the median, 2 of them in one bank
    * - res16
      - 4 of 128 blocks
-     - 1P 512x64, 1,024 blocks
+     - 1 x 1P 512x64, two blocks a word, 1,024 blocks
      - 2 x 1P 256x32 (``res16_even``, ``res16_odd``)
      - row parity, two rows a bank
      - 3 reads for every two L8 blocks
    * - est8
      - 2 of 256 blocks
-     - 1P 512x64, 1,024 blocks
+     - 1 x 1P 512x64, two blocks a word, 1,024 blocks
      - 1 x 1P 512x32 (``est8``)
      - one row in each half
      - 1 read during the L8 rows, input writes only outside them
    * - res8
      - 4 of 256 blocks
-     - 1P 512x64, 1,024 blocks
+     - 1 x 1P 512x64, two blocks a word, 1,024 blocks
      - 2 x 1P 512x32 (``res8_even``, ``res8_odd``)
      - row parity, two rows a bank
      - 3 reads for every two L4 blocks, or 1 read and 1 write during the L8 rows
    * - est4
      - 2 of 512 blocks
-     - 1P 512x64, 1,024 blocks
+     - 1 x 1P 512x64, two blocks a word, 1,024 blocks
      - 2 x 1P 512x32 (``est4_0``, ``est4_1``)
      - one row in each macro, alternating
      - 1 read, while the input writes the other macro
    * - res4
      - 1 of 512 blocks
-     - 1P 512x64, 1,024 blocks
+     - 1 x 1P 512x64, two blocks a word, 1,024 blocks
      - 1 x 2P 512x32 (``res4_above``)
      - row r written over row r-1
      - 1 read and 1 write in every cycle if needed

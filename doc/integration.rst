@@ -1,0 +1,599 @@
+Edelweiss-MVP integration notes
+===============================
+
+``edelweiss`` is delivered as a hard macro for the chip's top level. It is one flat block on the IHP SG13G2 PDK
+with ten SRAM macros inside, a core clock ``clk`` at 118.8 MHz and an APB clock ``pclk`` at 50 MHz that is
+asynchronous to it. Its ports and registers are specified in the Edelweiss-MVP interface notes, and its function
+in the Edelweiss-MVP plan.
+
+The figures below come from the layout and hand-off views of the run signoff-refreeze. Positions are in um from
+the block's lower-left corner.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die (LEF ``SIZE``)
+     - 2,160.96 x 1,372.14 um, 2,965,140 um2
+   * - origin
+     - lower-left corner at (0, 0), ``FOREIGN edelweiss 0 0``, ``CLASS BLOCK``
+   * - core
+     - 2,120.64 x 1,326.78 um at (20.16, 22.68), 351 rows of ``CoreSite`` (0.48 x 3.78 um)
+   * - margin between die and core
+     - 20.16 um west and east, 22.68 um south and north, holding the core ring
+
+The timing model's ``area`` attribute (2,690,281 um2) is not the outline. Floorplanning at the top takes the size
+from the LEF.
+
+Pins
+----
+
+Every signal pin lies on the die edge, 0.2 um wide and 0.72 um deep. The west and east pins are on Metal3 and step
+in 0.84 um (two Metal3 tracks), the south pins are on Metal2 and step in 0.96 um (two Metal2 tracks). The north
+edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Pins
+     - Edge
+     - Layer
+     - Span (um)
+   * - estimator input
+     - ``in_data[31:0]``, ``in_level[1:0]``, ``in_row_start``, ``in_field_start``, ``in_valid``, ``in_ready``
+     - 38
+     - west
+     - Metal3
+     - y 648.90 to 741.30
+   * - output stream
+     - ``out_data[31:0]``, ``out_row_start``, ``out_valid``, ``out_ready``
+     - 35
+     - east
+     - Metal3
+     - y 917.70 to 946.26
+   * - field strobes
+     - ``fld_start``, ``fld_done``
+     - 2
+     - south
+     - Metal2
+     - x 903.84 to 911.52
+   * - APB
+     - ``pclk``, ``presetn``, ``paddr[11:0]``, ``psel``, ``penable``, ``pwrite``, ``pwdata[31:0]``,
+       ``prdata[31:0]``, ``pready``, ``pslverr``
+     - 83
+     - south
+     - Metal2
+     - x 904.80 to 1,126.56
+   * - core clock and reset
+     - ``clk`` (x 1,017.12), ``rst_n`` (x 1,009.44)
+     - 2
+     - south
+     - Metal2
+     - x 1,009.44 to 1,017.12
+   * - test
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 18
+     - south
+     - Metal2
+     - x 906.72 to 1,257.12
+
+The south pins of all groups are mixed in one span from x 903.84 to 1,257.12, in the order that the pin placer
+chose, so their spans overlap. ``scan_en`` stands alone at the east end of it. The LEF gives each pin's rectangle,
+and we compared it with the routed DEF: all 178 signal pins have the same layer and rectangle in both.
+
+The floorplan reserves wider spans than the pins use: y 648.42 to 1,128.12 on the west edge, y 917.27 to 1,128.12
+on the east edge and x 903.44 to 1,257.52 on the south edge. The pin placer may use all of them, so pins can move
+within these spans when the block is laid out again.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - ``clk``
+     - 8.4175 ns (118.8 MHz)
+     - 50 ns (20 MHz)
+     - 250 ps
+     - 50 ps
+   * - ``pclk``
+     - ``pclk``
+     - 20 ns (50 MHz), asynchronous to ``clk``
+     - 50 ns (20 MHz)
+     - 600 ps
+     - 50 ps
+
+Both clocks are timed with 5% on-chip variation (early 0.95, late 1.05) on cells and wires. Every crossing between
+them lies inside the block and passes a synchronizer or a synchronized handshake. Every port with a budget is timed
+against one clock, so the top needs no timed relation between them. ``test_mode`` reaches both domains and is
+bounded like a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Constraints
+   * - ``func``
+     - 0
+     - 0
+     - ``constraints/edelweiss_func.sdc``
+   * - ``shift``
+     - 1
+     - 1
+     - ``constraints/edelweiss_shift.sdc``
+
+- Sign-off reads ``edelweiss_func.sdc`` with both test controls held at 0 by case analysis. Synthesis and layout
+  read it with them free, so that the scan enable tree is timed with the functional paths. ``test_mode`` and the
+  ``pclk`` loads of ``scan_en`` are then bounded by one ``pclk`` period from the port.
+- ``edelweiss_func.sdc`` takes its port references from the procedure ``at_mean_arrival`` of the sign-off command's
+  SDC library, which must be installed to read it.
+- ``views/edelweiss.sdc`` is the functional mode in the layout form, written after routing. The reference arrivals
+  are resolved there into ``-reference_pin`` options on two registers.
+- No view is written for the shift mode. Its budgets are in ``edelweiss_shift.sdc`` and in the table below.
+
+Port budgets
+------------
+
+A budget is the external delay that the chip may use at a port. An input may arrive at most that long after the
+clock edge reaches the block's reference register, and the chip needs that long after an output pin before the
+next edge there. Minimum external delays are 0. Inputs are assumed to be driven by ``sg13g2_buf_2`` and outputs
+to see 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget in ``func``
+     - Left inside
+   * - estimator input
+     - ``in_*``, in and out
+     - ``clk``
+     - 5.47 ns
+     - 2.70 ns
+   * - output stream
+     - ``out_*``, in and out
+     - ``clk``
+     - 3.8 ns
+     - 4.37 ns
+   * - field strobes
+     - ``fld_start``, ``fld_done``
+     - ``clk``
+     - 3.4 ns
+     - 4.77 ns
+   * - APB
+     - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``
+     - ``pclk``
+     - 8 ns
+     - 11.4 ns
+   * - scan chains 0 to 6
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 4.21 ns (50%)
+     -
+   * - scan chain 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 10 ns (50%)
+     -
+   * - scan enable
+     - ``scan_en``
+     - ``clk``
+     - 4.21 ns (50%)
+     -
+
+In ``shift`` every data input and output has 40% of the 50 ns period (20 ns) from the reference arrival of its
+clock, and ``test_mode``, ``scan_en``, ``rst_n`` and ``presetn`` are held constant. In ``func``, ``rst_n``,
+``presetn`` and ``test_mode`` have no budget. They are bounded as described under Resets and Test.
+
+The reference is the mean clock arrival at the block's registers. The sign-off procedure picks the register whose
+arrival lies nearest that mean, leaving out the clock gates. We measured its arrival with sta on the hand-off
+netlist and each corner's SPEF, under ``edelweiss_func.sdc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` late
+     - ``clk`` early
+     - ``pclk`` late
+     - ``pclk`` early
+   * - slow (1.08 V, 125 C)
+     - 3.315 ns
+     - 2.936 ns
+     - 1.043 ns
+     - 0.906 ns
+   * - typical (1.20 V, 25 C)
+     - 2.055 ns
+     - 1.813 ns
+     - 0.660 ns
+     - 0.569 ns
+   * - fast (1.32 V, -40 C)
+     - 1.364 ns
+     - 1.200 ns
+     - 0.439 ns
+     - 0.377 ns
+
+The arrivals are counted from the block's clock pins and carry the 5% derate.
+
+In a top whose clocks start at the block's clock pins, the budgets therefore become:
+
+- an input, ``set_input_delay -max`` of budget plus the late arrival and ``-min`` of the early arrival,
+- an output, ``set_output_delay -max`` of budget less the late arrival and ``-min`` of minus the early arrival.
+
+For ``in_data`` at the slow corner that is 8.785 ns and 2.936 ns, and for ``out_data`` 0.485 ns and -2.936 ns.
+Where the chip's tree reaches its own registers later or earlier than the block's pin, the difference moves these
+figures. A chip register that sees the clock before the block's reference register costs the block hold margin at
+its inputs. The block's worst hold slack at the fast corner, ports included, is +0.084 ns (run signoff-refreeze),
+on top of a hold uncertainty of 50 ps.
+
+The APB outputs are decoded in the access phase. The timing model has combinational arcs from ``paddr``, ``psel``
+and ``pwrite`` to ``prdata``, from the same inputs and ``penable`` and ``pwdata`` to ``pslverr``, and from
+``presetn`` and ``test_mode`` to ``pready``. A path through the block from an APB input to an APB output has
+about 20 - 8 - 8 - 0.6 = 3.4 ns. No ``clk`` port has a combinational path.
+
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB domain. Each asserts asynchronously and is released through a
+two-stage synchronizer in its own domain, so the logic behind it leaves reset at the second or third edge of its
+clock after the reset input rises. No port takes a transfer in that time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Resets
+     - Ports while in reset
+   * - ``rst_n``
+     - the core, with the input and its pending ``fld_start``, the row bookkeeping, the pipeline and the output
+       FIFO
+     - ``in_ready``, ``out_valid`` and ``fld_done`` are 0 from the moment ``rst_n`` falls. A field in progress is
+       lost without ``fld_done``. APB transfers go on, and the APB registers keep their values.
+   * - ``presetn``
+     - the APB domain, with the staging registers and the handshake request, but not the held configuration
+     - ``pready`` is 0, so no APB transfer completes. The core keeps its configuration and its field, and the
+       streams and strobes go on.
+
+After ``rst_n`` the core reloads its configuration from the APB side and opens no field before it has one, so after
+power-up both resets must be released before a field can open. A ``fld_start`` sampled at the last ``clk`` edge
+before ``rst_n`` rises, or later, is kept. The Edelweiss-MVP interface notes, section Resets, give every outcome.
+
+The chip may assert either reset at any time. Inside the block the path from each reset pin is bounded by one
+period of the reset's own clock, counted without clock latency: 8.4175 ns for ``rst_n`` and 20 ns for ``presetn``.
+Neither has a hold or removal check. At the top the same paths are bounded through the model by the lines under
+Timing model notes.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - ``func``
+     - ``shift``
+     - Effect when 1
+   * - ``test_mode``
+     - 0
+     - 1, static
+     - bypasses both reset synchronizers and holds every SRAM enable low
+   * - ``scan_en``
+     - 0
+     - 1
+     - shift enable of every scan flop, test enable of every clock gate, holds every SRAM enable low
+
+The block has full scan in eight chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and no chain mixes
+the clocks, so none has a lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0
+     - ``clk``
+     - 566
+   * - 1 to 6
+     - ``clk``
+     - 567 each
+   * - 7
+     - ``pclk``
+     - 266
+
+The 4,234 scan flops shift at 20 MHz on both clocks, so ``pclk`` must run during the shift as well as ``clk``. The
+tester holds ``rst_n`` and ``presetn`` high for the whole shift, because with ``test_mode`` at 1 the raw resets
+reach the flops. Only ``func`` and ``shift`` are constrained. A capture cycle with ``scan_en`` at 0 and
+``test_mode`` at 1 was not timed as a mode of its own.
+
+``test_mode`` is bounded like a reset, by one ``pclk`` period from the port without clock latency and with no hold
+check. ``scan_en`` has the 50% budget against ``clk``. Its crossing into the ``pclk`` domain is bounded inside the
+block, so the top needs no ``pclk`` constraint on it.
+
+Power grid
+----------
+
+The supplies are ``VDD`` and ``VSS``. Every TopMetal1 shape of the grid is a supply pin of the block: 42 straps and
+the two TopMetal1 sides of the core ring for each net, 44 pin shapes a net in the LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Direction
+     - Width
+     - Pitch of one net
+     - Position
+   * - Metal1
+     - cell rails
+     - east to west
+     - 0.44 um
+     - 7.56 um (two rows)
+     - on the row boundaries, ``VDD`` and ``VSS`` alternating
+   * - Metal5
+     - straps, 25 a net
+     - east to west
+     - 1.2 um
+     - 52.92 um (14 rows)
+     - ``VSS`` centred at y = 35.31 + 52.92 k (12.63 um above the core's south edge), ``VDD`` 26.46 um above
+       each ``VSS`` strap
+   * - TopMetal1
+     - straps and supply pins, 42 a net
+     - south to north
+     - 4.0 um
+     - 50.4 um
+     - ``VSS`` centred at x = 32.76 + 50.4 k (12.6 um from the core's west edge), ``VDD`` 25.2 um east of each
+       ``VSS`` strap, all from y 6.18 to 1,365.96
+   * - Metal5 and TopMetal1
+     - core ring
+     - around the core
+     - 5.0 um
+     - 2.0 um between the rings
+     - 4.5 um outside the core, ``VDD`` on the outer ring (TopMetal1 sides centred at x 6.16 and 2,154.80,
+       ``VSS`` at 13.16 and 2,147.80)
+
+Each Metal5 strap lies midway between two rails, because a strap over a rail would block the rail's via stack to
+TopMetal1. The Metal5 straps stop at ``est8`` and ``res4_above``. These two macros are rotated, so their Metal4
+supply stripes run east to west, and a macro grid joins them to TopMetal1 by stacked vias. The flow's grid report
+counts a via on every supply stripe of all ten macros.
+
+The chip's TopMetal2 grid runs east to west, in the layer's preferred direction, across the TopMetal1 straps, and
+connects by TopVia2 to every strap of its own net that it crosses. The block draws nothing on TopMetal2.
+
+The static IR analysis of the block fed each net at 396 points (``signoff/edelweiss.power.toml``). They are the
+crossings of an assumed chip TopMetal2 grid of 150 um pitch for each net with the 44 TopMetal1 pin shapes of that
+net, with ``VDD`` stripes at y = 75 + 150 k (75 to 1,275) and ``VSS`` stripes at y = 150 k (150 to 1,350). A chip
+grid that is coarser, or that skips straps, gives the block a larger drop than the figure below.
+
+The specification's limit is 3% of 1.2 V (36 mV) of static IR drop on each rail, and the drops of the levels add.
+The block's own drop from its feed points to the cells is 0.36 mV (0.03% of 1.2 V, 1% of the limit) on the worse
+rail in the run signoff-refreeze. The chip's grid, from its supply pads to the feed points, gets the rest of the
+36 mV. The block draws 38.4 mW at the typical corner on the sustained workload (the 640x360 field, run
+signoff-refreeze).
+
+Keep-outs
+---------
+
+- TopMetal2 is free over the whole block, for the chip's grid and signals.
+- TopMetal1 is an obstruction over the outline from (3.66, 6.18) to (2,157.30, 1,365.96). The block uses it only for
+  its supply straps, and the chip connects to them from TopMetal2.
+- Metal1 to Metal5 are obstructed over the block. The block's signals route on Metal1 to Metal5 only, and no signal
+  wire lies above Metal5.
+- The chip's wires reach the signal pins from outside the outline, on the pin's own layer.
+- The block has no metal fill. The chip's fill covers it, and the density rules were not checked on the block.
+
+Macros
+------
+
+Sizes are the kit's LEF outlines. Positions and orientations are those of the routed DEF. The origin is the
+lower-left corner of the placed macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Kit macro
+     - Size (um)
+     - Orientation
+     - Placed from (um)
+     - Placed to (um)
+   * - ``est4_0.u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - R0
+     - (20.16, 1,158.12)
+     - (436.80, 1,349.46)
+   * - ``est4_1.u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - R0
+     - (456.80, 1,158.12)
+     - (873.44, 1,349.46)
+   * - ``res8_even.u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - R0
+     - (1,287.52, 1,158.12)
+     - (1,704.16, 1,349.46)
+   * - ``res8_odd.u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - R0
+     - (1,724.16, 1,158.12)
+     - (2,140.80, 1,349.46)
+   * - ``est8.u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - R90
+     - (20.16, 201.78)
+     - (211.50, 618.42)
+   * - ``res4_above.u_macro``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - R270
+     - (1,921.03, 201.78)
+     - (2,140.80, 887.27)
+   * - ``est16_even.u_macro``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - MX
+     - (20.16, 22.68)
+     - (436.80, 141.46)
+   * - ``est16_odd.u_macro``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - MX
+     - (456.80, 22.68)
+     - (873.44, 141.46)
+   * - ``res16_even.u_macro``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - MX
+     - (1,287.52, 22.68)
+     - (1,704.16, 141.46)
+   * - ``res16_odd.u_macro``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - MX
+     - (1,724.16, 22.68)
+     - (2,140.80, 141.46)
+
+The ten macros come to 747,204 um2. The 512x64 shape that the kit's current release withdraws is not used. The
+row stores behind the macros are described in Edelweiss-MVP memories.
+
+The wrappers tie every macro's BIST port off and leave the macros without a test access of their own:
+
+- ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN`` are 0, and ``A_BIST_ADDR``,
+  ``A_BIST_DIN`` and ``A_BIST_BM`` are all zeros. The two-port macro ties its ``B_BIST_*`` inputs the same way.
+- ``A_DLY`` (and ``B_DLY``) is 1, and the bit masks ``A_BM`` (and ``B_BM``) are all ones.
+- The two-port macro only writes on port A (``A_WEN`` 1, ``A_REN`` 0, ``A_DOUT`` open) and only reads on port B
+  (``B_WEN`` 0, ``B_REN`` 1, ``B_DIN`` zeros).
+- The memory enables are held low while ``test_mode`` or ``scan_en`` is 1, so a scan shift never writes the arrays.
+
+No port of the block reaches a macro's BIST inputs, so a chip memory BIST cannot test these arrays, and scan tests
+the logic around them only.
+
+Hand-off views
+--------------
+
+``make views`` writes the views under ``build/edelweiss/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Holds
+     - Limits
+   * - GDS
+     - ``edelweiss.gds``
+     - the routed block merged with the kit's cell and SRAM layouts, one top cell ``edelweiss``
+     - no metal fill. Sign-off runs DRC without the kit's extra rules and without density rules, with the SRAMs
+       as black boxes in DRC and LVS.
+   * - LEF abstract
+     - ``edelweiss.lef``
+     - outline, signal pins with antenna data, supply pins on TopMetal1, obstructions on Metal1 to TopMetal1
+     - no ``ORIGIN`` statement, so the origin is the lower-left corner
+   * - Liberty, one per corner
+     - ``edelweiss_slow.lib``, ``edelweiss_typical.lib``, ``edelweiss_fast.lib``
+     - timing model of the functional mode, with the ports' check and delay arcs and the clock tree latency of
+       ``clk`` and ``pclk``
+     - see the timing model notes below. The fast corner pairs the cells' -40 C library with the SRAMs' -55 C one,
+       as the kit has them.
+   * - netlist
+     - ``edelweiss.v``
+     - the routed netlist without fill cells, with the scan chains stitched
+     - one flat module, with escaped hierarchical instance names such as ``\est8.u_macro``
+   * - SPEF, one per corner
+     - ``edelweiss_slow.spef``, ``edelweiss_typical.spef``, ``edelweiss_fast.spef``
+     - the typical file is extracted with the kit's rules. The slow and fast files are the same extraction with the
+       capacitance scaled by 1.12 and 0.88 through its unit.
+     - resistance is not scaled, and the kit's rules have one nominal model
+   * - SDC
+     - ``edelweiss.sdc``
+     - the functional constraints in the layout form, with every budget resolved to a reference register
+     - ``set_driving_cell`` names the slow library, so the file can't be read as it is at typical or fast. It
+       writes the derate without ``-cell_delay``, which in sta also derates check arcs.
+
+``make check-views`` reads the abstract, the routed DEF and the GDS, and times a test top that holds the block as a
+model against the routed block at each corner. It holds the top to at most 20 ps more and 60 ps less slack than
+the block at every port.
+
+Timing model notes
+~~~~~~~~~~~~~~~~~~
+
+The timing model checks ``scan_en`` against ``clk`` only. Its ``pclk`` loads are scan enables that ``scan_en`` alone
+drives, and their checks were left out of the model, so the crossing stays bounded inside the block.
+
+The model's delay arcs are written without derate, and its check arcs already include it. The top applies the
+block's 5% to the model's cells alone:
+
+.. code-block:: tcl
+
+   set_timing_derate -early -cell_delay 0.95
+   set_timing_derate -late -cell_delay 1.05
+
+``rst_n``, ``presetn`` and ``test_mode`` are bounded in the block by ``set_max_delay -ignore_clock_latency`` with no
+hold check. The model's check arcs for these ports already subtract the block's clock latency, so a top that
+repeats the bound unchanged reads too much slack. Each bound is therefore shortened by the model's largest clock
+tree latency of the capturing clock, times the late derate. That latency is the largest value of the
+``max_clock_tree_path`` table of the ``clk`` or ``pclk`` pin in the corner's Liberty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` latency
+     - ``pclk`` latency
+   * - slow
+     - 3.569 ns
+     - 1.341 ns
+   * - typical
+     - 2.268 ns
+     - 0.899 ns
+   * - fast
+     - 1.532 ns
+     - 0.628 ns
+
+.. code-block:: tcl
+
+   set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk] \
+       [expr {8.4175 - 1.05 * $clk_latency}]
+   set_max_delay -ignore_clock_latency -from [get_ports {presetn test_mode}] -to [get_clocks clk] \
+       [expr {20.0 - 1.05 * $clk_latency}]
+   set_max_delay -ignore_clock_latency -from [get_ports {presetn test_mode}] -to [get_clocks pclk] \
+       [expr {20.0 - 1.05 * $pclk_latency}]
+   set_false_path -hold -from [get_ports {rst_n presetn test_mode}]
+
+At the slow corner the bounds come to 4.670 ns for ``rst_n``, 16.253 ns for ``presetn`` and ``test_mode`` to
+``clk``, and 18.592 ns to ``pclk``.
+
+The ports' budgets at the top are set from the reference arrivals under Port budgets. They are not the model's
+clock latencies.
+
+Known weaknesses of the model:
+
+- Its hold arcs of some APB inputs that load the staging registers (``paddr[5:2]`` and ``pwdata[31:10]``) are
+  tighter than the block's own timing. In the views check of the run signoff-refreeze the top read 54.2 ps less to
+  6.7 ps more slack than the block at the slow corner, 30.4 ps less to 4.6 ps more at typical and 21.3 ps less to
+  3.2 ps more at fast, over 316 port checks at each corner. The check allows 20 ps more and 60 ps less.
+- Its tables reach the largest clock latency only at an input slew of 2.5 ns on the clock pin, so the shortened
+  bounds above err on the safe side too.
