@@ -24,7 +24,7 @@ of the Edelweiss-MVP plan and interface notes.
      - serious
      - The median keeps its nine lanes at every value of ``CANDIDATES`` (V1), so the window gives (0,0) at every
        legal value.
-     - bench run +test=r1_median, the model's R1 checks and the case generator's R1 check at 7 to 11
+     - bench run +test=review, the model's R1 checks and the case generator's R1 check at 7 to 11
    * - R2
      - At 640x360, step 1, the median of L16 row 0 reads ``est16_even`` in cycles 44 to 124 while the input writes
        L16 row 2 into it in cycles 80 to 120. In step 2 the input writes L8 row 1 into ``est8`` while row 0 is read.
@@ -169,11 +169,13 @@ of the Edelweiss-MVP plan and interface notes.
        copies of the parent.
      - minor
      - Where the near neighbor is clamped, the far neighbor on that axis takes its place.
-     - the ``edge`` case, whose field resolves differently without the rule, in bench run +test=edge
+     - the ``edge`` case, whose field resolves differently without the rule on either axis, in bench run
+       +test=review and in the short runs of every value
 
 Every cover named above has been run. The bench runs pass on the RTL, and on the synthesized and routed netlists
-in the sign-off's gate-level simulation. The elaboration check refuses 7, 8 and 12 candidates. The floorplan check
-passes on the placed layout and fails on each of its planted faults. The sign-off runs are recorded in ``runs/``.
-The bench first missed S1 after a short close, because its estimator dropped the aborted field's leftovers. With
-every leftover still offered, +test=abort_recovery failed on the RTL, and it passes since the input drops unmarked
-entries while a new field waits for its first entry.
+in the sign-off's gate-level simulation. The elaboration check accepts 7 to 11 candidates and refuses 6 and 12, and
+the short runs pass at every legal value. The model's window checks fail on their planted set. The floorplan check
+passes on the placed layout and fails on each of its planted faults. The trial counts are in the cell-count run
+record, and the sign-off runs are recorded in ``runs/``. The bench first missed S1 after a short close, because its
+estimator dropped the aborted field's leftovers. With every leftover still offered, +test=abort_recovery failed on
+the RTL, and it passes since the input drops unmarked entries while a new field waits for its first entry.

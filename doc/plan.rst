@@ -580,10 +580,12 @@ cells come to about 645,000 um2 after scan, the clock tree and repair. With 747,
 / 0.50. Sizing it from the synthesized area alone would end near 57%, because scan flops, the tree and repair add
 15 to 20% to the cells.
 
-The block came out larger than estimated: 47,600 cells after synthesis, 38,000 of them in the resolver, and
-794,475 um2 of cells in the first routed run. At RTL freeze the core therefore became (747,204 + 794,475) / 0.50 =
-3,083,358 um2, which rounds to 2,220.96 x 1,387.26 um (4,627 sites by 367 rows, 1.601:1). The die adds the core ring
-(20.16 um west and east, 22.68 um south and north) and measures 2,261.28 x 1,432.62 um.
+The block came out larger than estimated. With seven candidates, the legal value nearest the estimate, synthesis
+gives 36,967 cells, 27,690 of them in the resolver, and the first routed run had 44,160 cells of 658,266 um2 (every
+standard cell but fill). The planned size is therefore about 37,000 cells after synthesis and 44,000 after layout,
+not 31,000. At RTL freeze the core became (747,204 + 658,266) / 0.50 = 2,810,940 um2, which rounds to 2,120.64 x
+1,326.78 um (4,418 sites by 351 rows, 1.598:1). The die adds the core ring (20.16 um west and east, 22.68 um south
+and north) and measures 2,160.96 x 1,372.14 um.
 
 .. list-table::
    :header-rows: 1
