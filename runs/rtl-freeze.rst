@@ -1,172 +1,75 @@
-RTL freeze: the frozen outline
-==============================
+RTL freeze: the outline for seven candidates
+============================================
 
-At RTL freeze the outline is fixed from the cell area of a routed run, so that
-the block ends at 50% utilization once scan, the clock tree and repair are in.
-We took the cell area that sign-off measured on the routed layout of the run
-``tie-and-port-cells`` (``cell_area_um2`` in the run ``signoff-full1``) and the
-area of the ten macros:
+The outline was first frozen with nine candidates, at 2,220.96 x 1,387.26 um. After the review of the
+``CANDIDATES`` range (V1 to V4) the block is built with seven, which takes about 10,000 cells out of the resolver,
+so the outline was frozen again from a routed run of the seven-candidate RTL (commit e6bd26f and the flow of
+commit aab95e3).
 
-.. code-block:: text
+Provisional run
+---------------
 
-   core area = (747,204 + 794,475) um2 / 0.50 = 3,083,358 um2
-   width     = sqrt(3,083,358 x 1.6) = 2,221.1 um  ->  4,627 sites of 0.48 um = 2,220.96 um
-   height    = sqrt(3,083,358 / 1.6) = 1,388.2 um  ->    367 rows of 3.78 um  = 1,387.26 um
+The provisional core came from the synthesized cell area, 522,974 um2, grown by the ratio that the nine-candidate
+block showed between synthesis and routing (797,117 / 648,629), and sized at 50% and 1.6:1 with the macros:
+2,109.12 x 1,319.22 um. The whole flow took 75 s on 8 threads.
 
-The frozen core is 2,220.96 x 1,387.26 um (3,081,049 um2, 1.601:1). The die
-adds 20.16 um on the west and east and 22.68 um on the south and north for the
-core ring, which gives 2,261.28 x 1,432.62 um. Both sizes stand in the flow's
-floorplan settings, and the floorplan script now rounds them to whole sites
-and rows instead of cutting them down.
+Two faults showed up on the way and were fixed before the outline was taken:
 
-The runs below used the RTL of commit 5f9d6a6. It differs from that of the
-provisional runs in the input stream's handling of entries left over from an
-aborted field and in one assertion.
-
-Macros and pins on the frozen outline
--------------------------------------
-
-The rows grow with the core, so the free span of the south row and the pin
-spans grow too. The floorplan check (``make check-floorplan``) passes on the
-placed design of every run below: outline 1.601:1, 48.8% utilization after
-placement, every macro inside the core with its pins toward the logic and its
-keep-outs clear, every pin on its edge and below TopMetal1, and eight chains.
-
-=============  ========================  ========================
-pins           provisional core          frozen core
-=============  ========================  ========================
-west (38)      608.10 to 1,120.56 um     648.42 to 1,188.60 um
-east (35)      876.95 to 1,120.56 um     917.27 to 1,188.60 um
-south (105)    903.44 to 1,246.48 um     903.44 to 1,357.84 um
-=============  ========================  ========================
-
-Rotated macros lifted off the south row
----------------------------------------
-
-The first run on the frozen outline (``rtl-freeze-unlifted``) met timing and
-routed clean, but sign-off's electrical check failed on ``res16_odd``:
+- The floorplan check failed on the first run: chain 7 ended on ``u_apb_reset.stage1``, the first stage of the
+  APB reset synchronizer. The stitch keeps flops that load a constant off the chain ends, but this one's tie cell
+  was behind a buffer and an inverter, which the stitch did not trace. It now traces back through buffers and
+  inverters, and finds 145 such flops instead of 141.
+- With that fixed, the same run missed setup by 0.13 ns (TNS -19.5 ns) on ``scan_en`` into the ``pclk`` flops. In
+  layout ``scan_en`` is free, and its ``pclk`` loads fell under the crossing bound of one core period, measured
+  from the mean clock arrival at which its input budget starts. Sign-off holds ``scan_en`` at 0 in ``func``, so
+  the path exists only in layout. It is now bounded there by one ``pclk`` period, as ``test_mode`` is.
 
 .. code-block:: text
 
-   fail slew/func/slow_1p08V_125C: 32 pins over; worst res16_odd.u_macro/A_BIST_DIN[31] 0.9442 ns (at most 0.5952)
-   fail capacitance/func/slow_1p08V_125C: 2 pins over; worst res16_odd.u_macro/A_DOUT[29] 78.1 fF (at most 64)
+   stage place   setup_wns 0.872 hold_fast -0.148 cells 42116 cell_area 622806 utilization 49.2
+   stage route   setup_wns 0.781 hold_fast  0.042 cells 44160 cell_area 658266 utilization 50.5
 
-``est8`` and ``res4_above`` stood a macro gap above the south row, so that
-their halos met the south row's pin keep-out. Each covers one end of a south
-macro's pin edge (``est16_even`` from 20 to 231 um, ``res16_odd`` from 1,981
-to 2,241 um), and no cell could be placed there. The tie cells of 32 BIST and
-mask pins of ``res16_odd`` ended behind one buffer 240 um away, and the read
-data register of ``A_DOUT[29]`` 600 um away. The provisional layout had the
-same two covered ends and passed, so the miss rested on where placement
-happened to put those cells.
+Placed setup slack at the slow corner, with scan flops, clock gates, 5% OCV and 250 ps of uncertainty, was
++0.87 ns, well inside the 5% of the period (-0.42 ns) that the freeze allows.
 
-We lifted both rotated macros by 40.32 um, which leaves a band of about 30 um
-of rows above each covered end. A first lift of 40.24 um
-(``rtl-freeze-lift-offtrack``) left one Metal2 spacing violation at the pin
-edge of ``est8`` after every round of the router. The lift is now a whole
-number of horizontal tracks (96 of 0.42 um), which keeps the rotated macros'
-pins where the router reached them before.
+The frozen outline
+------------------
 
-The next run (``rtl-freeze-no-margin``) passed the flow's own electrical
-report at global route but not after detailed routing
-(``est4_1.u_macro/A_DIN[22]``, 0.64 ns for 0.60 ns). Design repair at
-placement and global route now keeps 15% of each slew and capacitance limit
-in hand, since sign-off's slow corner adds 12% to the wire capacitance of the
-kit's nominal rules.
-
-Results
--------
-
-==========================  =================  =====================  ==================
-figure                      provisional        frozen, unlifted       frozen, adopted
-                            (tie-and-port)     (rtl-freeze-unlifted)  (rtl-freeze)
-==========================  =================  =====================  ==================
-core (um)                   2,109.6 x 1,319.2  2,220.96 x 1,387.26    2,220.96 x 1,387.26
-WNS, slow (ns)              +0.682             +0.437                 +0.308
-TNS, slow (ns)              0                  0                      0
-hold, slow (ns)             +0.217             +0.162                 +0.236
-hold, fast (ns)             +0.054             +0.030                 +0.060
-global route overflow       0                  0                      0
-router violations           0                  0                      0
-cells                       54,969             55,607                 55,631
-cell area (um2)             794,475            798,877                797,117
-utilization                 55.4%              50.2%                  50.1%
-sign-off electrical         19 of 19           9 of 19                19 of 19
-==========================  =================  =====================  ==================
-
-All figures are the flow's, after extraction of the routed layout, except the
-last row. Global route left 6 gcell edges over the adjusted capacity by 7
-tracks in all, each with free tracks, so the overflow is 0. The worst setup
-path is ``scan_en`` into the ``pclk`` flops (+0.31 ns under the crossing
-bound), and the worst ``clk`` path runs from a window register into the
-resolver's distance stage (+0.81 ns). The worst hold is at the fast corner on
-the APB port path from ``penable`` to ``pslverr`` (+0.06 ns). The clock tree
-puts the macros 51 to 111 ps ahead of the registers' mean arrival of 2.69 ns,
-inside the planned 0.4 ns.
-
-Sign-off on the adopted layout
-------------------------------
-
-We ran the layout and timing groups of sign-off on copies of the adopted
-run's files, with ``--only placement,slack,electrical,clocks,corners,parasitics,grid,macros,routing,antenna,power,ir``.
-All twelve passed in 11 minutes (SIGNOFF PARTIAL, as with any ``--only``).
-The same groups on the unlifted run failed electrical alone.
-
-==============================  ==================  =================
-figure                          adopted layout      limit or target
-==============================  ==================  =================
-setup slack, func, slow         +0.842 ns           >= 0
-hold slack, func, slow          +0.323 ns           >= 0
-hold slack, func, fast          +0.102 ns           >= 0
-setup slack, shift, slow        +7.303 ns           >= 0
-clock latency, skew (slow)      2.78 ns, 180 ps
-port skew                       106 ps
-static IR drop                  0.046% (0.56 mV)    3%
-power (workload, typical)       41.4 mW
-utilization                     50.1%               50% at freeze
-router violations               0                   0
-signal wire                     3.37 m
-==============================  ==================  =================
-
-The feed points of ``signoff/edelweiss.power.toml`` were written again from
-the adopted layout (460 for VDD and 414 for VSS on 46 straps each).
-
-We then ran ``make signoff`` in a fresh clone of the repository with these
-changes, with an empty home folder. It rebuilt every stage to the GDS and the
-views, ran the whole sign-off and the own scripts, and took 23 minutes. The
-layout came out identical to the adopted run, with the same figures.
+The cell area is that of every standard cell in the routed layout except the fill cells: logic, flops, clock
+gates, clock and repair buffers, tie cells and antenna diodes. The flow inserts no decap or tap cells. This is
+also what sign-off counts as ``cell_area_um2``.
 
 .. code-block:: text
 
-   PASS  drc          3 of 3 items passed, 1240 s
-   PASS  lvs          12 of 12 items passed, 1256 s
-   ERROR record       0 of 1 items passed, 0 s
-           error run: runs/signoff.csv has no row for edelweiss: run once with --record, and commit it
-   SIGNOFF FAIL edelweiss (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
+   core area = (747,204 + 658,266) um2 / 0.50 = 2,810,940 um2
+   width     = sqrt(2,810,940 x 1.6) = 2,120.7 um  ->  4,418 sites of 0.48 um = 2,120.64 um
+   height    = sqrt(2,810,940 / 1.6) = 1,325.4 um  ->    351 rows of 3.78 um  = 1,326.78 um
 
-Every other check passed, among them gate-level simulation, structure,
-crossings, equivalence, DRC (without the kit's extra rules), LVS and static
-IR drop. ``record`` fails until a run with ``--record`` is
-committed, and ``lock`` had nothing to compare in a clone outside the
-project's own folder. The scan shift, four-state, 1080p, floorplan and
-elaboration scripts passed, and make ended with an error because the
-command's verdict was FAIL.
+The frozen core is 2,120.64 x 1,326.78 um (2,813,623 um2, 1.598:1). The die adds the core ring and measures
+2,160.96 x 1,372.14 um (2,965,140 um2). The sign-off configuration holds the die area to 2,965,000 to 2,965,300 um2
+as a goal of its own, since the locked limits do not carry the outline yet.
 
-Hand-off views
---------------
+The floorplan script places every macro, keep-out and pin span from the die size, so the refit needed no edit of
+it. The north row, the south row with its pin span between the pairs, ``est8`` and ``res4_above`` on the side
+edges with the 40.32 um lift, the 20 um keep-outs along the pin edges and the power grid all follow the new
+outline. The floorplan check passed (1.598:1, 48.7% after placement, every macro inside the core with its pins
+toward the logic and its keep-outs clear, every pin on its edge below TopMetal1, eight chains). The grid report
+shows every macro supply stripe connected, 36, 36 and 32 on each macro. The feed points for static IR drop were
+written again from the routed layout (396 for each rail on 44 straps).
 
-The hand-off views (``make views``) were written from the adopted layout into
-``build/edelweiss/views``: the merged GDS, the LEF abstract (178 signal pins,
-supply pins on TopMetal1), the netlist, the constraints, and the parasitics
-and timing model of the slow, typical and fast corners. The models differ by
-corner as they should, for example 4.30, 2.60 and 1.67 ns from ``clk`` to
-``out_valid`` at the smallest load.
+==========================  ====================  ====================
+figure                      provisional           frozen
+==========================  ====================  ====================
+core (um)                   2,109.12 x 1,319.22   2,120.64 x 1,326.78
+WNS, slow, placed (ns)      +0.872                +0.802
+WNS, slow, routed (ns)      +0.781                +0.282
+hold, fast (ns)             +0.042                +0.048
+router violations           0                     0
+cells                       44,160                44,867
+cell area (um2)             658,266               657,306
+utilization                 50.5%                 49.9%
+==========================  ====================  ====================
 
-Not run
--------
-
-- ``make signoff SIGNOFF_FLAGS=--record``, which writes the figures that the
-  ``record`` check compares with.
-- The ECO round (``make eco``) was not repeated on the frozen outline.
-- Sign-off does not judge the views, and they were not read back into a test
-  top.
+The figures are the flow's own, after extraction of the routed layout. The worst path of the frozen run runs from
+a window register into a distance register of the resolver (+0.28 ns in the flow, +0.58 ns at sign-off). Global
+route left no overflow.

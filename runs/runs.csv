@@ -11,3 +11,10 @@ rtl-freeze-no-margin,2026-12-20,7e1a75d,final,0.306,0.000,0.068,0,0,1546928,5566
 rtl-freeze,2026-12-20,7e1a75d,final,0.308,0.000,0.060,0,0,1544321,55631
 signoff-final,2026-12-20,0c74f2f,signoff,0.842,0.000,0.102,0,0,1544321,55631
 cell-count,2026-12-20,8a1991b,synth,,,,,,,47593
+trial-synthesis,2026-12-20,e6bd26f,synth,,,,,,,36967
+provisional-seven,2026-12-20,aab95e3,final,0.781,0.000,0.042,0,0,1405470,44160
+rtl-refreeze,2026-12-20,4b060fe,final,0.282,0.000,0.048,0,0,1404510,44867
+signoff-refreeze-first,2026-12-20,4b060fe,signoff,0.577,0.000,0.084,0,0,1404510,44867
+refreeze-eco-exp1,2026-12-20,4b060fe,final,0.244,0.000,0.048,0,0,1404550,44872
+refreeze-eco-exp3,2026-12-20,46e0185,final,0.282,0.000,0.048,0,0,1404670,44889
+signoff-refreeze,2026-12-20,46e0185,signoff,0.576,0.000,0.084,0,0,1404670,44889
