@@ -18,3 +18,4 @@ signoff-refreeze-first,2026-12-20,4b060fe,signoff,0.577,0.000,0.084,0,0,1404510,
 refreeze-eco-exp1,2026-12-20,4b060fe,final,0.244,0.000,0.048,0,0,1404550,44872
 refreeze-eco-exp3,2026-12-20,46e0185,final,0.282,0.000,0.048,0,0,1404670,44889
 signoff-refreeze,2026-12-20,46e0185,signoff,0.576,0.000,0.084,0,0,1404670,44889
+release-1.0,2026-12-20,cac003c,signoff,0.576,0.000,0.084,0,0,1404670,44889
