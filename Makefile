@@ -31,7 +31,7 @@ FLOW_COMMON = flow/setup.tcl flow/report.tcl flow/settings.tcl@DESIGN flow/setti
 
 .PHONY: all setup synth trial floorplan pdn place cts groute route finish views eco sim equivalence function early \
     check-floorplan test-check-floorplan check-views test-check-views scan-shift fourstate hd elaboration candidates model-check feed-points ci signoff \
-    equivalence-routed test-equivalence-routed clean FORCE
+    equivalence-routed equivalence-placed test-equivalence-routed clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -217,6 +217,10 @@ equivalence: $(BUILD)/place.odb
 equivalence-routed:
 	$(prove_points)
 
+# CI stops at placement, so it proves the placed netlist's register bits.
+equivalence-placed: $(BUILD)/place.odb
+	$(MAKE) --no-print-directory equivalence-routed POINTS_NETLIST=$(BUILD)/place.v POINTS_DIR=$(realpath $(BUILD))/eq_points_placed
+
 test-equivalence-routed:
 	python3 tests/equivalence/faults.py $(BUILD)/final.v --work $(BUILD)/equivalence_faults
 
@@ -267,7 +271,7 @@ early: $(BUILD)/place.odb
 feed-points: $(BUILD)/final.odb
 	python3 scripts/power_sources.py $(BUILD)/final.def signoff/$(DESIGN).power.toml
 
-ci: model-check elaboration candidates function place equivalence early check-floorplan test-check-floorplan fourstate
+ci: model-check elaboration candidates function place equivalence equivalence-placed early check-floorplan test-check-floorplan fourstate
 
 # The own checks run whatever the command's verdict, and make fails if any
 # of them or the command fails. SIGNOFF_FLAGS=--record renews the figures in

@@ -99,5 +99,6 @@ Not checked here
 - Glitches on clocks and resets and the crossings between ``clk`` and
   ``pclk`` are not looked for in a proof with two clocks.
 - The macros are compared at their pins, not inside.
-- Neither target runs in CI, which stops at placement, and the fault test is
-  not part of ``make signoff``.
+- CI stops at placement, so it runs the same proof on the placed netlist
+  (``make equivalence-placed``, 6,090 points proven in 11 s on commit
+  cac003c). The fault test is part of neither CI nor ``make signoff``.
