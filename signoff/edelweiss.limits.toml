@@ -91,3 +91,9 @@ max = 40000
 figure = "macro_area_um2"
 min = 747000
 max = 747400
+
+# OUTLINE FROZEN AT RTL FREEZE, DIE 2,160.96 x 1,372.14 um
+[[goal]]
+figure = "die_area_um2"
+min = 2965000
+max = 2965300

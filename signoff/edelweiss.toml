@@ -73,11 +73,3 @@ extra_rules = false
 what = "constant_output"
 names = ["prdata[16]", "prdata[17]", "prdata[18]", "prdata[19]", "prdata[20]", "prdata[21]", "prdata[22]", "prdata[23]", "prdata[24]", "prdata[25]", "prdata[26]", "prdata[27]", "prdata[28]", "prdata[29]", "prdata[30]", "prdata[31]"]
 reason = "no register has fields above bit 15, so the upper read data bits are zero"
-
-# FROZEN OUTLINE
-# The die of the outline frozen at RTL freeze, 2,160.96 x 1,372.14 um. The
-# locked limits will carry it later.
-[[goal]]
-figure = "die_area_um2"
-min = 2965000
-max = 2965300
