@@ -285,9 +285,65 @@ hold it and no stage wraps or saturates.
 Only the terms among the weighed lanes (below ``CANDIDATES``) are products, ``CANDIDATES`` x (``CANDIDATES`` - 1) of
 them: 42 at 7, 56 at 8 and 72 at 9. A lane at or past ``CANDIDATES`` has weight 1 in the median and is masked in L8
 and L4, and its own sum counts only in the median, where every weight is 1. The terms that involve such a lane are
-therefore distances gated by the mask, with no multiplier. With seven candidates the resolver has 36 distance
-units, 42 products, 30 gated distances, nine sums of eight terms and a nine-way minimum. Eleven candidates take 55
-distance units and 110 products.
+therefore distances gated by the mask, with no multiplier.
+
+A block takes two cycles, and until release 1.0 every product had a multiplier of its own that worked in one of
+them. The products are now folded over both cycles. Each weighed lane has F = ceil((``CANDIDATES`` - 1) / 2)
+multipliers of 12 x 6 bits. In the first cycle after the edge 3 registers they take the lane's products with the
+first F other candidates, and the lane adds them and its gated distances into a 21-bit partial sum, registered at
+edge 4. In the second cycle a 2:1 select on each multiplier's distance and weight gives it the remaining
+``CANDIDATES`` - 1 - F products, and the lane adds them to the partial sum. The full sum is registered at edge 5.
+The select is the valid bit of the edge 3 registers, which is high in exactly the first of the two cycles, because
+windows arrive at least two cycles apart (an RTL assertion checks this). The edge 3 registers hold the distances
+and weights through both cycles, since the next window loads them at edge 5 at the earliest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CANDIDATES``
+     - Lanes
+     - Distance units
+     - Products
+     - Multipliers, 1.0
+     - Multipliers, folded
+     - Edge 4 register bits, 1.0
+     - Edge 4 register bits, folded
+   * - 7
+     - 9
+     - 36
+     - 42
+     - 42
+     - 21
+     - 756
+     - 147
+   * - 8
+     - 9
+     - 36
+     - 56
+     - 56
+     - 32
+     - 1,008
+     - 168
+   * - 9
+     - 9
+     - 36
+     - 72
+     - 72
+     - 36
+     - 1,296
+     - 189
+
+The sums are exact in every order, because no partial or full sum can reach 2^21 (at 8 a lane's sum is at most
+7 x 193,410 + 3,070 = 1,356,940). The fold therefore changes no result, and the model is the same as for 1.0.
+Equal sums still go to the lower lane, and the median still has its nine lanes at every value.
+
+We weighed three structures by synthesizing the resolver alone with the flow's script (runs/cell-count.rst): one
+carry-save tree for each lane over the partial products of all its terms, with the edge 4 register in carry-save
+form; the fold above; and the fold with its partial sum in carry-save form. The carry-save tree alone came out
+larger than 1.0 (30,840 cells at 7 against 27,690), because synthesis builds a better multiplier and adder than our
+hand-written full-adder tree, and the two registered vectors save fewer cells than the tree costs. The fold with a
+binary partial sum, written as products and sums that synthesis maps itself, is the smallest at every value
+(19,589 cells at 7, 22,921 at 8) and is the structure we build.
 
 Units
 -----
@@ -336,24 +392,36 @@ candidate out of a macro (edge 0) to the edge at which its vector transfers at t
    :header-rows: 1
 
    * - Edge
-     - Stage
+     - Logic before the edge
+     - Registers loaded at the edge (bits at ``CANDIDATES`` = 8)
    * - 0
-     - the macro registers the read address
+     - read address
+     - the macro's address register
    * - 1
-     - the macro output is captured in a pin register, with no logic between
+     - none
+     - the pin register at the macro (32)
    * - 2
-     - bank select loads the read's window register at the resolver
+     - bank select
+     - the read's window register (32 each, nine lanes with presence bits, level and tag)
    * - 3
-     - distances, and weight lookup from each candidate's cost
+     - 36 distance units, weight lookup from each candidate's cost
+     - distances (36 x 12), weights (8 x 6), entries (9 x 32), presence (9), tag, valid
    * - 4
-     - weighted terms
+     - first cycle of the fold: F products per weighed lane and its gated distances
+     - partial sums (8 x 21), valid
    * - 5
-     - sums
+     - second cycle of the fold: the other products added to the partial sum; the median-only lane's sum of eight
+       distances
+     - sums (8 x 21, and 15 bits for lane 8), entries (9 x 32), presence (9), tag, valid
    * - 6
-     - all-pairs compare and one-hot pick, and the winner loads the output register (or FIFO) and the resolved
-       store's write register
+     - all-pairs compare (36 comparators of 21 bits), one-hot pick
+     - the output register or FIFO (32 and the row marker), and the resolved store's write register
    * - 7
-     - the vector leaves the output register
+     - none
+     - the vector leaves the output register (the transfer, with ``out_ready`` high)
+
+The fold keeps every edge where it was in 1.0. The terms and the sums, which had a stage each, now share both
+stages, so the bound stays at seven cycles and the rate at one block every two cycles.
 
 We keep these rules:
 
@@ -567,8 +635,14 @@ at the slow corner, so we expect hold repair on their inputs and keep 0.1 ns of 
 
 A resolver stage gets at most 6.5 ns of logic at the slow corner. With 0.41 ns clock-to-output, 6.5 ns derated to
 6.83 ns, 0.39 ns setup and 0.25 ns uncertainty, a stage takes 7.88 ns of the 8.4175 ns period. The remaining
-0.54 ns covers skew between neighbouring stages, which sit behind different clock gates. If the weighted terms and
-the sums overrun, they fold into one carry-save tree over edges 4 and 5.
+0.54 ns covers skew between neighbouring stages, which sit behind different clock gates.
+
+The folded stages are the longest in the resolver. Each runs from the edge 3 registers (or the partial sum)
+through the 2:1 select, a 12 x 6 multiplier and a sum of five or six operands into a 21-bit adder. The select
+drives about 740 inputs at 8 (eight lanes, four multipliers of 18 select bits and a 21-bit select of the partial
+sum), so its buffer tree is part of both stages. Synthesis met the period with these stages at the slow corner
+(runs/cell-count.rst), and placement with scan flops, clock gates, OCV and uncertainty is the check that the
+stages fit.
 
 Floorplan
 ---------
@@ -580,12 +654,16 @@ cells come to about 645,000 um2 after scan, the clock tree and repair. With 747,
 / 0.50. Sizing it from the synthesized area alone would end near 57%, because scan flops, the tree and repair add
 15 to 20% to the cells.
 
-The block came out larger than estimated. With seven candidates, the legal value nearest the estimate, synthesis
-gives 36,967 cells, 27,690 of them in the resolver, and the first routed run had 44,160 cells of 658,266 um2 (every
-standard cell but fill). The planned size is therefore about 37,000 cells after synthesis and 44,000 after layout,
-not 31,000. At RTL freeze the core became (747,204 + 658,266) / 0.50 = 2,810,940 um2, which rounds to 2,120.64 x
-1,326.78 um (4,418 sites by 351 rows, 1.598:1). The die adds the core ring (20.16 um west and east, 22.68 um south
-and north) and measures 2,160.96 x 1,372.14 um.
+Release 1.0 came out larger than estimated. With seven candidates it synthesized to 36,967 cells, 27,690 of
+them in the resolver, and the first routed run had 44,160 cells of 658,266 um2. Its outline was (747,204 +
+658,266) / 0.50 = 2,810,940 um2, a core of 2,120.64 x 1,326.78 um and a die of 2,160.96 x 1,372.14 um.
+
+Folding the products (section Resolver arithmetic) takes the block to 29,005 cells at 7, 32,874 at 8 and 34,387
+at 9 (trial synthesis, runs/cell-count.rst, counted with the ten macros). Eight comes nearest the estimate, 1,874
+cells above it against 1,995 below it at 7, and is the built value. The planned size is about 33,000 cells after
+synthesis, 6% over the estimate, because the resolver's 36 distance units, 36 comparators and nine window
+registers are needed at every value and the fold leaves 32 multipliers at 8. The outline is refrozen for it at
+RTL freeze (runs/rtl-freeze.rst).
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,43 @@
 Cell count and the number of candidates
 =======================================
 
+Release 1.1: folding the products
+---------------------------------
+
+Release 1.0 built seven candidates with 36,967 cells against an estimate of about 31,000, 27,690 of them in the
+resolver. Most of the resolver was its 42 products, each with its own adder and an 18-bit register, and the
+adders of its nine sums, each busy in one cycle of the two that a block takes. We weighed three structures for
+the same function by synthesizing the resolver alone with the flow's script and the clock-only constraint file
+(the same command that ``make trial`` runs), on scratch copies of ``resolver.sv`` that were not kept:
+
+- carry-save: one full-adder tree for each lane over the partial products of all its terms, written out in the
+  RTL, with the edge 4 register holding the tree's two vectors and one adder per sum after it;
+- folded: half the multipliers of each lane, each used in both cycles, with a binary partial sum at edge 4. We
+  synthesized it twice, once with the hand-written full-adder tree of the first structure and once with the
+  products and sums written as arithmetic that synthesis maps itself;
+- folded with a carry-save partial sum: the fold, with the edge 4 register in carry-save form.
+
+.. code-block:: text
+
+   resolver cells                                  7        8        9
+   1.0, a multiplier for every product        27,690   32,984   37,870
+   carry-save, hand-written tree              30,840   36,950   43,129
+   folded, carry-save partial sum, tree       22,049   26,577   28,762
+   folded, binary partial sum, tree           21,539   25,532   27,460
+   folded, binary partial sum, arithmetic     19,589   22,921   24,481
+
+The carry-save structure is larger than 1.0. Synthesis builds its multipliers and multi-operand adders better than
+our full-adder tree, and the two registered vectors (378 flops at nine lanes) save less than the tree costs. The
+fold removes half the multipliers and most of the register bits between terms and sums. Keeping its partial sum
+in carry-save form costs more register bits than the adder it saves. We build the fold with a binary partial
+sum, written as arithmetic. Its folded stages met the period in synthesis, and the whole block met it after
+placement at the slow corner with scan flops, clock gates, OCV and uncertainty (+0.80 ns, the folded stages
++0.83 ns, run ``fold-place``).
+
+
+Release 1.0
+-----------
+
 The specification estimates about 31,000 cells and lets ``CANDIDATES`` take 7 to 11 at the same rate, set by
 trial synthesis to the legal value whose count comes nearest the estimate. The first build used 9, because the
 median then shared the resolver's lanes and needed all nine (design review R1). Since the resolver keeps nine lanes
