@@ -5,8 +5,11 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 the plan. They worked concrete cases through it and kept only faults they could show. Their findings are R1 to R13.
 A second review of the changed plan, against the same rules, found S1 to S4 in the field, configuration and reset
 rules. After the block had signed off with nine candidates, the range of ``CANDIDATES`` was reviewed again against
-the requirements, the plan and the built design, by reading, and V1 to V4 came out of it. Every fix below is part
-of the Edelweiss-MVP plan and interface notes.
+the requirements, the plan and the built design, by reading, and V1 to V4 came out of it. The change that folds
+the resolver's products over the two cycles of a block was reviewed before its RTL by a reviewer with no part in
+it, who got the requirements and the changed sections of the plan only, worked the cases below through them cycle
+by cycle, and recomputed the cell estimate and the stage delays at the slow corner. F1 to F4 came out of it. Every
+fix below is part of the Edelweiss-MVP plan and interface notes.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +174,39 @@ of the Edelweiss-MVP plan and interface notes.
      - Where the near neighbor is clamped, the far neighbor on that axis takes its place.
      - the ``edge`` case, whose field resolves differently without the rule on either axis, in bench run
        +test=review and in the short runs of every value
-
+   * - F1
+     - At 8 the folded stage runs from the select register through a buffer tree of about 740 inputs, a 2:1 select,
+       a 12 x 6 multiplier, a sum of 25 rows of partial products and a 21-bit adder. From the slow-corner Liberty,
+       without wires or derate, that is 6.85 ns, over the 6.5 ns of logic that a stage may take.
+     - serious
+     - Each lane has its own copy of the select register, which drives about 90 inputs. With a single select, the
+       first routed run of the fold (``fold-freeze``) measured 6.66 ns from the select's clock-to-output to the
+       sum register, which met by +0.62 ns because the sum register's gated clock arrives later. The copies take
+       the buffer tree of about 0.6 ns out of that path.
+     - sign-off setup slack at the slow corner on the refrozen outline
+   * - F2
+     - At 8 each lane has seven products, four in the first cycle and three in the second, so its fourth multiplier
+       has no product in the second cycle. If its select kept the first pair, that product would count twice. The
+       L8 window (0,4) (0,16) (-16,16) (20,-16) (8,-12) (24,0) (16,-12) (-8,-12) with weights 2 63 8 63 13 13 13 1
+       then ties lanes 3 and 6 at 4,712 and picks lane 3 instead of lane 6 (4,208).
+     - minor
+     - The plan states that such a multiplier gets a zero distance and weight in the second cycle, as the RTL does.
+     - the resolver unit test (``make resolver``), which runs this window at 8 and checks every pick against the
+       plan's rule
+   * - F3
+     - The plan's 640x360 arithmetic left "about 600" spare cycles after 1,264 for drains out of 2,160, which
+       cannot both hold if the start-up waits take most of the remaining 896.
+     - minor
+     - The plan gives the measured ``field_cycles`` and the spare that follows from it.
+     - the workload's ``field_cycles`` in ``make bench-built``
+   * - F4
+     - Eight comes nearest the estimate by 121 cells (1,874 above it against 1,995 below at 7). The logic outside
+       the resolver, which did not change, synthesized 139 cells larger at 7 after the fold than in 1.0, so the
+       margin is smaller than the variation between two syntheses of nearly the same RTL.
+     - minor
+     - None. The plan builds the value that the trial synthesis puts nearest the estimate, and the trial repeats
+       exactly with the thread count pinned. The margin is recorded in the cell-count run record.
+     - ``make trial``, recorded with its commit
 Every cover named above has been run. The bench runs pass on the RTL, and on the synthesized and routed netlists
 in the sign-off's gate-level simulation. The elaboration check accepts 7 to 11 candidates and refuses 6 and 12, and
 the short runs pass at every legal value. The model's window checks fail on their planted set. The floorplan check

@@ -293,8 +293,11 @@ multipliers of 12 x 6 bits. In the first cycle after the edge 3 registers they t
 first F other candidates, and the lane adds them and its gated distances into a 21-bit partial sum, registered at
 edge 4. In the second cycle a 2:1 select on each multiplier's distance and weight gives it the remaining
 ``CANDIDATES`` - 1 - F products, and the lane adds them to the partial sum. The full sum is registered at edge 5.
-The select is the valid bit of the edge 3 registers, which is high in exactly the first of the two cycles, because
-windows arrive at least two cycles apart (an RTL assertion checks this). The edge 3 registers hold the distances
+Where ``CANDIDATES`` - 1 is odd (8 and 10), the last multiplier has no product in the second cycle, and its
+distance and weight are zero there, so that its first product is not added twice. The select is a copy, one for
+each lane, of the valid bit of the edge 3 registers, which is high in exactly the first of the two cycles, because
+windows arrive at least two cycles apart (an RTL assertion checks this). The copies keep each select's load to
+about 90 inputs. The edge 3 registers hold the distances
 and weights through both cycles, since the next window loads them at edge 5 at the earliest.
 
 .. list-table::
@@ -460,9 +463,11 @@ The resolver takes one block every two cycles, and the input takes one entry a c
      - 19,680
 
 The 1080p bound fits both fields of a 60 Hz frame. The 640x360 bound is that bound pro rata (360,000 x 18,920 /
-170,160 = 40,028), rounded down. At 640x360 the drains of 158 rows take up to 1,264 of the spare cycles and the
-start-up waits most of the rest, which leaves about 600. The figure ``field_cycles`` measures this bound on the
-sustained workload (see the Edelweiss-MVP interface notes, section Figures).
+170,160 = 40,028), rounded down. The figure ``field_cycles`` measures this bound on the sustained workload (see the
+Edelweiss-MVP interface notes, section Figures). It is 38,839 cycles at 640x360, 999 more than the blocks take,
+for the drains at 158 row changes and the start-up waits together, and it leaves 1,161 cycles under the bound. The
+drains alone could take up to 1,264 cycles, eight at each row change, but each one overlaps the next row's window
+loading on the banks that it does not write.
 
 Memories
 --------
@@ -638,9 +643,9 @@ A resolver stage gets at most 6.5 ns of logic at the slow corner. With 0.41 ns c
 0.54 ns covers skew between neighbouring stages, which sit behind different clock gates.
 
 The folded stages are the longest in the resolver. Each runs from the edge 3 registers (or the partial sum)
-through the 2:1 select, a 12 x 6 multiplier and a sum of five or six operands into a 21-bit adder. The select
-drives about 740 inputs at 8 (eight lanes, four multipliers of 18 select bits and a 21-bit select of the partial
-sum), so its buffer tree is part of both stages. Synthesis met the period with these stages at the slow corner
+through the 2:1 select, a 12 x 6 multiplier and a sum of five or six operands into a 21-bit adder. The selects
+drive about 740 inputs at 8 (eight lanes, four multipliers of 18 select bits and a 21-bit select of the partial
+sum), so each lane has its own copy of the select register and drives about 90 of them. Synthesis met the period with these stages at the slow corner
 (runs/cell-count.rst), and placement with scan flops, clock gates, OCV and uncertainty is the check that the
 stages fit.
 
