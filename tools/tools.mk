@@ -33,7 +33,7 @@ SIM_MODELS := $(foreach model,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x
 
 define simulate
 	poppy sim -D FUNCTIONAL -v $(KIT_CELLS)/verilog/sg13g2_udp.v -v $(KIT_CELLS)/verilog/sg13g2_stdcell.v $(SIM_MODELS) \
-	    $(RTL) $(wildcard tb/*.sv) --top $(SIM_TOP) --seed $(SEED) +test=$(TEST) +period_ns=8.4175 \
+	    $(RTL) -f $(SIM_BENCH).f --top $(SIM_TOP) --seed $(SEED) +test=$(TEST) +period_ns=8.4175 \
 	    > $(BUILD)/logs/sim_$(TEST).log 2>&1
 endef
 
