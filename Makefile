@@ -30,7 +30,8 @@ FLOW_COMMON = flow/setup.tcl flow/report.tcl flow/settings.tcl@DESIGN flow/setti
     $(BUILD)/kit/lef.sum $(FUNC_SDC)
 
 .PHONY: all setup synth trial floorplan pdn place cts groute route finish views eco sim equivalence function early \
-    check-floorplan test-check-floorplan check-views test-check-views scan-shift fourstate hd elaboration candidates model-check feed-points ci signoff \
+    check-floorplan test-check-floorplan check-views test-check-views scan-shift fourstate hd elaboration candidates \
+    bench-built test-bench-built resolver test-resolver model-check feed-points ci signoff \
     equivalence-routed equivalence-placed test-equivalence-routed clean FORCE
 .DELETE_ON_ERROR:
 
@@ -203,8 +204,13 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef flow/timing_model.tcl $(FUNC
 	CORNER=$* $(call layout,timing_model,_$*)
 
 # SIMULATION AND EQUIVALENCE
+# The released bench refuses cases made for another value than its own
+# default, so the simulation runs a copy of it set to the built value.
+SIM_BENCH = $(BUILD)/sim_bench
+
 sim:
 	@mkdir -p $(BUILD)/logs
+	python3 tests/bench/bench_copy.py --out $(SIM_BENCH) > $(SIM_BENCH).f
 	$(simulate)
 
 equivalence: $(BUILD)/place.odb
@@ -234,6 +240,19 @@ elaboration:
 
 candidates:
 	python3 tests/candidates/short_runs.py --work $(BUILD)/candidates
+
+# The full bench at the built value, from the same copy of the bench.
+bench-built:
+	python3 tests/bench/bench_built.py --work $(BUILD)/bench_built
+
+test-bench-built:
+	python3 tests/bench/faults.py --work $(BUILD)/bench_faults
+
+resolver:
+	python3 tests/resolver/resolver_runs.py --work $(BUILD)/resolver
+
+test-resolver:
+	python3 tests/resolver/resolver_runs.py --work $(BUILD)/resolver_faults --faults
 
 check-floorplan: $(BUILD)/place.odb
 	PLACED_DEF=$(BUILD)/place.def openroad -no_init -exit scripts/check_floorplan.tcl
@@ -271,7 +290,7 @@ early: $(BUILD)/place.odb
 feed-points: $(BUILD)/final.odb
 	python3 scripts/power_sources.py $(BUILD)/final.def signoff/$(DESIGN).power.toml
 
-ci: model-check elaboration candidates function place equivalence equivalence-placed early check-floorplan test-check-floorplan fourstate
+ci: model-check elaboration candidates bench-built function place equivalence equivalence-placed early check-floorplan test-check-floorplan fourstate
 
 # The own checks run whatever the command's verdict, and make fails if any
 # of them or the command fails. SIGNOFF_FLAGS=--record renews the figures in
@@ -281,7 +300,7 @@ SIGNOFF_FLAGS ?=
 signoff: finish views $(IMAGE) $(ROUTED_IMAGE)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	for check in scan-shift fourstate hd check-floorplan check-views elaboration candidates equivalence-routed; do \
+	for check in scan-shift fourstate hd check-floorplan check-views elaboration candidates bench-built equivalence-routed; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -199,9 +199,9 @@ def edge_field():
     return synthetic_field(16, 8, 40)
 
 
-def changed_blocks(field, keep_vertical, keep_horizontal):
+def changed_blocks(field, keep_vertical, keep_horizontal, candidates=7):
     """L8 and L4 blocks that resolve differently when a clamped near neighbor is kept on the named axes."""
-    substituted = model.resolve_levels(field, candidates=7)
+    substituted = model.resolve_levels(field, candidates=candidates)
     near_vertical = model.near_vertical
     near_horizontal = model.near_horizontal
     try:
@@ -211,7 +211,7 @@ def changed_blocks(field, keep_vertical, keep_horizontal):
         if keep_horizontal:
             model.near_horizontal = lambda column, parent_column, width: \
                 model.clamp(parent_column - 1 if column % 2 == 0 else parent_column + 1, 0, width - 1)
-        clamped = model.resolve_levels(field, candidates=7)
+        clamped = model.resolve_levels(field, candidates=candidates)
     finally:
         model.near_vertical = near_vertical
         model.near_horizontal = near_horizontal
@@ -226,6 +226,121 @@ def edge_demonstration(field):
     print(f"edge: {vertical} blocks change if the clamped vertical neighbor is kept, {horizontal} if the clamped "
           f"horizontal one is")
     assert vertical and horizontal, "the edge case must show the far-neighbor rule on both axes"
+
+    # Eight candidates keep only the near horizontal neighbor, so the case must show that rule at 8 too.
+    if BUILT == 8:
+        built_horizontal = changed_blocks(field, False, True, BUILT)
+        print(f"edge: {built_horizontal} blocks change at CANDIDATES {BUILT} if the clamped horizontal neighbor is "
+              f"kept")
+        assert built_horizontal, f"the edge case must show the horizontal rule at CANDIDATES {BUILT}"
+
+
+# RESOLVER WINDOWS
+
+def resolved_windows(field, weights, candidates):
+    """Every window that the model resolves for the field, as (entries, present, weights), weights None in the
+    median."""
+    windows = []
+    pick = model.pick
+
+    def recording_pick(entries, present, window_weights=None):
+        windows.append((entries, present, window_weights))
+        return pick(entries, present, window_weights)
+
+    model.pick = recording_pick
+    try:
+        model.resolve_levels(field, weights, candidates)
+    finally:
+        model.pick = pick
+    return windows
+
+
+def present_sums(window):
+    return [total for total in model.candidate_sums(*window) if total is not None]
+
+
+# WIDEST SUMS CASE
+
+WIDEST_BINS = (0, 8, 15)
+WIDEST_WEIGHTS = tuple(63 if k in WIDEST_BINS else weight for k, weight in enumerate(model.DEFAULT_WEIGHTS))
+MAX_DISTANCE = 2047 + 1023
+MAX_WEIGHT = 63
+
+
+def widest_field():
+    """Vectors at (-1024,-512) or (1023,511), some at the other two corners and some a few quarter-pels inward, and
+    costs only in the bins of weight 63. Opposite corners are 3,070 apart."""
+    source = Source(18)
+    estimates = []
+    for level_width, level_height in model.level_sizes(16, 8):
+        rows = []
+        for _ in range(level_height):
+            row = []
+            for _ in range(level_width):
+                mvx, mvy = EXTREME_VECTORS[3] if source.fraction() < 0.5 else EXTREME_VECTORS[0]
+                if source.fraction() < 0.15:
+                    mvx, mvy = EXTREME_VECTORS[source.integer(0, 3)]
+                if source.fraction() < 0.1:
+                    mvx = mvx + source.integer(1, 6) if mvx < 0 else mvx - source.integer(1, 6)
+                cost = 128 * WIDEST_BINS[source.integer(0, 2)] + source.integer(0, 127)
+                row.append(model.pack_entry(mvx, mvy, cost))
+            rows.append(row)
+        estimates.append(rows)
+    return model.Field(16, 8, estimates)
+
+
+def widest_demonstration(field):
+    """Some L8 or L4 sum must reach the largest value at the built CANDIDATES, and some winners must have large
+    sums, so that the widest sums and their compares are checked at the output."""
+    costs = {model.unpack_entry(entry)[2] for level in field.estimates for row in level for entry in row}
+    assert all(WIDEST_WEIGHTS[cost >> 7] == MAX_WEIGHT for cost in costs), "every cost must index a weight of 63"
+    largest = (BUILT - 1) * MAX_WEIGHT * MAX_DISTANCE
+    windows = [window for window in resolved_windows(field, WIDEST_WEIGHTS, BUILT) if window[2] is not None]
+    reaching = sum(max(present_sums(window)) == largest for window in windows)
+    large_winners = sum(min(present_sums(window)) >= 1 << 19 for window in windows)
+    widest_winner = max(min(present_sums(window)) for window in windows)
+    print(f"widest: {reaching} of {len(windows)} L8 and L4 windows reach the largest sum {largest:,} "
+          f"({BUILT - 1} x {MAX_WEIGHT} x {MAX_DISTANCE}), {large_winners} are won with a sum of 2^19 or more, "
+          f"at most {widest_winner:,}")
+    assert reaching and large_winners, "the widest case must reach the largest sums"
+
+
+# EQUAL SUMS CASE
+
+EQUAL_VECTORS = ((8, 0), (-8, 0), (0, 8), (0, -8))
+EQUAL_WEIGHTS = (40,) * 16
+
+
+def equal_field():
+    """Vectors on a small cross, so that many windows hold equal vectors or balance around their center. Costs are
+    random, so the entry that leaves shows which lane won. Equal weights let distinct vectors tie too."""
+    source = Source(3)
+    estimates = []
+    for level_width, level_height in model.level_sizes(16, 8):
+        estimates.append([[model.pack_entry(*EQUAL_VECTORS[source.integer(0, 3)], source.integer(0, 2047))
+                           for _ in range(level_width)] for _ in range(level_height)])
+    return model.Field(16, 8, estimates)
+
+
+def equal_demonstration(field):
+    """Many windows must tie between lanes that hold different entries, some without lane 0 among them and some
+    between different vectors."""
+    visible = 0
+    without_own = 0
+    between_vectors = 0
+    windows = resolved_windows(field, EQUAL_WEIGHTS, BUILT)
+    for window in windows:
+        sums = model.candidate_sums(*window)
+        smallest = min(total for total in sums if total is not None)
+        tied = [lane for lane, total in enumerate(sums) if total == smallest]
+        if len({window[0][lane] for lane in tied}) < 2:
+            continue
+        visible += 1
+        without_own += 0 not in tied
+        between_vectors += len({model.unpack_entry(window[0][lane])[:2] for lane in tied}) > 1
+    print(f"equal: {visible} of {len(windows)} windows tie between different entries, {without_own} of them "
+          f"without lane 0 and {between_vectors} between different vectors")
+    assert visible and without_own and between_vectors, "the equal case must show ties going to the lower lane"
 
 
 # CASES
@@ -255,12 +370,12 @@ def r1_case():
 def v3_case():
     field = v3_field()
     v3_demonstration(field)
-    return field, V3_WEIGHTS, 7
+    return field, V3_WEIGHTS, BUILT
 
 
-def edge_case(candidates=7):
+def edge_case(candidates=BUILT):
     field = edge_field()
-    if candidates == 7:
+    if candidates == BUILT:
         edge_demonstration(field)
     return field, model.DEFAULT_WEIGHTS, candidates
 
@@ -277,6 +392,18 @@ def hd_case():
     return synthetic_field(480, 270, 1080), WORKLOAD_WEIGHTS, BUILT
 
 
+def widest_case():
+    field = widest_field()
+    widest_demonstration(field)
+    return field, WIDEST_WEIGHTS, BUILT
+
+
+def equal_case():
+    field = equal_field()
+    equal_demonstration(field)
+    return field, EQUAL_WEIGHTS, BUILT
+
+
 CASES = {
     "workload": workload_case,
     "min": min_case,
@@ -287,6 +414,8 @@ CASES = {
     "geo_a": geo_a_case,
     "geo_b": geo_b_case,
     "hd": hd_case,
+    "widest": widest_case,
+    "equal": equal_case,
 }
 
 # The edge field at every other legal value, for the short runs of each build.

@@ -29,7 +29,6 @@ module resolver #(
   localparam int MAX_DISTANCE = 2047 + 1023;
   localparam int MAX_TERM = 63 * MAX_DISTANCE;
   localparam int DISTANCE_WIDTH = $clog2(MAX_DISTANCE + 1);
-  localparam int TERM_WIDTH = $clog2(MAX_TERM + 1);
   localparam int SUM_WIDTH = $clog2(PRODUCTS * MAX_TERM + MEDIAN_LANES * MAX_DISTANCE + 1);
   localparam int MEDIAN_SUM_WIDTH = $clog2(OTHERS * MAX_DISTANCE + 1);
 
@@ -138,13 +137,68 @@ module resolver #(
     tag <= window_tag;
   end
 
-  // EDGE 4 REGISTERS
-  logic [CANDIDATES-1:0][PRODUCTS-1:0][TERM_WIDTH-1:0] term;
+  // FOLDED TERMS
+  // A window stays in the edge 3 registers for two cycles, so each weighed lane
+  // has multipliers for half its products and uses them in both cycles. The
+  // first cycle adds the first half and the gated distances into a partial sum,
+  // the second adds the other half to that partial sum. A multiplier with no
+  // product in the second cycle gets zero.
+  localparam int FIRST = (PRODUCTS + 1) / 2;
+  localparam int SECOND = PRODUCTS - FIRST;
 
-  always_ff @(posedge term_clk) begin
-    for (int i = 0; i < CANDIDATES; i++)
-      for (int k = 0; k < PRODUCTS; k++)
-        term[i][k] <= TERM_WIDTH'(weight[other_of(i, k)] * distance[pair_of(i, other_of(i, k))]);
+  logic [CANDIDATES-1:0][SUM_WIDTH-1:0] lane_total;
+
+  for (genvar i = 0; i < CANDIDATES; i++) begin : g_lane
+    logic                                 first_cycle;
+    logic [FIRST-1:0][DISTANCE_WIDTH-1:0] slot_distance;
+    logic [FIRST-1:0][5:0]                slot_weight;
+    logic [SUM_WIDTH-1:0]                 extra;
+    logic [SUM_WIDTH-1:0]                 partial;
+
+    // Each lane has its own copy of distance_valid as the select, so that no
+    // single flop drives the selects of every multiplier through a long tree.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        first_cycle <= 1'b0;
+      else
+        first_cycle <= window_valid;
+    end
+
+    always_comb begin
+      for (int s = 0; s < FIRST; s++) begin
+        if (first_cycle) begin
+          slot_distance[s] = distance[pair_of(i, other_of(i, s))];
+          slot_weight[s] = weight[other_of(i, s)];
+        end else if (s < SECOND) begin
+          slot_distance[s] = distance[pair_of(i, other_of(i, FIRST + s))];
+          slot_weight[s] = weight[other_of(i, FIRST + s)];
+        end else begin
+          slot_distance[s] = '0;
+          slot_weight[s] = '0;
+        end
+      end
+    end
+
+    always_comb begin
+      extra = '0;
+      if (first_cycle) begin
+        for (int j = CANDIDATES; j < LANES; j++)
+          extra = extra + SUM_WIDTH'(distance[pair_of(i, j)] & {DISTANCE_WIDTH{present[j]}});
+      end else begin
+        extra = partial;
+      end
+    end
+
+    always_comb begin
+      lane_total[i] = extra;
+      for (int s = 0; s < FIRST; s++)
+        lane_total[i] = lane_total[i] + SUM_WIDTH'(slot_weight[s] * slot_distance[s]);
+    end
+
+    // EDGE 4 REGISTER
+    always_ff @(posedge term_clk) begin
+      partial <= lane_total[i];
+    end
   end
 
   // EDGE 5 REGISTERS
@@ -155,20 +209,9 @@ module resolver #(
   logic [LANES-1:0][31:0]               sum_entry;
   logic [LANES-1:0]                     sum_present;
   logic [TAG_WIDTH-1:0]                 sum_tag;
-  logic [CANDIDATES-1:0][SUM_WIDTH-1:0] sum_next;
-
-  always_comb begin
-    for (int i = 0; i < CANDIDATES; i++) begin
-      sum_next[i] = '0;
-      for (int k = 0; k < PRODUCTS; k++)
-        sum_next[i] = sum_next[i] + SUM_WIDTH'(term[i][k]);
-      for (int j = CANDIDATES; j < LANES; j++)
-        sum_next[i] = sum_next[i] + SUM_WIDTH'(distance[pair_of(i, j)] & {DISTANCE_WIDTH{present[j]}});
-    end
-  end
 
   always_ff @(posedge sum_clk) begin
-    sum <= sum_next;
+    sum <= lane_total;
     sum_entry <= entry;
     sum_present <= present;
     sum_tag <= tag;

@@ -9,9 +9,12 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "tests" / "bench"))
+
+from bench_copy import BenchCopyError, built_value, top_file  # noqa: E402
+
 CLOCK_GATE_MODEL = ROOT / "tests" / "hd" / "sg13g2_slgcp_1.sv"
 LEGAL = (7, 8, 9, 10, 11)
-BUILT = 7
 BUILD_LIMIT_S = 600
 RUN_LIMIT_S = 120
 DEFAULT = re.compile(r"parameter int CANDIDATES = \d+")
@@ -38,7 +41,7 @@ def run(command, log_path, limit):
 # Each value gets its own copy of the top with that default, since the bench
 # never overrides the design's parameters, and the bench is told which value
 # its cases must match. The run is the min test on the edge case for that value.
-def short_run(value, sources, top, work, threads):
+def short_run(value, built, sources, top, work, threads):
     folder = work / str(value)
     folder.mkdir(parents=True, exist_ok=True)
     sources = list(sources)
@@ -55,7 +58,7 @@ def short_run(value, sources, top, work, threads):
     status = run(build, folder / "build.log", BUILD_LIMIT_S)
     if status != 0:
         return f"the bench did not build ({status}), see {folder / 'build.log'}"
-    case = "edge" if value == BUILT else f"edge_{value}"
+    case = "edge" if value == built else f"edge_{value}"
     log_path = folder / "run.log"
     status = run([str(folder / "obj" / "bench"), "+test=min", f"+case={case}", "+seed=8", "+period_ns=8.4175"],
                  log_path, RUN_LIMIT_S)
@@ -90,17 +93,26 @@ def main():
         print(f"short runs: FAIL no file at {missing[0]}")
         return 1
 
+    # BUILT VALUE
+    # The edge case is made for the value that the top's default builds, and
+    # the edge_N cases for the others.
+    try:
+        built = built_value(top_file(design, rtl))
+    except (OSError, BenchCopyError) as error:
+        print(f"short runs: FAIL {error}")
+        return 1
+
     work = Path(args.work).resolve()
     with ThreadPoolExecutor(max_workers=len(LEGAL)) as pool:
-        results = list(pool.map(lambda value: short_run(value, sources, design["bench"]["top"], work, args.threads),
-                                LEGAL))
+        results = list(pool.map(lambda value: short_run(value, built, sources, design["bench"]["top"], work,
+                                                        args.threads), LEGAL))
     failed = False
     for value, problem in zip(LEGAL, results):
         if problem:
             failed = True
             print(f"short runs: CANDIDATES={value} FAIL {problem}")
         else:
-            print(f"short runs: CANDIDATES={value} pass")
+            print(f"short runs: CANDIDATES={value} pass{' (built value)' if value == built else ''}")
     print("short runs: FAIL" if failed else "short runs: PASS at every legal value")
     return 1 if failed else 0
 

@@ -8,6 +8,10 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "tests" / "bench"))
+
+from bench_copy import BenchCopyError, bench_files, built_value, top_file  # noqa: E402
+
 TIME_LIMIT_S = 600
 
 # A short field with random gaps and stalls, then two fields back to back.
@@ -44,18 +48,23 @@ def main():
     sources = [ROOT / name for name in design["files"]]
     if args.rtl:
         sources = [Path(args.rtl).resolve() / source.name for source in sources]
-    bench = [ROOT / name for name in design["bench"]["files"]]
     models = [kit / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v",
               kit / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v"]
     models += [kit / "sg13g2_sram" / "verilog" / f"{macro}.v" for macro in MACROS]
-    for path in models + sources + bench:
+    for path in models + sources:
         if not path.is_file():
             fail(f"no file at {path}")
 
+    # BENCH COPY
+    # The min case is made for the built value, which the released bench need not have.
+    work = Path(args.work).resolve()
+    try:
+        bench = bench_files(ROOT, design, work / "bench", built_value(top_file(design, sources)))
+    except (OSError, BenchCopyError) as error:
+        fail(f"no bench copy: {error}")
+
     # SIMULATION
     # The kit's SRAM models need FUNCTIONAL where their timing checks are off.
-    work = Path(args.work)
-    work.mkdir(parents=True, exist_ok=True)
     file_list = work / "fourstate.f"
     lines = ["+define+FUNCTIONAL"] + [f"-v {model}" for model in models] + [str(path) for path in sources + bench]
     file_list.write_text("\n".join(lines) + "\n")

@@ -8,6 +8,10 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "tests" / "bench"))
+
+from bench_copy import BenchCopyError, bench_files, built_value, top_file  # noqa: E402
+
 CLOCK_GATE_MODEL = ROOT / "tests" / "hd" / "sg13g2_slgcp_1.sv"
 BUILD_LIMIT_S = 600
 RUN_LIMIT_S = 300
@@ -52,14 +56,19 @@ def main():
     if args.rtl:
         rtl = [Path(args.rtl).resolve() / path.name for path in rtl]
     sources = [kit_sram / f"{macro}.v" for macro in MACROS] + [CLOCK_GATE_MODEL] + rtl
-    sources += [ROOT / name for name in design["bench"]["files"]]
     for path in sources:
         if not path.is_file():
             fail(f"no file at {path}")
 
-    # BUILD
+    # BENCH COPY
+    # The hd case is made for the built value, which the released bench need not have.
     work = Path(args.work).resolve()
-    work.mkdir(parents=True, exist_ok=True)
+    try:
+        sources += bench_files(ROOT, design, work / "bench", built_value(top_file(design, rtl)))
+    except (OSError, BenchCopyError) as error:
+        fail(f"no bench copy: {error}")
+
+    # BUILD
     build = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "-DFUNCTIONAL", "-j", str(args.threads), "--Mdir", str(work / "obj"),
              "--top-module", design["bench"]["top"], "-o", "bench"] + [str(path) for path in sources]
