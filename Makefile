@@ -183,22 +183,26 @@ $(ROUTED_IMAGE): $(BUILD)/final.odb flow/image.tcl
 
 # HAND-OFF VIEWS
 # The views folder holds the merged GDS beside the views. One session writes
-# the abstract, the netlist, the constraints and the parasitics of every
-# corner. Each corner's timing model is written in a session of its own, with
+# the abstract, the netlist and the parasitics of every corner. Each corner's
+# constraints and timing model are written in sessions of their own, with
 # that corner's libraries alone.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef .v .sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).spef))
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).spef))
 
-views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).gds
+views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(addprefix $(VIEWS)/$(DESIGN)_$(corner),.sdc .lib)) \
+    $(VIEWS)/$(DESIGN).gds
 
 $(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEW_FILES) &: $(BUILD)/final.odb flow/views.tcl $(FUNC_SDC)
+$(VIEW_FILES) &: $(BUILD)/final.odb flow/views.tcl
 	@mkdir -p $(VIEWS)
 	$(call layout,views)
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_%.spef flow/view_constraints.tcl $(FUNC_SDC)
+	CORNER=$* $(call layout,view_constraints,_$*)
 
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef flow/timing_model.tcl $(FUNC_SDC)
 	CORNER=$* $(call layout,timing_model,_$*)

@@ -26,8 +26,9 @@ Outline
    * - margin between die and core
      - 20.16 um west and east, 22.68 um south and north, holding the core ring
 
-The timing model's ``area`` attribute (2,690,281 um2) is not the outline. Floorplanning at the top takes the size
-from the LEF.
+The timing model's ``area`` attribute is the die area. The model script reads the die from the routed database
+each time it writes the model, so the attribute follows the outline, and the views check holds it to the die area
+of the routed DEF within 1 um2. Floorplanning at the top can take the footprint from the model or the LEF ``SIZE``.
 
 Pins
 ----
@@ -142,8 +143,10 @@ bounded like a reset.
   ``pclk`` loads of ``scan_en`` are then bounded by one ``pclk`` period from the port.
 - ``edelweiss_func.sdc`` takes its port references from the procedure ``at_mean_arrival`` of the sign-off command's
   SDC library, which must be installed to read it.
-- ``views/edelweiss.sdc`` is the functional mode in the layout form, written after routing. The reference arrivals
-  are resolved there into ``-reference_pin`` options on two registers.
+- ``views/edelweiss_slow.sdc``, ``edelweiss_typical.sdc`` and ``edelweiss_fast.sdc`` hold the functional mode in
+  the layout form, one file for each corner, written after routing. Each resolves the reference arrivals into
+  ``-reference_pin`` options on two registers, picked at its own corner, so the registers may differ between the
+  files.
 - No view is written for the shift mode. Its budgets are in ``edelweiss_shift.sdc`` and in the table below.
 
 Port budgets
@@ -515,7 +518,7 @@ Hand-off views
    * - Liberty, one per corner
      - ``edelweiss_slow.lib``, ``edelweiss_typical.lib``, ``edelweiss_fast.lib``
      - timing model of the functional mode, with the ports' check and delay arcs and the clock tree latency of
-       ``clk`` and ``pclk``
+       ``clk`` and ``pclk``, and the die area as the cell's ``area``
      - see the timing model notes below. The fast corner pairs the cells' -40 C library with the SRAMs' -55 C one,
        as the kit has them.
    * - netlist
@@ -527,15 +530,23 @@ Hand-off views
      - the typical file is extracted with the kit's rules. The slow and fast files are the same extraction with the
        capacitance scaled by 1.12 and 0.88 through its unit.
      - resistance is not scaled, and the kit's rules have one nominal model
-   * - SDC
-     - ``edelweiss.sdc``
-     - the functional constraints in the layout form, with every budget resolved to a reference register
-     - ``set_driving_cell`` names the slow library, so the file can't be read as it is at typical or fast. It
-       writes the derate without ``-cell_delay``, which in sta also derates check arcs.
+   * - SDC, one per corner
+     - ``edelweiss_slow.sdc``, ``edelweiss_typical.sdc``, ``edelweiss_fast.sdc``
+     - the functional constraints in the layout form, with every budget resolved to a reference register at that
+       corner
+     - read with the same corner's Liberty. ``set_driving_cell`` gives ``sg13g2_buf_2`` without a library. Each
+       file writes the derate without ``-cell_delay``, which in sta also derates check arcs.
+
+Each corner's SDC is written in a session that reads that corner's Liberty alone, as its timing model is. The
+driving cell then carries no library name, and the reader binds it to the cell library that it links for the
+corner, in a run of one corner or of several. A single SDC that named the slow library stopped sta at the typical
+and fast corners, where that library is not read.
 
 ``make check-views`` reads the abstract, the routed DEF and the GDS, and times a test top that holds the block as a
 model against the routed block at each corner. It holds the top to at most 20 ps more and 60 ps less slack than
-the block at every port.
+the block at every port. At each corner it also holds the model's ``area`` to the die area of the routed DEF within
+1 um2, and checks that the corner's SDC names no library that the block's own timing at that corner does not read,
+and that it drives every input with the cell that the limits give.
 
 Timing model notes
 ~~~~~~~~~~~~~~~~~~

@@ -44,4 +44,24 @@ foreach pin $crossing_loads {
 puts "timing model: [llength $crossing_loads] pclk loads of scan_en left out of its checks"
 
 # MODEL
-write_timing_model -corner $corner -library_name ${design}_$corner $views/${design}_$corner.lib
+set model $views/${design}_$corner.lib
+write_timing_model -corner $corner -library_name ${design}_$corner $model
+
+# FOOTPRINT
+# The writer gives the cell an area of its own, but the chip's tools take the
+# area attribute for the block's footprint, so it is set to the die area of
+# the routed database.
+set die [[ord::get_db_block] getDieArea]
+set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+set die_area [expr {double([$die dx]) * [$die dy] / ($microns * $microns)}]
+set channel [open $model]
+set liberty [read $channel]
+close $channel
+set found [regsub -all -line {^(\s*area\s*:\s*)[-+0-9.eE]+(\s*;)} $liberty "\\1[format %.4f $die_area]\\2" liberty]
+if {$found != 1} {
+    error "timing model: $found area attributes in $model, not one"
+}
+set channel [open $model w]
+puts -nonewline $channel $liberty
+close $channel
+puts "timing model: area [format %.4f $die_area] um2, the die area"

@@ -23,12 +23,3 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
     puts -nonewline $channel $scaled
     close $channel
 }
-
-# CONSTRAINTS
-# Port budgets count from the registers' mean clock arrival, which the
-# parasitics above now set.
-read_spef $views/${design}_typical.spef
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-write_sdc $views/$design.sdc

@@ -10,7 +10,10 @@ if {[info exists ::env(FLOW_SETTINGS)]} {
 
 # PLAN
 set aspect_ratio 1.6
-set utilization_range {0.40 0.60}
+# The outline is frozen so that the routed layout fills 50%. A placed layout
+# lacks the clock tree and the repairs after it, 1.2 to 1.3 points, so the
+# band ends at 50% and reaches 2 points below it.
+set utilization_range {0.480 0.500}
 set macro_keepout 10.0
 set pin_edge_keepout 20.0
 set signal_layer_range {Metal1 Metal5}
@@ -201,7 +204,7 @@ proc check {} {
     set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
     lassign $utilization_range least most
     verdict [expr {$utilization >= $least && $utilization <= $most}] utilization [format \
-        "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), allowed %.0f to %.0f%%" \
+        "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), allowed %.1f to %.1f%%" \
         [expr {100 * $utilization}] $cell_area $macro_area [expr {$core_width * $core_height}] \
         [expr {100 * $least}] [expr {100 * $most}]]
 

@@ -67,11 +67,70 @@ def cut_chain(text):
                              lambda statement: re.sub(r"\( (?!PIN )\S+ \S+ \)\s*", "", statement))
 
 
+ROW = re.compile(r"^ROW (\S+) (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY 1 STEP (\d+) 0 ;$", re.M)
+
+
+# The core and die grown or shrunk by a share of their area at the same aspect
+# ratio, as an outline sized from a wrong cell area would be. Cells and macros
+# stay where they are, and the pins on the east and north edges move with them.
+def scaled_outline(text, factor):
+    rows = [(match, int(match.group(3)), int(match.group(4)), int(match.group(6)), int(match.group(7)))
+            for match in ROW.finditer(text)]
+    x0 = min(x for _, x, _, _, _ in rows)
+    x1 = max(x + count * step for _, x, _, count, step in rows)
+    heights = sorted({y for _, _, y, _, _ in rows})
+    row_height = min(b - a for a, b in zip(heights, heights[1:]))
+    y0, y1 = heights[0], heights[-1] + row_height
+    step = rows[0][4]
+    scale = factor ** 0.5
+    width = round((x1 - x0) * scale / step) * step
+    height = round((y1 - y0) * scale / row_height) * row_height
+    grow_x, grow_y = width - (x1 - x0), height - (y1 - y0)
+
+    if factor > 1:
+        first = rows[0][0]
+        corner = (f"ROW ROW_GROWN {first.group(2)} {x0 + width - step} {y0 + height - row_height} N "
+                  f"DO 1 BY 1 STEP {step} 0 ;\n")
+        text = text[:first.start()] + corner + text[first.start():]
+    else:
+        def clip(match):
+            x, y, count = int(match.group(3)), int(match.group(4)), int(match.group(6))
+            count = min(count, (x0 + width - x) // step)
+            if y + row_height > y0 + height or count <= 0:
+                return ""
+            return match.group(0).replace(f" DO {match.group(6)} ", f" DO {count} ")
+        text = ROW.sub(clip, text)
+        text = re.sub(r"^\n", "", text, flags=re.M)
+
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text)
+    die_x0, die_y0, die_x1, die_y1 = (int(value) for value in die.groups())
+    text = text.replace(die.group(0), f"DIEAREA ( {die_x0} {die_y0} ) ( {die_x1 + grow_x} {die_y1 + grow_y} ) ;", 1)
+
+    def follow_edge(match):
+        x, y = int(match.group(1)), int(match.group(2))
+        x += grow_x if x >= x1 else 0
+        y += grow_y if y >= y1 else 0
+        return f"PLACED ( {x} {y} )"
+
+    start, end = section(text, "PINS")
+    return text[:start] + re.sub(r"PLACED \( (-?\d+) (-?\d+) \)", follow_edge, text[start:end]) + text[end:]
+
+
+def large_outline(text):
+    return scaled_outline(text, 1.03)
+
+
+def small_outline(text):
+    return scaled_outline(text, 0.97)
+
+
 FAULTS = {
     "flipped_macro": (flipped_macro, "FAIL macro/est4_0/pins"),
     "moved_pin": (moved_pin, "in_valid east"),
     "crowded_keepout": (crowded_keepout, "FAIL macro/est4_0/keepout"),
     "cut_chain": (cut_chain, "FAIL scan/chain3:"),
+    "large_outline": (large_outline, "FAIL utilization:"),
+    "small_outline": (small_outline, "FAIL utilization:"),
 }
 
 # CHECK RUNS

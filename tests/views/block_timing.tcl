@@ -14,6 +14,16 @@ read_verilog $::env(VIEWS_NETLIST)
 link_design $design
 read_spef $::env(VIEWS_SPEF)
 
+# LIBRARIES OF THE CORNER
+# The corner's constraints view may name these alone, and its driving cell
+# must be found among them.
+foreach library [get_libs *] {
+    puts "VIEWS LIBRARY [get_name $library]"
+}
+foreach cell [get_lib_cells */$::env(VIEWS_DRIVER)] {
+    puts "VIEWS DRIVER [get_name [get_property $cell library]] [get_name $cell]"
+}
+
 # The port budgets count from the registers' mean clock arrival, as in sign-off.
 set ::clock_tree_built 1
 read_sdc $func_sdc

@@ -30,6 +30,9 @@ OPTIMISM_LIMIT_NS = 0.020
 PESSIMISM_LIMIT_NS = 0.060
 # Every budget port of one clock counts from the same reference register.
 REFERENCE_SPREAD_NS = 0.001
+# The chip takes the model's area for the block's footprint, so it must be
+# the die area of the routed layout.
+AREA_TOLERANCE_UM2 = 1.0
 
 
 class CannotRun(Exception):
@@ -324,6 +327,69 @@ def read_sdc_view(path):
     return clocks, bounds, hold_free, crossings, derates
 
 
+# CORNER VIEWS
+
+def sdc_libraries(path):
+    text = re.sub(r"\\\n\s*", " ", path.read_text())
+    named, drivers = set(), {}
+    for line in text.splitlines():
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        libraries = re.findall(r"-library\s+\{?([^\s{}]+)\}?", line)
+        named.update(libraries)
+        named.update(re.findall(r"(?:-lib_cell\s+|get_lib_cells\s+)\{?([^\s{}/]+)/", line))
+        if not line.startswith("set_driving_cell"):
+            continue
+        cell = re.search(r"-lib_cell\s+\{?([^\s{}]+)\}?", line)
+        ports = re.findall(r"get_ports \{([^}]+)\}", line)
+        if not cell or not ports:
+            raise CannotRun(f"unparsed driving cell in {path}: {line}")
+        library, _, name = cell.group(1).rpartition("/")
+        library = library or (libraries[0] if libraries else None)
+        for port in " ".join(ports).split():
+            drivers[port] = (library, name)
+    return named, drivers
+
+
+def model_areas(liberty):
+    return [float(value) for value in re.findall(r"^\s*area\s*:\s*([-+\d.eE]+)\s*;", liberty.read_text(), re.M)]
+
+
+def check_corner_views(verdicts, corner, constraints, model, records, die_area, driver, signal_pins):
+    libraries = {record[1] for record in records if record[0] == "LIBRARY"}
+    found = {(record[1], record[2]) for record in records if record[0] == "DRIVER"}
+    if not libraries or not found:
+        raise CannotRun(f"the block's {corner} session reports no libraries or no cell {driver}")
+
+    # LIBRARIES NAMED BY THE CONSTRAINTS
+    named, drivers = sdc_libraries(constraints)
+    foreign = sorted(named - libraries)
+    verdicts.judge(not foreign, f"{corner}/constraints/libraries",
+                   f"{constraints.name} names " + (", ".join(sorted(named)) if named else "no library")
+                   + (f", not of the {corner} corner: {', '.join(foreign)}" if foreign else
+                      f", of the {len(libraries)} libraries that the {corner} corner links" if named else ""))
+
+    # DRIVING CELLS
+    # A cell without a library binds to the one that the reader links at the corner.
+    inputs = sorted(name for name, direction in signal_pins.items() if direction == "input")
+    undriven = [name for name in inputs if name not in drivers]
+    cells = {cell for _, cell in found}
+    wrong = sorted({f"{library or '*'}/{cell}" for library, cell in drivers.values()
+                    if cell != driver or (library is None and cell not in cells)
+                    or (library is not None and (library, cell) not in found)})
+    verdicts.judge(not undriven and not wrong, f"{corner}/constraints/drivers",
+                   f"{len(inputs) - len(undriven)} of {len(inputs)} inputs driven by {driver}, "
+                   f"which the corner holds in {', '.join(sorted(library for library, _ in found))}"
+                   + (f", undriven {undriven[:5]}" if undriven else "") + (f", other cells {wrong[:5]}" if wrong else ""))
+
+    # FOOTPRINT OF THE MODEL
+    areas = model_areas(model)
+    verdicts.judge(len(areas) == 1 and abs(areas[0] - die_area) <= AREA_TOLERANCE_UM2, f"{corner}/model_area",
+                   f"area {', '.join(f'{value:.4f}' for value in areas) or 'missing'} in {model.name}, "
+                   f"die area {die_area:.4f} um2 in the routed layout, allowed {AREA_TOLERANCE_UM2:g} um2 apart")
+
+
 def port_budget(entries, port, direction, period):
     for entry in entries:
         if not any(fnmatch.fnmatchcase(port, pattern) for pattern in entry["name"]):
@@ -537,6 +603,8 @@ def main():
     parser.add_argument("--lef", help="abstract to check in place of the views' own")
     parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=FILE",
                         help="timing model to check in place of the views' own")
+    parser.add_argument("--sdc", action="append", default=[], metavar="CORNER=FILE",
+                        help="constraints to check in place of the views' own")
     parser.add_argument("--block-cache", help="folder of the block's port timing from an earlier run")
     parser.add_argument("--faults", action="store_true", help="plant faults in copies of the views and expect failures")
     arguments = parser.parse_args()
@@ -582,19 +650,27 @@ def check(arguments):
         if corner not in models:
             raise CannotRun(f"--liberty names corner {corner}, which is not checked")
         models[corner] = Path(path)
+    constraints = {corner: views / f"{design}_{corner}.sdc" for corner in arguments.corners}
+    for override in arguments.sdc:
+        corner, _, path = override.partition("=")
+        if corner not in constraints:
+            raise CannotRun(f"--sdc names corner {corner}, which is not checked")
+        constraints[corner] = Path(path)
     lef = Path(arguments.lef) if arguments.lef else views / f"{design}.lef"
-    files = {"abstract": lef, "netlist": views / f"{design}.v", "constraints": views / f"{design}.sdc",
+    files = {"abstract": lef, "netlist": views / f"{design}.v",
              "gds": views / f"{design}.gds", "routed layout": build / "final.def",
              "limits": ROOT / "signoff" / f"{design}.limits.toml", "functional constraints": ROOT / environment["FUNC_SDC"],
              "layer map": Path(environment["PDK_ROOT"]) / "ihp-sg13g2" / "libs.tech" / "klayout" / "tech" / "sg13g2.map",
              "macro list": build / "kit" / "macros.txt"}
     files.update({f"{corner} model": path for corner, path in models.items()})
+    files.update({f"{corner} constraints": path for corner, path in constraints.items()})
     files.update({f"{corner} parasitics": views / f"{design}_{corner}.spef" for corner in arguments.corners})
     for name, path in files.items():
         if not path.is_file():
             raise CannotRun(f"no {name} at {path}")
     limits = tomllib.loads(files["limits"].read_text())
-    sdc_view = read_sdc_view(files["constraints"])
+    sdc_views = {corner: read_sdc_view(files[f"{corner} constraints"]) for corner in arguments.corners}
+    driver = port_setting([entry for entry in limits["timing"]["port"] if "func" in entry["modes"]], "driver")
 
     def layout_run(script, name, variables):
         return run_session(layout_session, HERE / script, dict(environment, **variables), work / f"{name}.log")
@@ -605,13 +681,14 @@ def check(arguments):
         inputs = [files["netlist"], spef, files["functional constraints"], files["macro list"], HERE / "block_timing.tcl",
                   HERE / "port_checks.tcl", ROOT / "flow" / "settings.tcl"]
         inputs += sorted(path for macro in macros for path in (build / "kit" / "lib").glob(f"{macro}_*.lib"))
-        key = digest(inputs, [corner, " ".join(TIMER)])
+        key = digest(inputs, [corner, driver, " ".join(TIMER)])
         saved = cache / f"block_{corner}.rows"
         if saved.is_file() and saved.read_text().startswith(f"# {key}\n"):
             lines = saved.read_text().splitlines()[1:]
             return [line.split()[1:] for line in lines]
         records = run_session(TIMER, HERE / "block_timing.tcl",
-                              dict(environment, CORNER=corner, VIEWS_NETLIST=str(files["netlist"]), VIEWS_SPEF=str(spef)),
+                              dict(environment, CORNER=corner, VIEWS_NETLIST=str(files["netlist"]), VIEWS_SPEF=str(spef),
+                                   VIEWS_DRIVER=driver),
                               work / f"block_{corner}.log")
         saved.write_text(f"# {key}\n" + "".join(f"VIEWS {' '.join(record)}\n" for record in records))
         return records
@@ -630,18 +707,25 @@ def check(arguments):
         # GEOMETRY
         print("# Abstract against the routed layout and the GDS")
         abstract = read_shapes(abstract_job.result())
-        figures = check_geometry(verdicts, abstract, read_shapes(layout_job.result()),
+        layout = read_shapes(layout_job.result())
+        figures = check_geometry(verdicts, abstract, layout,
                                  read_gds(gds_job.result(), layer_map), wires_job.result(), limits["routing"], design)
         header, lef_pins, _, _, _ = abstract
         signal_pins = {name: direction.lower() for name, (direction, use) in lef_pins.items() if use == "SIGNAL"}
         abstract_size = tuple(header["MACRO"][2:4])
+        *_, die_x0, die_y0, die_x1, die_y1, die_units = layout[0]["DIE"]
+        die_area = (int(die_x1) - int(die_x0)) * (int(die_y1) - int(die_y0)) / int(die_units) ** 2
 
         # TEST TOP
         netlist = work / f"{top}.v"
         netlist.write_text(top_netlist(top, design, signal_pins))
         tops = {}
         for corner in arguments.corners:
-            flat, _ = read_port_checks(blocks[corner].result())
+            flat, block_records = read_port_checks(blocks[corner].result(), ("LIBRARY", "DRIVER"))
+            print(f"# Constraints and model of the {corner} corner")
+            check_corner_views(verdicts, corner, files[f"{corner} constraints"], models[corner], block_records, die_area,
+                               driver, signal_pins)
+            sdc_view = sdc_views[corner]
             references, spread = reference_arrivals(flat, limits, sdc_view[0], signal_pins)
             far = [entry for entry in spread if entry[0] > REFERENCE_SPREAD_NS]
             verdicts.judge(not far, f"{corner}/budgets",
