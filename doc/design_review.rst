@@ -200,13 +200,15 @@ fix below is part of the Edelweiss-MVP plan and interface notes.
      - The plan gives the measured ``field_cycles`` and the spare that follows from it.
      - the workload's ``field_cycles`` in ``make bench-built``
    * - F4
-     - Eight comes nearest the estimate by 121 cells (1,874 above it against 1,995 below at 7). The logic outside
-       the resolver, which did not change, synthesized 139 cells larger at 7 after the fold than in 1.0, so the
-       margin is smaller than the variation between two syntheses of nearly the same RTL.
+     - The trial of the reviewed plan put 8 nearest the estimate by 121 cells (1,874 above it against 1,995 below
+       at 7). The logic outside the resolver, which did not change, synthesized 139 cells larger at 7 after the
+       fold than in 1.0, so the margin is smaller than the variation between two syntheses of nearly the same RTL.
      - minor
-     - None. The plan builds the value that the trial synthesis puts nearest the estimate, and the trial repeats
-       exactly with the thread count pinned. The margin is recorded in the cell-count run record.
+     - The plan builds the value that the trial of the built RTL puts nearest the estimate. With the select
+       copies of F1 that trial gives 29,250 cells at 7 and 33,118 at 8, so 7 is nearest by 368 cells and stays
+       the built value. Both margins are recorded in the cell-count run record.
      - ``make trial``, recorded with its commit
+
 Every cover named above has been run. The bench runs pass on the RTL, and on the synthesized and routed netlists
 in the sign-off's gate-level simulation. The elaboration check accepts 7 to 11 candidates and refuses 6 and 12, and
 the short runs pass at every legal value. The model's window checks fail on their planted set. The floorplan check

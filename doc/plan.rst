@@ -297,7 +297,7 @@ Where ``CANDIDATES`` - 1 is odd (8 and 10), the last multiplier has no product i
 distance and weight are zero there, so that its first product is not added twice. The select is a copy, one for
 each lane, of the valid bit of the edge 3 registers, which is high in exactly the first of the two cycles, because
 windows arrive at least two cycles apart (an RTL assertion checks this). The copies keep each select's load to
-about 90 inputs. The edge 3 registers hold the distances
+about 75 inputs at 7. The edge 3 registers hold the distances
 and weights through both cycles, since the next window loads them at edge 5 at the earliest.
 
 .. list-table::
@@ -336,8 +336,8 @@ and weights through both cycles, since the next window loads them at edge 5 at t
      - 1,296
      - 189
 
-The sums are exact in every order, because no partial or full sum can reach 2^21 (at 8 a lane's sum is at most
-7 x 193,410 + 3,070 = 1,356,940). The fold therefore changes no result, and the model is the same as for 1.0.
+The sums are exact in every order, because no partial or full sum can reach 2^21 (at 7 a lane's sum is at most
+6 x 193,410 + 2 x 3,070 = 1,166,600). The fold therefore changes no result, and the model is the same as for 1.0.
 Equal sums still go to the lower lane, and the median still has its nine lanes at every value.
 
 We weighed three structures by synthesizing the resolver alone with the flow's script (runs/cell-count.rst): one
@@ -396,7 +396,7 @@ candidate out of a macro (edge 0) to the edge at which its vector transfers at t
 
    * - Edge
      - Logic before the edge
-     - Registers loaded at the edge (bits at ``CANDIDATES`` = 8)
+     - Registers loaded at the edge (bits at ``CANDIDATES`` = 7)
    * - 0
      - read address
      - the macro's address register
@@ -408,14 +408,15 @@ candidate out of a macro (edge 0) to the edge at which its vector transfers at t
      - the read's window register (32 each, nine lanes with presence bits, level and tag)
    * - 3
      - 36 distance units, weight lookup from each candidate's cost
-     - distances (36 x 12), weights (8 x 6), entries (9 x 32), presence (9), tag, valid
+     - distances (36 x 12), weights (7 x 6), entries (9 x 32), presence (9), tag, valid, and one select copy for
+       each weighed lane
    * - 4
      - first cycle of the fold: F products per weighed lane and its gated distances
-     - partial sums (8 x 21), valid
+     - partial sums (7 x 21), valid
    * - 5
-     - second cycle of the fold: the other products added to the partial sum; the median-only lane's sum of eight
-       distances
-     - sums (8 x 21, and 15 bits for lane 8), entries (9 x 32), presence (9), tag, valid
+     - second cycle of the fold: the other products added to the partial sum, and the sums of eight distances of
+       the median-only lanes
+     - sums (7 x 21, and 15 bits each for lanes 7 and 8), entries (9 x 32), presence (9), tag, valid
    * - 6
      - all-pairs compare (36 comparators of 21 bits), one-hot pick
      - the output register or FIFO (32 and the row marker), and the resolved store's write register
@@ -643,11 +644,11 @@ A resolver stage gets at most 6.5 ns of logic at the slow corner. With 0.41 ns c
 0.54 ns covers skew between neighbouring stages, which sit behind different clock gates.
 
 The folded stages are the longest in the resolver. Each runs from the edge 3 registers (or the partial sum)
-through the 2:1 select, a 12 x 6 multiplier and a sum of five or six operands into a 21-bit adder. The selects
-drive about 740 inputs at 8 (eight lanes, four multipliers of 18 select bits and a 21-bit select of the partial
-sum), so each lane has its own copy of the select register and drives about 90 of them. Synthesis met the period with these stages at the slow corner
-(runs/cell-count.rst), and placement with scan flops, clock gates, OCV and uncertainty is the check that the
-stages fit.
+through the 2:1 select, a 12 x 6 multiplier and a sum of four or five operands into a 21-bit adder at 7. The
+selects drive about 525 inputs at 7 (seven lanes, three multipliers of 18 select bits and a 21-bit select of the
+partial sum), so each lane has its own copy of the select register (design review F1). On the refrozen layout the
+folded stages meet with +0.59 ns after routing at the slow corner, and the block's worst path lies in the distance
+stage (+0.45 ns), both in the flow's own timing (runs/rtl-freeze.rst).
 
 Floorplan
 ---------
@@ -663,12 +664,11 @@ Release 1.0 came out larger than estimated. With seven candidates it synthesized
 them in the resolver, and the first routed run had 44,160 cells of 658,266 um2. Its outline was (747,204 +
 658,266) / 0.50 = 2,810,940 um2, a core of 2,120.64 x 1,326.78 um and a die of 2,160.96 x 1,372.14 um.
 
-Folding the products (section Resolver arithmetic) takes the block to 29,005 cells at 7, 32,874 at 8 and 34,387
-at 9 (trial synthesis, runs/cell-count.rst, counted with the ten macros). Eight comes nearest the estimate, 1,874
-cells above it against 1,995 below it at 7, and is the built value. The planned size is about 33,000 cells after
-synthesis, 6% over the estimate, because the resolver's 36 distance units, 36 comparators and nine window
-registers are needed at every value and the fold leaves 32 multipliers at 8. The outline is refrozen for it at
-RTL freeze (runs/rtl-freeze.rst).
+Folding the products (section Resolver arithmetic) takes the block to 29,250 cells at 7, 33,118 at 8 and 34,750
+at 9 (trial synthesis, runs/cell-count.rst, counted with the ten macros). Seven comes nearest the estimate, 1,750
+cells below it against 2,118 above it at 8, and stays the built value. The planned size is about 29,000 cells
+after synthesis, 6% under the estimate, because the fold leaves 21 multipliers at 7 while the 36 distance units,
+36 comparators and nine window registers stay. The outline is refrozen for it at RTL freeze (runs/rtl-freeze.rst).
 
 .. list-table::
    :header-rows: 1
@@ -705,6 +705,21 @@ and no signal crosses a channel between macros.
 
 The floorplan script finds the macros by their instance names and places them from the core size, so it follows
 the frozen outline without edits.
+
+The floorplan check in CI holds the placed layout to a utilization of 48.0% to 50.0%, counting cells and macros
+over the core as above:
+
+- The outline is frozen so that the routed layout fills 50%. Rounding the core to whole sites and rows, and the
+  difference in repair between the provisional and the frozen run, move the routed figure by a few tenths (49.9% in
+  release 1.0, 50.2% on the refrozen outline).
+- Placement lacks the clock tree and the repairs after it. They add 1.2 to 1.4 points (48.7% placed and 49.9%
+  routed in release 1.0, 48.8% and 50.2% on the refrozen outline), so an outline sized for 50% reads about 48.6%
+  to 48.8% after placement.
+- The lower bound lies about 0.7 points under that, which is about 3% of the cell area, room for logic that
+  changes after the freeze. The upper bound lies 1.2 points over it.
+
+On release 1.0's placed layout, an outline 3% too large in area read 47.4% and one 3% too small read 50.2%. Both
+failed.
 
 Power
 -----

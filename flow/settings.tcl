@@ -24,11 +24,11 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set site CoreSite
 # The outline is frozen at RTL freeze: (macro area + routed cell area) / 0.50
 # at 1.6:1. The cell area is that of every standard cell but the fill cells in
-# the routed layout of the last run before the freeze (seven candidates),
-# (747,204 + 658,266) um2 / 0.50 = 2,810,940 um2, rounded to whole sites and
-# rows.
-set core_width 2120.64
-set core_height 1326.78
+# the routed layout of the last run before the freeze (folded products, seven
+# candidates), (747,204 + 545,851) um2 / 0.50 = 2,586,110 um2, rounded to
+# whole sites and rows.
+set core_width 2034.24
+set core_height 1270.08
 set core_margin 20
 set macro_halo 10
 set pin_edge_keepout 20

@@ -35,6 +35,28 @@ placement at the slow corner with scan flops, clock gates, OCV and uncertainty (
 +0.83 ns, run ``fold-place``).
 
 
+After the review (F1 in the design review) each lane got its own copy of the select register, and ``make trial``
+was run on that RTL (commit dbc4150). Beside release 1.0's trial of commit e6bd26f:
+
+.. code-block:: text
+
+                   1.0 (e6bd26f)                      1.1 (dbc4150)
+   CANDIDATES    cells  registers  resolver      cells  registers  resolver
+            7   36,967      4,234    27,690     29,250      3,632    19,863
+            8   42,019      4,495    32,984     33,118      3,663    23,513
+            9   47,567      4,792    37,870     34,750      3,694    25,067
+
+Seven comes nearest the estimate, 1,750 cells below it against 2,118 above it at 8, and stays the built value.
+Before the select copies the same trial gave 29,005 at 7 and 32,874 at 8, which put 8 nearer by 121 cells. The
+copies are one flop a lane and yet moved the whole block by about 245 cells at each value. We did not trace which
+part of the mapping changed. A margin of this size is within what a small
+RTL change moves (design review F4), and we build the value that the trial of the built RTL puts nearest.
+
+Neither value is within 5% of the estimate. At 7 the block is 29,240 standard cells, 5.7% under, and the
+resolver's 36 distance units, 36 comparators of 21 bits and the window and pipeline registers of its nine lanes
+hold the rest of it. The planned size is corrected to about 29,000 cells after synthesis. Nothing was added to
+reach the estimate.
+
 Release 1.0
 -----------
 
