@@ -23,6 +23,10 @@ endef
 LAYOUT_SESSION := laypnr -exit
 export LAYOUT_SESSION
 
+# The timing model session sources this file before it writes the model.
+TIMING_MODEL_HOOK := tools/timing_model_hook.tcl
+export TIMING_MODEL_HOOK
+
 # SIMULATION
 SIM_TOP ?= edelweiss_tb
 TEST ?= workload
