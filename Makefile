@@ -204,7 +204,7 @@ $(VIEW_FILES) &: $(BUILD)/final.odb flow/views.tcl
 $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_%.spef flow/view_constraints.tcl $(FUNC_SDC)
 	CORNER=$* $(call layout,view_constraints,_$*)
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef flow/timing_model.tcl $(FUNC_SDC)
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef flow/timing_model.tcl $(TIMING_MODEL_HOOK) $(FUNC_SDC)
 	CORNER=$* $(call layout,timing_model,_$*)
 
 # SIMULATION AND EQUIVALENCE

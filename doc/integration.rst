@@ -6,8 +6,10 @@ with ten SRAM macros inside, a core clock ``clk`` at 118.8 MHz and an APB clock 
 asynchronous to it. Its ports and registers are specified in the Edelweiss-MVP interface notes, and its function
 in the Edelweiss-MVP plan.
 
-The figures below come from the layout and hand-off views of the run signoff-refreeze. Positions are in um from
-the block's lower-left corner.
+The outline, pin, power grid, keep-out, macro and scan chain figures below, and the timing model's clock
+latencies, come from the routed layout and hand-off views of the outline refrozen for release 1.1 (RTL freeze
+record, section Refreeze for the folded resolver), and the timing, power and views figures from its sign-off run
+``closure-1.1``. Positions are in um from the block's lower-left corner.
 
 Outline
 -------
@@ -18,11 +20,11 @@ Outline
    * - Item
      - Value
    * - die (LEF ``SIZE``)
-     - 2,160.96 x 1,372.14 um, 2,965,140 um2
+     - 2,074.56 x 1,315.44 um, 2,728,959 um2
    * - origin
      - lower-left corner at (0, 0), ``FOREIGN edelweiss 0 0``, ``CLASS BLOCK``
    * - core
-     - 2,120.64 x 1,326.78 um at (20.16, 22.68), 351 rows of ``CoreSite`` (0.48 x 3.78 um)
+     - 2,034.24 x 1,270.08 um at (20.16, 22.68), 336 rows of 4,238 ``CoreSite`` sites (0.48 x 3.78 um)
    * - margin between die and core
      - 20.16 um west and east, 22.68 um south and north, holding the core ring
 
@@ -51,45 +53,45 @@ edge has no pins.
      - 38
      - west
      - Metal3
-     - y 648.90 to 741.30
+     - y 648.90 to 732.06
    * - output stream
      - ``out_data[31:0]``, ``out_row_start``, ``out_valid``, ``out_ready``
      - 35
      - east
      - Metal3
-     - y 917.70 to 946.26
+     - y 917.70 to 958.86
    * - field strobes
      - ``fld_start``, ``fld_done``
      - 2
      - south
      - Metal2
-     - x 903.84 to 911.52
+     - x 903.84 to 904.80
    * - APB
      - ``pclk``, ``presetn``, ``paddr[11:0]``, ``psel``, ``penable``, ``pwrite``, ``pwdata[31:0]``,
        ``prdata[31:0]``, ``pready``, ``pslverr``
      - 83
      - south
      - Metal2
-     - x 904.80 to 1,126.56
+     - x 905.76 to 1,132.32
    * - core clock and reset
-     - ``clk`` (x 1,017.12), ``rst_n`` (x 1,009.44)
+     - ``clk`` (x 1,123.68), ``rst_n`` (x 936.48)
      - 2
      - south
      - Metal2
-     - x 1,009.44 to 1,017.12
+     - x 936.48 to 1,123.68
    * - test
      - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18
      - south
      - Metal2
-     - x 906.72 to 1,257.12
+     - x 956.64 to 1,133.28
 
-The south pins of all groups are mixed in one span from x 903.84 to 1,257.12, in the order that the pin placer
-chose, so their spans overlap. ``scan_en`` stands alone at the east end of it. The LEF gives each pin's rectangle,
-and we compared it with the routed DEF: all 178 signal pins have the same layer and rectangle in both.
+The south pins of all groups are mixed in one span from x 903.84 to 1,133.28, in the order that the pin placer
+chose, so their spans overlap. The LEF gives each pin's rectangle, and we compared it with the routed DEF: all 178
+signal pins have the same layer and rectangle in both.
 
-The floorplan reserves wider spans than the pins use: y 648.42 to 1,128.12 on the west edge, y 917.27 to 1,128.12
-on the east edge and x 903.44 to 1,257.52 on the south edge. The pin placer may use all of them, so pins can move
+The floorplan reserves wider spans than the pins use: y 648.42 to 1,071.42 on the west edge, y 917.27 to 1,071.42
+on the east edge and x 903.44 to 1,171.12 on the south edge. The pin placer may use all of them, so pins can move
 within these spans when the block is laid out again.
 
 Clocks and modes
@@ -206,8 +208,9 @@ clock, and ``test_mode``, ``scan_en``, ``rst_n`` and ``presetn`` are held consta
 ``presetn`` and ``test_mode`` have no budget. They are bounded as described under Resets and Test.
 
 The reference is the mean clock arrival at the block's registers. The sign-off procedure picks the register whose
-arrival lies nearest that mean, leaving out the clock gates. We measured its arrival with sta on the hand-off
-netlist and each corner's SPEF, under ``edelweiss_func.sdc``:
+arrival lies nearest that mean, leaving out the clock gates. The views check measures its arrival with sta on the
+hand-off netlist and each corner's SPEF, under ``edelweiss_func.sdc``. The table holds the arrivals of run
+``closure-1.1``:
 
 .. list-table::
    :header-rows: 1
@@ -218,20 +221,20 @@ netlist and each corner's SPEF, under ``edelweiss_func.sdc``:
      - ``pclk`` late
      - ``pclk`` early
    * - slow (1.08 V, 125 C)
-     - 3.315 ns
-     - 2.936 ns
-     - 1.043 ns
-     - 0.906 ns
+     - 2.720 ns
+     - 2.419 ns
+     - 1.098 ns
+     - 0.957 ns
    * - typical (1.20 V, 25 C)
-     - 2.055 ns
-     - 1.813 ns
-     - 0.660 ns
-     - 0.569 ns
+     - 1.699 ns
+     - 1.493 ns
+     - 0.695 ns
+     - 0.601 ns
    * - fast (1.32 V, -40 C)
-     - 1.364 ns
-     - 1.200 ns
-     - 0.439 ns
-     - 0.377 ns
+     - 1.134 ns
+     - 0.993 ns
+     - 0.465 ns
+     - 0.400 ns
 
 The arrivals are counted from the block's clock pins and carry the 5% derate.
 
@@ -240,11 +243,11 @@ In a top whose clocks start at the block's clock pins, the budgets therefore bec
 - an input, ``set_input_delay -max`` of budget plus the late arrival and ``-min`` of the early arrival,
 - an output, ``set_output_delay -max`` of budget less the late arrival and ``-min`` of minus the early arrival.
 
-For ``in_data`` at the slow corner that is 8.785 ns and 2.936 ns, and for ``out_data`` 0.485 ns and -2.936 ns.
+For ``in_data`` at the slow corner that is 8.190 ns and 2.419 ns, and for ``out_data`` 1.080 ns and -2.419 ns.
 Where the chip's tree reaches its own registers later or earlier than the block's pin, the difference moves these
 figures. A chip register that sees the clock before the block's reference register costs the block hold margin at
-its inputs. The block's worst hold slack at the fast corner, ports included, is +0.084 ns (run signoff-refreeze),
-on top of a hold uncertainty of 50 ps.
+its inputs. The block's worst hold slack at the fast corner, ports included, is +0.086 ns (run ``closure-1.1``), on
+top of a hold uncertainty of 50 ps.
 
 The APB outputs are decoded in the access phase. The timing model has combinational arcs from ``paddr``, ``psel``
 and ``pwrite`` to ``prdata``, from the same inputs and ``penable`` and ``pwdata`` to ``pslverr``, and from
@@ -313,15 +316,15 @@ the clocks, so none has a lockup latch.
      - Flops
    * - 0
      - ``clk``
-     - 566
+     - 480
    * - 1 to 6
      - ``clk``
-     - 567 each
+     - 481 each
    * - 7
      - ``pclk``
      - 266
 
-The 4,234 scan flops shift at 20 MHz on both clocks, so ``pclk`` must run during the shift as well as ``clk``. The
+The 3,632 scan flops shift at 20 MHz on both clocks, so ``pclk`` must run during the shift as well as ``clk``. The
 tester holds ``rst_n`` and ``presetn`` high for the whole shift, because with ``test_mode`` at 1 the raw resets
 reach the flops. Only ``func`` and ``shift`` are constrained. A capture cycle with ``scan_en`` at 0 and
 ``test_mode`` at 1 was not timed as a mode of its own.
@@ -333,8 +336,9 @@ block, so the top needs no ``pclk`` constraint on it.
 Power grid
 ----------
 
-The supplies are ``VDD`` and ``VSS``. Every TopMetal1 shape of the grid is a supply pin of the block: 42 straps and
-the two TopMetal1 sides of the core ring for each net, 44 pin shapes a net in the LEF.
+The supplies are ``VDD`` and ``VSS``. Every TopMetal1 shape of the grid is a supply pin of the block: 40 straps of
+``VDD`` and 41 of ``VSS``, and the two TopMetal1 sides of the core ring of each net. The LEF therefore has 42 pin
+shapes for ``VDD`` and 43 for ``VSS``.
 
 .. list-table::
    :header-rows: 1
@@ -352,26 +356,26 @@ the two TopMetal1 sides of the core ring for each net, 44 pin shapes a net in th
      - 7.56 um (two rows)
      - on the row boundaries, ``VDD`` and ``VSS`` alternating
    * - Metal5
-     - straps, 25 a net
+     - straps, 24 a net
      - east to west
      - 1.2 um
      - 52.92 um (14 rows)
      - ``VSS`` centred at y = 35.31 + 52.92 k (12.63 um above the core's south edge), ``VDD`` 26.46 um above
        each ``VSS`` strap
    * - TopMetal1
-     - straps and supply pins, 42 a net
+     - straps and supply pins, 40 of ``VDD`` and 41 of ``VSS``
      - south to north
      - 4.0 um
      - 50.4 um
      - ``VSS`` centred at x = 32.76 + 50.4 k (12.6 um from the core's west edge), ``VDD`` 25.2 um east of each
-       ``VSS`` strap, all from y 6.18 to 1,365.96
+       ``VSS`` strap, all from y 6.18 to 1,309.26
    * - Metal5 and TopMetal1
      - core ring
      - around the core
      - 5.0 um
      - 2.0 um between the rings
-     - 4.5 um outside the core, ``VDD`` on the outer ring (TopMetal1 sides centred at x 6.16 and 2,154.80,
-       ``VSS`` at 13.16 and 2,147.80)
+     - 4.5 um outside the core, ``VDD`` on the outer ring (TopMetal1 sides centred at x 6.16 and 2,068.40,
+       ``VSS`` at 13.16 and 2,061.40)
 
 Each Metal5 strap lies midway between two rails, because a strap over a rail would block the rail's via stack to
 TopMetal1. The Metal5 straps stop at ``est8`` and ``res4_above``. These two macros are rotated, so their Metal4
@@ -381,22 +385,22 @@ counts a via on every supply stripe of all ten macros.
 The chip's TopMetal2 grid runs east to west, in the layer's preferred direction, across the TopMetal1 straps, and
 connects by TopVia2 to every strap of its own net that it crosses. The block draws nothing on TopMetal2.
 
-The static IR analysis of the block fed each net at 396 points (``signoff/edelweiss.power.toml``). They are the
-crossings of an assumed chip TopMetal2 grid of 150 um pitch for each net with the 44 TopMetal1 pin shapes of that
-net, with ``VDD`` stripes at y = 75 + 150 k (75 to 1,275) and ``VSS`` stripes at y = 150 k (150 to 1,350). A chip
-grid that is coarser, or that skips straps, gives the block a larger drop than the figure below.
+The static IR analysis of the block feeds ``VDD`` at 378 points and ``VSS`` at 344
+(``signoff/edelweiss.power.toml``). They are the crossings of an assumed chip TopMetal2 grid of 150 um pitch for
+each net with the TopMetal1 pin shapes of that net: nine ``VDD`` stripes at y = 75 + 150 k (75 to 1,275) over the
+42 ``VDD`` shapes, and eight ``VSS`` stripes at y = 150 k (150 to 1,200) over the 43 ``VSS`` shapes. A chip grid
+that is coarser, or that skips straps, gives the block a larger drop than the figure below.
 
 The specification's limit is 3% of 1.2 V (36 mV) of static IR drop on each rail, and the drops of the levels add.
-The block's own drop from its feed points to the cells is 0.36 mV (0.03% of 1.2 V, 1% of the limit) on the worse
-rail in the run signoff-refreeze. The chip's grid, from its supply pads to the feed points, gets the rest of the
-36 mV. The block draws 38.4 mW at the typical corner on the sustained workload (the 640x360 field, run
-signoff-refreeze).
+In run ``closure-1.1`` the block's own drop from its feed points to the cells was 0.47 mV (0.04% of 1.2 V, 1.3% of
+the limit) on the worse rail, and the block drew 38.0 mW at the typical corner on the sustained workload (the
+640x360 field). The chip's grid, from its supply pads to the feed points, gets the rest of the 36 mV.
 
 Keep-outs
 ---------
 
 - TopMetal2 is free over the whole block, for the chip's grid and signals.
-- TopMetal1 is an obstruction over the outline from (3.66, 6.18) to (2,157.30, 1,365.96). The block uses it only for
+- TopMetal1 is an obstruction over the outline from (3.66, 6.18) to (2,070.90, 1,309.26). The block uses it only for
   its supply straps, and the chip connects to them from TopMetal2.
 - Metal1 to Metal5 are obstructed over the block. The block's signals route on Metal1 to Metal5 only, and no signal
   wire lies above Metal5.
@@ -422,26 +426,26 @@ lower-left corner of the placed macro.
      - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
      - 416.64 x 191.34
      - R0
-     - (20.16, 1,158.12)
-     - (436.80, 1,349.46)
+     - (20.16, 1,101.42)
+     - (436.80, 1,292.76)
    * - ``est4_1.u_macro``
      - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
      - 416.64 x 191.34
      - R0
-     - (456.80, 1,158.12)
-     - (873.44, 1,349.46)
+     - (456.80, 1,101.42)
+     - (873.44, 1,292.76)
    * - ``res8_even.u_macro``
      - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
      - 416.64 x 191.34
      - R0
-     - (1,287.52, 1,158.12)
-     - (1,704.16, 1,349.46)
+     - (1,201.12, 1,101.42)
+     - (1,617.76, 1,292.76)
    * - ``res8_odd.u_macro``
      - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
      - 416.64 x 191.34
      - R0
-     - (1,724.16, 1,158.12)
-     - (2,140.80, 1,349.46)
+     - (1,637.76, 1,101.42)
+     - (2,054.40, 1,292.76)
    * - ``est8.u_macro``
      - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
      - 416.64 x 191.34
@@ -452,8 +456,8 @@ lower-left corner of the placed macro.
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
      - 685.49 x 219.77
      - R270
-     - (1,921.03, 201.78)
-     - (2,140.80, 887.27)
+     - (1,834.63, 201.78)
+     - (2,054.40, 887.27)
    * - ``est16_even.u_macro``
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
      - 416.64 x 118.78
@@ -470,14 +474,14 @@ lower-left corner of the placed macro.
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
      - 416.64 x 118.78
      - MX
-     - (1,287.52, 22.68)
-     - (1,704.16, 141.46)
+     - (1,201.12, 22.68)
+     - (1,617.76, 141.46)
    * - ``res16_odd.u_macro``
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
      - 416.64 x 118.78
      - MX
-     - (1,724.16, 22.68)
-     - (2,140.80, 141.46)
+     - (1,637.76, 22.68)
+     - (2,054.40, 141.46)
 
 The ten macros come to 747,204 um2. The 512x64 shape that the kit's current release withdraws is not used. The
 row stores behind the macros are described in Edelweiss-MVP memories.
@@ -575,14 +579,14 @@ tree latency of the capturing clock, times the late derate. That latency is the 
      - ``clk`` latency
      - ``pclk`` latency
    * - slow
-     - 3.569 ns
-     - 1.341 ns
+     - 3.000 ns
+     - 1.403 ns
    * - typical
-     - 2.268 ns
-     - 0.899 ns
+     - 1.920 ns
+     - 0.939 ns
    * - fast
-     - 1.532 ns
-     - 0.628 ns
+     - 1.310 ns
+     - 0.656 ns
 
 .. code-block:: tcl
 
@@ -594,17 +598,19 @@ tree latency of the capturing clock, times the late derate. That latency is the 
        [expr {20.0 - 1.05 * $pclk_latency}]
    set_false_path -hold -from [get_ports {rst_n presetn test_mode}]
 
-At the slow corner the bounds come to 4.670 ns for ``rst_n``, 16.253 ns for ``presetn`` and ``test_mode`` to
-``clk``, and 18.592 ns to ``pclk``.
+At the slow corner the bounds come to 5.268 ns for ``rst_n``, 16.850 ns for ``presetn`` and ``test_mode`` to
+``clk``, and 18.527 ns to ``pclk``.
 
 The ports' budgets at the top are set from the reference arrivals under Port budgets. They are not the model's
 clock latencies.
 
 Known weaknesses of the model:
 
-- Its hold arcs of some APB inputs that load the staging registers (``paddr[5:2]`` and ``pwdata[31:10]``) are
-  tighter than the block's own timing. In the views check of the run signoff-refreeze the top read 54.2 ps less to
-  6.7 ps more slack than the block at the slow corner, 30.4 ps less to 4.6 ps more at typical and 21.3 ps less to
-  3.2 ps more at fast, over 316 port checks at each corner. The check allows 20 ps more and 60 ps less.
+- Its arcs come from tables over slew and load. In the views check of run ``closure-1.1`` the top read 15.3 ps less
+  to 6.4 ps more slack than the block at the slow corner, 12.2 ps less to 4.8 ps more at typical and 8.3 ps less
+  to 3.2 ps more at fast, over 316 port checks at each corner. The check allows 20 ps more and 30 ps less. The
+  model session times each gate input on its own, as sign-off does. With the layout program's default, which
+  takes two inputs carrying one signal as switching together, the APB muxes in front of the staging registers
+  gave hold arcs up to 73.6 ps tighter than the block (``pwdata[0]``, slow corner).
 - Its tables reach the largest clock latency only at an input slew of 2.5 ns on the clock pin, so the shortened
   bounds above err on the safe side too.

@@ -9,9 +9,9 @@ between two macros so that the input always writes the one the resolver is not r
 The design was first planned on single-port 512x64 macros with two adjacent blocks in a word, one macro for each
 store. The current kit release withdraws that shape, and the flow runs without it. The flow's setup removes
 ``RM_IHPSG13_1P_512x64_c2_bm_bist`` from its run-time copy of the kit's macro list and copies no LEF or Liberty of
-it, and the flow stops if the netlist uses a macro that is not on that list. In the run signoff-refreeze the list
-(``build/edelweiss/kit/macros.txt``) held 27 of the kit's 28 SRAM macros, without the 512x64, and the routed
-netlist used only the three shapes below.
+it, and the flow stops if the netlist uses a macro that is not on that list. In the run on the outline refrozen
+for release 1.1 the list (``build/edelweiss/kit/macros.txt``) held 27 of the kit's 28 SRAM macros, without the
+512x64, and the routed layout and netlist used only the three shapes below, ten macros in all.
 
 Row stores
 ----------
@@ -158,4 +158,5 @@ the edge that registered the address and holds until the next read. The two-port
 on port B, both on ``clk``.
 
 The read timing at the slow corner and the placement of the pin registers are derived in the Edelweiss-MVP plan,
-section Timing budget inside, and the macro positions in its section Floorplan.
+section Timing budget inside, and the macro arrangement in its section Floorplan. The macro positions on the
+refrozen outline (core 2,034.24 x 1,270.08 um) are listed in the Edelweiss-MVP integration notes, section Macros.

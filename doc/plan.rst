@@ -697,7 +697,7 @@ and no signal crosses a channel between macros.
 - Each row holds 4 x 416.64 = 1,666.56 um of macro and 80 um of keep-outs. The south row also leaves the free span
   between its pairs for the APB, strobe, clock, reset and test pins (about 105). The rows fit any core wider than
   about 1,900 um.
-- Between the rows lie 1,326.78 - 191.34 - 118.78 - 40 = 976.66 um on the frozen core, which hold ``res4_above``
+- Between the rows lie 1,270.08 - 191.34 - 118.78 - 40 = 919.96 um on the frozen core, which hold ``res4_above``
   standing 685.49 um tall. The two rotated macros stand 20 um plus a lift of 40.32 um (96 tracks) above the south row,
   so that the ends of the south row's pin edges that they cover keep a band of rows for the cells at those pins.
 - The input pins use the west edge beside ``est8``, and the output pins the east edge beside ``res4_above``.

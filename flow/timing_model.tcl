@@ -44,6 +44,10 @@ foreach pin $crossing_loads {
 puts "timing model: [llength $crossing_loads] pclk loads of scan_en left out of its checks"
 
 # MODEL
+# The layout program's own timer settings come from the tools' hook.
+if {[info exists ::env(TIMING_MODEL_HOOK)]} {
+    source $::env(TIMING_MODEL_HOOK)
+}
 set model $views/${design}_$corner.lib
 write_timing_model -corner $corner -library_name ${design}_$corner $model
 

@@ -11,14 +11,15 @@ folded RTL, counted as before: every standard cell of the routed layout except f
 
 Three runs led to it, each with the whole flow on 8 threads in about three minutes:
 
-- ``fold-place`` and ``fold-freeze``: the fold with one select register, built at 8 after the first trial. On the
+- ``fold-place`` and ``fold-freeze``: the fold with one select register, built at 8 after the first trial, from
+  a working copy of the RTL that was not committed in that form. On the
   1.0 outline it placed with +0.80 ns at the slow corner with scan flops, clock gates, OCV and uncertainty, the
   folded stages at +0.83 ns, and routed with 584,885 um2 of cells. On the outline frozen from that (2,064.48 x
   1,288.98 um) it routed with +0.45 ns. Its folded stage took 6.66 ns from the select's clock-to-output to the sum
   register, 0.6 ns of it in the select's buffer tree to about 740 inputs, which confirmed design review F1. Each
   lane then got its own select copy, the trial of that RTL put 7 nearest the estimate, and the 8-candidate outline
   was dropped.
-- ``fold7-provisional``: the built RTL at 7 on the 8-candidate outline. Placed +0.91 ns, routed +0.68 ns, 35,901
+- ``fold7-provisional``: the RTL of commit dbc4150 at 7 on the 8-candidate outline. Placed +0.91 ns, routed +0.68 ns, 35,901
   cells of 545,851 um2 after routing, 48.6% utilization.
 
 .. code-block:: text

@@ -19,3 +19,7 @@ refreeze-eco-exp1,2026-12-20,4b060fe,final,0.244,0.000,0.048,0,0,1404550,44872
 refreeze-eco-exp3,2026-12-20,46e0185,final,0.282,0.000,0.048,0,0,1404670,44889
 signoff-refreeze,2026-12-20,46e0185,signoff,0.576,0.000,0.084,0,0,1404670,44889
 release-1.0,2026-12-20,cac003c,signoff,0.576,0.000,0.084,0,0,1404670,44889
+fold-place,2026-12-21,uncommitted,place,0.804,0.000,-0.172,,,1300600,37650
+fold-freeze,2026-12-21,uncommitted,final,0.445,0.000,0.041,0,0,1329808,39360
+fold7-provisional,2026-12-21,dbc4150,route,0.676,0.000,0.034,0,0,1293055,35901
+refreeze-fold,2026-12-21,032645a,final,0.450,0.000,0.038,0,0,1297430,36816

@@ -23,11 +23,11 @@ TIME_LIMIT_S = 1800
 # and the top derates its delay arcs as one cell. A top that reads more slack
 # than the block may hide a miss, so that side is held to 20 ps, a quarter of
 # a percent of the core period and less than the hold uncertainty. Less slack
-# at the top is safe. The model writer gives the APB inputs that load the
-# staging registers hold arcs up to 48 ps tighter than the block at the slow
-# corner (29 ps typical, 20 ps fast), so that side is held to 60 ps.
+# at the top is safe, and the model reads at most 16 ps less than the block at
+# the slow corner once its session times each gate input on its own, so that
+# side is held to 30 ps.
 OPTIMISM_LIMIT_NS = 0.020
-PESSIMISM_LIMIT_NS = 0.060
+PESSIMISM_LIMIT_NS = 0.030
 # Every budget port of one clock counts from the same reference register.
 REFERENCE_SPREAD_NS = 0.001
 # The chip takes the model's area for the block's footprint, so it must be
