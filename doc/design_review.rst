@@ -213,6 +213,8 @@ Every cover named above has been run. The bench runs pass on the RTL, and on the
 in the sign-off's gate-level simulation. The elaboration check accepts 7 to 11 candidates and refuses 6 and 12, and
 the short runs pass at every legal value. The model's window checks fail on their planted set. The floorplan check
 passes on the placed layout and fails on each of its planted faults. The trial counts are in the cell-count run
-record, and the sign-off runs are recorded in ``runs/``. The bench first missed S1 after a short close, because its
+record, and the sign-off runs are recorded in ``runs/``. For F1 to F4, the resolver unit test passes at every legal
+value and fails on its two planted faults, the bench at the built value passes with the ``widest`` and ``equal``
+cases, and sign-off timed the folded stages on the refrozen layout (run ``closure-1.1``). The bench first missed S1 after a short close, because its
 estimator dropped the aborted field's leftovers. With every leftover still offered, +test=abort_recovery failed on
 the RTL, and it passes since the input drops unmarked entries while a new field waits for its first entry.
