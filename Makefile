@@ -294,7 +294,7 @@ early: $(BUILD)/place.odb
 feed-points: $(BUILD)/final.odb
 	python3 scripts/power_sources.py $(BUILD)/final.def signoff/$(DESIGN).power.toml
 
-ci: model-check elaboration candidates bench-built function place equivalence equivalence-placed early check-floorplan test-check-floorplan fourstate
+ci: model-check elaboration candidates resolver bench-built function place equivalence equivalence-placed early check-floorplan test-check-floorplan fourstate
 
 # The own checks run whatever the command's verdict, and make fails if any
 # of them or the command fails. SIGNOFF_FLAGS=--record renews the figures in
