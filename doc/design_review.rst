@@ -155,7 +155,8 @@ fix below is part of the Edelweiss-MVP plan and interface notes.
        about 8,600 cells, so the block stays near 39,000 cells, not 31,000.
      - serious
      - The plan expects about 39,000 cells at 7 and 43,000 at 8, and the planned size is corrected to the measured
-       count. Folding the products over two cycles stays an area recovery for later.
+       count. Folding the products over two cycles stayed an area recovery for later, and is
+       done since (F1 to F4).
      - the trial counts with the resolver's own count, recorded with their commit
    * - V3
      - A model that takes the first N window slots drops SW and SE from the median at 7, and its L4 candidates are
