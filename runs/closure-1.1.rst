@@ -76,5 +76,13 @@ register points proved            6,090                   5,488
 Power fell by only 1%, although a sixth of the cells went. The folded multipliers switch in both cycles of a
 block where 1.0's worked in one, and the macros (11.6 mW) and the clock (8.4 mW) did not change much.
 
-Not run here: ``signoff run --release`` (the release bars), ``make test-equivalence-routed`` (the proof's fault
-test, about 7 minutes), and CI from a clean clone, which ran separately.
+Not run here: ``signoff run --release`` (the release bars, which allow nothing pending). Run separately after it,
+on the same build or commit:
+
+- ``make test-equivalence-routed``: a copy of the routed netlist with one gate in the fan-in of
+  ``u_resolver.sum[0]`` changed from xnor to xor does not pass the register-point proof (verdict inconclusive with
+  all 5,488 points undecided and the changed gate named as a suspect), 9 minutes.
+- ``make test-resolver`` and ``make test-bench-built``: each planted fault of the resolver unit test is caught at
+  7 and 8, and the RTL copy with a slot's weight from the other cycle fails all 13 runs of the bench at the built
+  value.
+- CI from a clean clone of commit 994f329 with an empty HOME: passed in 5 minutes 41 seconds.
