@@ -86,3 +86,7 @@ on the same build or commit:
   7 and 8, and the RTL copy with a slot's weight from the other cycle fails all 13 runs of the bench at the built
   value.
 - CI from a clean clone of commit 994f329 with an empty HOME: passed in 5 minutes 41 seconds.
+- ``closure-1.1-clean``: ``make signoff`` in a fresh clone of commit 5ac7f42 with an empty build folder and an
+  empty HOME, 24 minutes. It rebuilt every stage and gave the same verdict (SIGNOFF OPEN on the same goal, the
+  record check passing 17 of 17 against this run's figures) and the same figures, the simulation time aside
+  (276 of 12,674 compare points again on random cycles). Every own script passed.
