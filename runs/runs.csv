@@ -25,3 +25,4 @@ fold7-provisional,2026-12-21,dbc4150,route,0.676,0.000,0.034,0,0,1293055,35901
 refreeze-fold,2026-12-21,032645a,final,0.450,0.000,0.038,0,0,1297430,36816
 closure-1.1,2026-12-21,182e794,signoff,0.534,0.000,0.086,0,0,1297430,36816
 closure-1.1-clean,2026-12-21,5ac7f42,signoff,0.534,0.000,0.086,0,0,1297430,36816
+review-fold,2026-12-21,77257b3,review,,,,,,,
