@@ -192,8 +192,8 @@ fix below is part of the Edelweiss-MVP plan and interface notes.
        then ties lanes 3 and 6 at 4,712 and picks lane 3 instead of lane 6 (4,208).
      - minor
      - The plan states that such a multiplier gets a zero distance and weight in the second cycle, as the RTL does.
-     - the resolver unit test (``make resolver``), which runs this window at 8 and checks every pick against the
-       plan's rule
+     - the resolver unit test (``make resolver``), which runs this window from 8 candidates up and checks every
+       pick against the plan's rule, and its planted fault that repeats the idle multiplier's product
    * - F3
      - The plan's 640x360 arithmetic left "about 600" spare cycles after 1,264 for drains out of 2,160, which
        cannot both hold if the start-up waits take most of the remaining 896.

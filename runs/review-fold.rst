@@ -31,6 +31,6 @@ What followed:
 - F3: the plan's Rate section gives the measured ``field_cycles`` (38,839) and the 1,161 cycles it leaves.
 - F4: recorded. The trial of the built RTL decides, and both margins stand in the cell-count record.
 
-The reviewer's tie windows for a select stuck in the first cycle and for a lost partial sum were not added as
-cases of their own. The resolver unit test's planted faults cover both kinds (a shifted second-cycle mapping and a
-dropped partial sum), and its random and tie windows catch them at 7 and 8.
+The resolver unit test sends the F2 window and the reviewer's two tie windows (a select stuck in the first cycle,
+a lost partial sum) from 8 candidates up, and checks first that its reference picks the lanes the review
+computed (6, 5 and 4). Its planted faults include the idle multiplier repeating its first product, caught at 8.

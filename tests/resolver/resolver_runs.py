@@ -23,11 +23,17 @@ UNOPTIMIZED = "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
 # Each fault is a text edit of a copy of the resolver, which must match exactly as often
 # as given, so that a change of the source cannot leave the copy unchanged.
+# Each runs at the values named with it. The idle multiplier exists only where a lane's
+# product count is odd, at 8 and 10.
 FAULTS = {
     "slot_shift": ("the second cycle's products take the slot mapping shifted down by one",
-                   "other_of(i, FIRST + s)", "other_of(i, FIRST + s - 1)", 2),
+                   "other_of(i, FIRST + s)", "other_of(i, FIRST + s - 1)", 2, FAULT_VALUES),
     "no_partial": ("the second cycle adds its products to zero instead of the partial sum",
-                   "extra = partial;", "extra = '0;", 1),
+                   "extra = partial;", "extra = '0;", 1, FAULT_VALUES),
+    "idle_repeat": ("the idle multiplier repeats its first product in the second cycle",
+                    "slot_distance[s] = '0;\n          slot_weight[s] = '0;",
+                    "slot_distance[s] = distance[pair_of(i, other_of(i, s))];\n"
+                    "          slot_weight[s] = weight[other_of(i, s)];", 1, (8,)),
 }
 
 
@@ -64,7 +70,7 @@ def bench_run(value, resolver, folder, seed, threads):
 
 
 def plant(name, work):
-    _, old, new, count = FAULTS[name]
+    _, old, new, count, _ = FAULTS[name]
     text = (ROOT / "rtl" / "resolver.sv").read_text()
     if text.count(old) != count:
         return None
@@ -91,7 +97,7 @@ def main():
             if faulty is None:
                 print(f"resolver: FAIL fault {name} could not be planted, its text is not in the resolver")
                 return 1
-            jobs += [(name, value, faulty, work / name / str(value)) for value in FAULT_VALUES]
+            jobs += [(name, value, faulty, work / name / str(value)) for value in FAULTS[name][4]]
     else:
         jobs = [(None, value, ROOT / "rtl" / "resolver.sv", work / str(value)) for value in LEGAL]
 

@@ -29,9 +29,10 @@ module resolver_tb #(
   localparam int MASKED = 3;
   localparam int MEDIAN = 4;
   localparam int AFTER_RESET = 5;
-  localparam int KINDS = 6;
+  localparam int REVIEW = 6;
+  localparam int KINDS = 7;
 
-  string kind_name [KINDS] = '{"random", "widest", "ties", "masked", "median", "after reset"};
+  string kind_name [KINDS] = '{"random", "widest", "ties", "masked", "median", "after reset", "review"};
 
   // DUT PORTS
   logic                             clk;
@@ -572,6 +573,46 @@ module resolver_tb #(
       add_drain();
     endfunction
 
+    // The design review's windows for the fold, with lanes 0 to 7 present: F2, where a
+    // product counted twice in the second cycle ties lanes 3 and 6, and two windows where a
+    // select stuck in the first cycle or a lost partial sum turns the winner into a tie
+    // that the lower lane takes. The review worked them out for 8 candidates, and with
+    // the same lanes present the winner is the same at 9 to 11.
+    function void review_phase();
+      int vectors [3][8][2] = '{
+        '{'{0, 4}, '{0, 16}, '{-16, 16}, '{20, -16}, '{8, -12}, '{24, 0}, '{16, -12}, '{-8, -12}},
+        '{'{-24, 0}, '{24, -12}, '{16, 12}, '{-20, 16}, '{-12, 0}, '{0, 4}, '{24, -4}, '{-24, -12}},
+        '{'{0, -16}, '{-8, -8}, '{16, 0}, '{-24, -12}, '{0, 8}, '{12, -4}, '{-8, 4}, '{24, 12}}};
+      int weights [3][8] = '{
+        '{2, 63, 8, 63, 13, 13, 13, 1},
+        '{8, 8, 8, 8, 2, 2, 3, 1},
+        '{8, 3, 8, 3, 13, 2, 3, 2}};
+      int winners [3] = '{6, 5, 4};
+      weights_t table_weights = constant_table(0);
+      if (CANDIDATES < 8)
+        return;
+      for (int w = 0; w < 3; w++) begin
+        entries_t entries;
+        lanes_t present = '0;
+        for (int i = 0; i < 8; i++)
+          table_weights[i] = 6'(weights[w][i]);
+        for (int i = 0; i < LANES; i++) begin
+          if (i < 8) begin
+            entries[i] = make_entry(vectors[w][i][0], vectors[w][i][1], 128 * i + i);
+            present[i] = 1'b1;
+          end else begin
+            entries[i] = CORNER_HIGH;
+          end
+        end
+        if (reference_lane(table_weights, entries, present, 1'b0) != winners[w])
+          fail($sformatf("review window %0d: the reference picks lane %0d, the review lane %0d", w,
+                         reference_lane(table_weights, entries, present, 1'b0), winners[w]));
+        add_table(table_weights);
+        add_window(REVIEW, entries, present, 1'b0, 2);
+      end
+      add_drain();
+    endfunction
+
     // rst_n falls at a random point of the cycle 0 to 4 cycles after the last window of a
     // burst is driven, so it catches windows at the input and after every edge. It rises
     // at a falling edge, and the next window comes in the first cycle after the reset.
@@ -685,6 +726,7 @@ module resolver_tb #(
     source.masked_phase(400);
     source.median_phase(300);
     source.reset_phase(60);
+    source.review_phase();
     source.random_phase(1500, 2, 5);
 
     scan_en = 1'b0;
