@@ -92,8 +92,8 @@ figure = "macro_area_um2"
 min = 747000
 max = 747400
 
-# OUTLINE FROZEN AT RTL FREEZE, DIE 2,160.96 x 1,372.14 um
+# OUTLINE FROZEN AT RTL FREEZE, DIE 2,074.56 x 1,315.44 um
 [[goal]]
 figure = "die_area_um2"
-min = 2965000
-max = 2965300
+min = 2728800
+max = 2729100

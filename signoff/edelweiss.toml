@@ -74,11 +74,3 @@ what = "constant_output"
 names = ["prdata[16]", "prdata[17]", "prdata[18]", "prdata[19]", "prdata[20]", "prdata[21]", "prdata[22]", "prdata[23]", "prdata[24]", "prdata[25]", "prdata[26]", "prdata[27]", "prdata[28]", "prdata[29]", "prdata[30]", "prdata[31]"]
 reason = "no register has fields above bit 15, so the upper read data bits are zero"
 
-# FROZEN OUTLINE
-# The die of the outline refrozen for the folded resolver, 2,074.56 x 1,315.44
-# um. The locked limits still hold the 1.0 die until they are updated.
-[[goal]]
-figure = "die_area_refrozen_um2"
-value = "die_area_um2"
-min = 2728800
-max = 2729100
