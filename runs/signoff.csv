@@ -2,7 +2,6 @@ name,figure,value
 edelweiss,bench_field_cycles,38839
 edelweiss,cell_area_um2,550226
 edelweiss,core_area_um2,2.58365e+06
-edelweiss,die_area_refrozen_um2,2.72896e+06
 edelweiss,die_area_um2,2.72896e+06
 edelweiss,excepted_endpoints,576
 edelweiss,exceptions,18
