@@ -6,10 +6,11 @@ with ten SRAM macros inside, a core clock ``clk`` at 118.8 MHz and an APB clock 
 asynchronous to it. Its ports and registers are specified in the Edelweiss-MVP interface notes, and its function
 in the Edelweiss-MVP plan.
 
-The outline, pin, power grid, keep-out, macro and scan chain figures below, and the timing model's clock
-latencies, come from the routed layout and hand-off views of the outline refrozen for release 1.1 (RTL freeze
-record, section Refreeze for the folded resolver), and the timing, power and views figures from its sign-off run
-``closure-1.1``. Positions are in um from the block's lower-left corner.
+The outline, pin, power grid, keep-out, macro and scan chain figures below, the timing model's clock latencies,
+and the timing, power and views figures come from release 1.1, commit c103f27: its release run ``release-1.1``,
+which rebuilt the routed layout and the hand-off views in a fresh clone (release record of 1.1). The outline is
+the one refrozen for the folded resolver (RTL freeze record, section Refreeze for the folded resolver). Positions
+are in um from the block's lower-left corner.
 
 Outline
 -------
@@ -210,7 +211,7 @@ clock, and ``test_mode``, ``scan_en``, ``rst_n`` and ``presetn`` are held consta
 The reference is the mean clock arrival at the block's registers. The sign-off procedure picks the register whose
 arrival lies nearest that mean, leaving out the clock gates. The views check measures its arrival with sta on the
 hand-off netlist and each corner's SPEF, under ``edelweiss_func.sdc``. The table holds the arrivals of run
-``closure-1.1``:
+``release-1.1``:
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +247,7 @@ In a top whose clocks start at the block's clock pins, the budgets therefore bec
 For ``in_data`` at the slow corner that is 8.190 ns and 2.419 ns, and for ``out_data`` 1.080 ns and -2.419 ns.
 Where the chip's tree reaches its own registers later or earlier than the block's pin, the difference moves these
 figures. A chip register that sees the clock before the block's reference register costs the block hold margin at
-its inputs. The block's worst hold slack at the fast corner, ports included, is +0.086 ns (run ``closure-1.1``), on
+its inputs. The block's worst hold slack at the fast corner, ports included, is +0.086 ns (run ``release-1.1``), on
 top of a hold uncertainty of 50 ps.
 
 The APB outputs are decoded in the access phase. The timing model has combinational arcs from ``paddr``, ``psel``
@@ -392,7 +393,7 @@ each net with the TopMetal1 pin shapes of that net: nine ``VDD`` stripes at y = 
 that is coarser, or that skips straps, gives the block a larger drop than the figure below.
 
 The specification's limit is 3% of 1.2 V (36 mV) of static IR drop on each rail, and the drops of the levels add.
-In run ``closure-1.1`` the block's own drop from its feed points to the cells was 0.47 mV (0.04% of 1.2 V, 1.3% of
+In run ``release-1.1`` the block's own drop from its feed points to the cells was 0.47 mV (0.04% of 1.2 V, 1.3% of
 the limit) on the worse rail, and the block drew 38.0 mW at the typical corner on the sustained workload (the
 640x360 field). The chip's grid, from its supply pads to the feed points, gets the rest of the 36 mV.
 
@@ -501,7 +502,9 @@ the logic around them only.
 Hand-off views
 --------------
 
-``make views`` writes the views under ``build/edelweiss/views``.
+``make views`` writes the views under ``build/edelweiss/views``. The views of release 1.1 are those that ``make
+signoff`` wrote in the fresh clone of commit c103f27 (run ``release-1.1``), where ``make check-views`` passed on
+them.
 
 .. list-table::
    :header-rows: 1
@@ -547,7 +550,7 @@ corner, in a run of one corner or of several. A single SDC that named the slow l
 and fast corners, where that library is not read.
 
 ``make check-views`` reads the abstract, the routed DEF and the GDS, and times a test top that holds the block as a
-model against the routed block at each corner. It holds the top to at most 20 ps more and 60 ps less slack than
+model against the routed block at each corner. It holds the top to at most 20 ps more and 30 ps less slack than
 the block at every port. At each corner it also holds the model's ``area`` to the die area of the routed DEF within
 1 um2, and checks that the corner's SDC names no library that the block's own timing at that corner does not read,
 and that it drives every input with the cell that the limits give.
@@ -606,7 +609,7 @@ clock latencies.
 
 Known weaknesses of the model:
 
-- Its arcs come from tables over slew and load. In the views check of run ``closure-1.1`` the top read 15.3 ps less
+- Its arcs come from tables over slew and load. In the views check of run ``release-1.1`` the top read 15.3 ps less
   to 6.4 ps more slack than the block at the slow corner, 12.2 ps less to 4.8 ps more at typical and 8.3 ps less
   to 3.2 ps more at fast, over 316 port checks at each corner. The check allows 20 ps more and 30 ps less. The
   model session times each gate input on its own, as sign-off does. With the layout program's default, which

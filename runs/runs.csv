@@ -26,3 +26,5 @@ refreeze-fold,2026-12-21,032645a,final,0.450,0.000,0.038,0,0,1297430,36816
 closure-1.1,2026-12-21,182e794,signoff,0.534,0.000,0.086,0,0,1297430,36816
 closure-1.1-clean,2026-12-21,5ac7f42,signoff,0.534,0.000,0.086,0,0,1297430,36816
 review-fold,2026-12-21,77257b3,review,,,,,,,
+release-1.1-preflight,2026-12-21,71788e7,signoff,0.534,0.000,0.086,0,0,1297430,36816
+release-1.1,2026-12-21,c103f27,signoff,0.534,0.000,0.086,0,0,1297430,36816
