@@ -12,8 +12,18 @@ if {[info exists ::env(FLOW_SETTINGS)]} {
 set aspect_ratio 1.6
 # The outline is frozen so that the routed layout fills 50%. A placed layout
 # lacks the clock tree and the repairs after it, 1.2 to 1.3 points, so the
-# band ends at 50% and reaches 2 points below it.
+# band ends at 50% and reaches 2 points below it. A routed layout, which is
+# what an ECO changes, is held to the same band raised by 1.2 points.
 set utilization_range {0.480 0.500}
+set stage placed
+if {[info exists ::env(FLOORPLAN_STAGE)]} {
+    set stage $::env(FLOORPLAN_STAGE)
+}
+switch -- $stage {
+    placed {}
+    routed {set utilization_range {0.492 0.512}}
+    default {error "FLOORPLAN_STAGE is $stage, not placed or routed"}
+}
 set macro_keepout 10.0
 set pin_edge_keepout 20.0
 set signal_layer_range {Metal1 Metal5}

@@ -62,9 +62,13 @@ def crowded_keepout(text):
                              lambda statement: re.sub(r"PLACED \( -?\d+ -?\d+ \) \w+", spot, statement))
 
 
+# Only the connections are cut. The wiring of a routed layout stays, since its
+# points have the same form as a connection.
 def cut_chain(text):
-    return replace_statement(text, "NETS", lambda statement: "( PIN scan_in[3] )" in statement,
-                             lambda statement: re.sub(r"\( (?!PIN )\S+ \S+ \)\s*", "", statement))
+    def cut(statement):
+        connections, plus, rest = statement.partition(" + ")
+        return re.sub(r"\( (?!PIN )\S+ \S+ \)\s*", "", connections) + plus + rest
+    return replace_statement(text, "NETS", lambda statement: "( PIN scan_in[3] )" in statement, cut)
 
 
 ROW = re.compile(r"^ROW (\S+) (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY 1 STEP (\d+) 0 ;$", re.M)
