@@ -8,8 +8,13 @@ rules. After the block had signed off with nine candidates, the range of ``CANDI
 the requirements, the plan and the built design, by reading, and V1 to V4 came out of it. The change that folds
 the resolver's products over the two cycles of a block was reviewed before its RTL by a reviewer with no part in
 it, who got the requirements and the changed sections of the plan only, worked the cases below through them cycle
-by cycle, and recomputed the cell estimate and the stage delays at the slow corner. F1 to F4 came out of it. Every
-fix below is part of the Edelweiss-MVP plan and interface notes.
+by cycle, and recomputed the cell estimate and the stage delays at the slow corner. F1 to F4 came out of it. The
+output vector limits of release 1.2 were reviewed before the ECO's edit script by a reviewer with no part in them,
+who got the requirements, the plan and the change with its planned netlist edit (a 2:1 mux before each limited D
+pin, selected by one XOR per component). The reviewer checked the arithmetic for every mvx and mvy value, read the
+routed netlist of release 1.1 around the output register, and estimated the new stage delays from the slow-corner
+Liberty. E1 to E8 came out of it. Every fix below is part of the Edelweiss-MVP plan and interface notes, or of the
+ECO's script and patch in ``eco/``.
 
 .. list-table::
    :header-rows: 1
@@ -209,6 +214,67 @@ fix below is part of the Edelweiss-MVP plan and interface notes.
        copies of F1 that trial gives 29,250 cells at 7 and 33,118 at 8, so 7 is nearest by 368 cells and stays
        the built value. Both margins are recorded in the cell-count run record.
      - ``make trial``, recorded with its commit
+   * - E1
+     - In the planned edit the inverted mvx sign drives the selected input of the nine muxes of bits 29:21, a fanout
+       of 9 against the limit of 8.
+     - serious
+     - The edit uses no inverted sign. Each limited bit is an a21o gate, (x AND NOT negative) OR positive, and the
+       positive and not-negative terms come from a nor2b and a nand2b pair for each group of four or five bits. No
+       new net drives more than five pins, and the sign nets drive six.
+     - sign-off electrical check of the ECO (fanout, slew, capacitance), run ``eco-1.2``
+   * - E2
+     - One XOR of single drive for the eight mvy selects carries about 74 fF over 190 um, about 0.86 ns at the slow
+       corner. With the mux and the added load on the sign net, out_data[13] would miss setup by about 0.2 ns.
+     - serious
+     - The overflow gates are of double drive and serve four or five bits each. A first ECO with one gate of single
+       drive for all eight mvy bits missed by 0.05 ns in the flow's timing, and the script was changed before any
+       release. Setup at the slow corner is +0.310 ns after the ECO, on a path through the new gates.
+     - sign-off setup at the slow corner, run ``eco-1.2``
+   * - E3
+     - No case has a sent vector at or next to a limit. Every limited block in the cases has both components over
+       the limit. An overflow test one bit off, one overflow flag for both components, the mvy gates on the mvx
+       flag, or an off-by-one compare would pass every case.
+     - serious
+     - The patched generator writes a ``limits`` case with vectors at each limit, one past it, just inside it and at
+       the field's extremes, each component alone and both at once, with both signs, and asserts that the case
+       shows each of them. The bench runs it as ``+test=limits`` and checks the range of every sent block in every
+       run.
+     - bench run +test=limits, and ``make eco-limit-mutants`` (27 planted mutants of the limits, each caught)
+   * - E4
+     - Only the workload run sends limited blocks in the 1.1 bench, with ``out_ready`` always high, so no limited
+       block waits in the FIFO and no reset meets one.
+     - minor
+     - +test=limits holds ``out_ready`` low until the FIFO and the output register hold nine limited blocks, and
+       asserts ``rst_n`` alone while a limited block waits in the output register, then runs the field again. The
+       bench's uniform fields stay in range, and the range check would fail one that was not.
+     - bench run +test=limits
+   * - E5
+     - The released layout holds about 325,000 fill cells, so there are free sites only after the fill is removed,
+       and refill could count as cells added and removed in the frozen comparison.
+     - minor
+     - The ECO removes the fill and the finish puts it back, as in the frozen flow. The frozen comparison leaves
+       physical cells out, so only the 25 new gates count. Its start is the released layout's DEF, and it keeps
+       ports, pins, pin order, outline, clock tree and placement, not the logic.
+     - sign-off frozen check, run ``eco-1.2``: 25 cells added, 0 removed, 0 resized, 0 moved
+   * - E6
+     - Rerunning the frozen flow's repair round would resize and add cells over the whole block (with no edits it
+       resized 11 cells and added 23 in release 1.1).
+     - serious
+     - The ECO is a script of its own. It locks every start cell and repairs nothing, and places only the new gates.
+     - the script's counts and the frozen check, run ``eco-1.2``
+   * - E7
+     - The router may move neighbouring wires and clock trunks while it routes the changed nets, and hold at the
+       fast corner has only 0.086 ns to spare.
+     - minor
+     - Only the touched nets lose their wires (46 of them). The router changed 13 more, and sign-off timed hold at
+       the fast corner again on the routed ECO.
+     - frozen ``nets_rerouted`` (59) and sign-off hold at the fast corner (+0.086 ns), run ``eco-1.2``
+   * - E8
+     - The interface notes and the plan's Data table give the full range on ``out_data``, so a bench written from
+       them would flag 478 workload blocks.
+     - minor
+     - The interface notes (Output stream) and the plan (Data) give both ranges and which release sends which.
+     - the range check of the patched bench, which fails on the 1.1 RTL with the 1.1 cases
 
 Every cover named above has been run. The bench runs pass on the RTL, and on the synthesized and routed netlists
 in the sign-off's gate-level simulation. The elaboration check accepts 7 to 11 candidates and refuses 6 and 12, and
@@ -218,4 +284,8 @@ record, and the sign-off runs are recorded in ``runs/``. For F1 to F4, the resol
 value and fails on its two planted faults, the bench at the built value passes with the ``widest`` and ``equal``
 cases, and sign-off timed the folded stages on the refrozen layout (run ``closure-1.1``). The bench first missed S1 after a short close, because its
 estimator dropped the aborted field's leftovers. With every leftover still offered, +test=abort_recovery failed on
-the RTL, and it passes since the input drops unmarked entries while a new field waits for its first entry.
+the RTL, and it passes since the input drops unmarked entries while a new field waits for its first entry. For E1 to E8, the ECO's
+checks in ``make signoff`` ran on the ECO's layout and the patched copy of the sources (run ``eco-1.2``). The
+reviewer also found the arithmetic right for every mvx and mvy value, the clock gate and the scan mux untouched,
+no internal reader of the output register, and hold on the new paths 0.26 to 0.32 ns at the fast corner before the
+edit, which the new gates can only lengthen.

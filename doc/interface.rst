@@ -65,7 +65,7 @@ Ports
      - out
      - 32
      - ``clk``
-     - resolved L4 entry, from a flop
+     - resolved L4 entry with its vector limited (from release 1.2), from a flop
    * - ``out_row_start``
      - out
      - 1
@@ -218,6 +218,30 @@ through a few gates into the load of the output register and the pop of the outp
 that samples it. It may change in every cycle. While ``out_valid`` is high and ``out_ready`` low, ``out_valid``,
 ``out_data`` and ``out_row_start`` hold their values. ``out_valid`` falls only after a transfer or in a core reset.
 Output stalls of any length lose or repeat no block.
+
+From release 1.2 each block's vector is limited as the block is loaded into the output register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Resolved range
+     - Sent on ``out_data`` from release 1.2
+   * - ``mvx`` (31:21)
+     - -1024 to 1023
+     - -512 to 511
+   * - ``mvy`` (20:11)
+     - -512 to 511
+     - -256 to 255
+
+A component past a limit is sent as that limit, and each component is limited on its own. ``cost`` (10:0) and
+``out_row_start`` are sent unchanged. Release 1.1 sends the resolved entry unchanged, with the full range. Only the
+sent copy is limited, so the candidates of later blocks and the L8 and L16 results are the same in both releases,
+and so are the stream timing, the rate and the reset behavior. Blocks waiting in the output FIFO hold their full
+range until they are loaded into the output register.
+
+The limits are fixed values. No register sets them, because a register would add flops to the frozen layout of
+release 1.1, to its clock tree and to its scan chains.
 
 Figures
 -------

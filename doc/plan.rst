@@ -34,6 +34,20 @@ An entry is 32 bits. A resolved block is the whole entry of the candidate that w
      - ``cost``
      - match cost, unsigned, 0 to 2047
 
+From release 1.2 the block limits the vector of every block that leaves on ``out_data``, so that the frame
+interpolator fetches within a bounded window:
+
+- ``mvx`` is held to -512 to 511 quarter-pel (128 pixels each way).
+- ``mvy`` is held to -256 to 255 quarter-pel (64 pixels each way).
+- Each component saturates on its own, so a value past a limit becomes that limit. ``cost`` and ``out_row_start``
+  pass unchanged.
+
+The limit acts only as a block is loaded into the output register. The resolved rows in the row stores, the
+candidates of later blocks and the L8 and L16 results keep the full range of the table above. Release 1.1 sends
+every resolved entry with its full range. The limits are fixed values with no register (see the interface notes).
+Release 1.2 is an ECO on the routed layout of release 1.1, and its RTL, model, case and bench changes are the patch
+in ``eco/``.
+
 The geometry is set in 4x4 blocks: WIDTH (W4) from 16 to 512 blocks a row and HEIGHT (H4) from 8 to 512 rows. The
 coarser levels round up, so W8 = ceil(W4/2), H8 = ceil(H4/2), W16 = ceil(W8/2) and H16 = ceil(H8/2).
 
