@@ -7,10 +7,29 @@ asynchronous to it. Its ports and registers are specified in the Edelweiss-MVP i
 in the Edelweiss-MVP plan.
 
 The outline, pin, power grid, keep-out, macro and scan chain figures below, the timing model's clock latencies,
-and the timing, power and views figures come from release 1.1, commit c103f27: its release run ``release-1.1``,
-which rebuilt the routed layout and the hand-off views in a fresh clone (release record of 1.1). The outline is
-the one refrozen for the folded resolver (RTL freeze record, section Refreeze for the folded resolver). Positions
-are in um from the block's lower-left corner.
+and the timing, power and views figures come from release 1.2, commit accf853: its release run ``release-1.2``,
+which rebuilt the routed layout of release 1.1 and the ECO of release 1.2 on it, with the hand-off views of the
+ECO, in a fresh clone (release record of 1.2). The outline is the one refrozen for the folded resolver (RTL freeze
+record, section Refreeze for the folded resolver). Positions are in um from the block's lower-left corner.
+
+Release 1.2
+-----------
+
+Release 1.2 is an ECO on the routed layout of release 1.1 (ECO record of 1.2). For the chip it changes:
+
+- ``out_data``. Each block's ``mvx`` is sent limited to -512..511 and its ``mvy`` to -256..255, so the frame
+  interpolator's fetch window can be sized for 128 pixels each way horizontally and 64 vertically. The interface
+  notes (Output stream) give the rule. The limits are fixed, with no register.
+- The GDS. 25 gates and their wires are added next to the output register, within x 1,456 to 1,721 and y 896 to
+  1,013 um, and the fill is placed again around them.
+- The views, which come from the ECO's database. The LEF keeps every pin and changes only a few obstruction
+  rectangles near (1,650, 904 to 1,001) um, where the new wires run. The timing model's ``minimum_period`` on
+  ``clk`` rises from 8.158 to 8.392 ns at the slow corner, still under the 8.4175 ns period, because the block's
+  worst internal path now runs through the new gates. At the slow corner the reference register of the port
+  budgets is another one, 8 ps later (table under Port budgets).
+
+It keeps the ports, pins, pin order, outline, power grid, clock tree, register set, reset behavior, stream timing
+and rate, the 7-cycle bound, the scan chains (the same 3,632 flops in the same order) and the port budgets.
 
 Outline
 -------
@@ -211,7 +230,7 @@ clock, and ``test_mode``, ``scan_en``, ``rst_n`` and ``presetn`` are held consta
 The reference is the mean clock arrival at the block's registers. The sign-off procedure picks the register whose
 arrival lies nearest that mean, leaving out the clock gates. The views check measures its arrival with sta on the
 hand-off netlist and each corner's SPEF, under ``edelweiss_func.sdc``. The table holds the arrivals of run
-``release-1.1``:
+``release-1.2``:
 
 .. list-table::
    :header-rows: 1
@@ -222,8 +241,8 @@ hand-off netlist and each corner's SPEF, under ``edelweiss_func.sdc``. The table
      - ``pclk`` late
      - ``pclk`` early
    * - slow (1.08 V, 125 C)
-     - 2.720 ns
-     - 2.419 ns
+     - 2.728 ns
+     - 2.410 ns
      - 1.098 ns
      - 0.957 ns
    * - typical (1.20 V, 25 C)
@@ -244,10 +263,10 @@ In a top whose clocks start at the block's clock pins, the budgets therefore bec
 - an input, ``set_input_delay -max`` of budget plus the late arrival and ``-min`` of the early arrival,
 - an output, ``set_output_delay -max`` of budget less the late arrival and ``-min`` of minus the early arrival.
 
-For ``in_data`` at the slow corner that is 8.190 ns and 2.419 ns, and for ``out_data`` 1.080 ns and -2.419 ns.
+For ``in_data`` at the slow corner that is 8.198 ns and 2.410 ns, and for ``out_data`` 1.072 ns and -2.410 ns.
 Where the chip's tree reaches its own registers later or earlier than the block's pin, the difference moves these
 figures. A chip register that sees the clock before the block's reference register costs the block hold margin at
-its inputs. The block's worst hold slack at the fast corner, ports included, is +0.086 ns (run ``release-1.1``), on
+its inputs. The block's worst hold slack at the fast corner, ports included, is +0.086 ns (run ``release-1.2``), on
 top of a hold uncertainty of 50 ps.
 
 The APB outputs are decoded in the access phase. The timing model has combinational arcs from ``paddr``, ``psel``
@@ -393,7 +412,7 @@ each net with the TopMetal1 pin shapes of that net: nine ``VDD`` stripes at y = 
 that is coarser, or that skips straps, gives the block a larger drop than the figure below.
 
 The specification's limit is 3% of 1.2 V (36 mV) of static IR drop on each rail, and the drops of the levels add.
-In run ``release-1.1`` the block's own drop from its feed points to the cells was 0.47 mV (0.04% of 1.2 V, 1.3% of
+In run ``release-1.2`` the block's own drop from its feed points to the cells was 0.47 mV (0.04% of 1.2 V, 1.3% of
 the limit) on the worse rail, and the block drew 38.0 mW at the typical corner on the sustained workload (the
 640x360 field). The chip's grid, from its supply pads to the feed points, gets the rest of the 36 mV.
 
@@ -502,9 +521,10 @@ the logic around them only.
 Hand-off views
 --------------
 
-``make views`` writes the views under ``build/edelweiss/views``. The views of release 1.1 are those that ``make
-signoff`` wrote in the fresh clone of commit c103f27 (run ``release-1.1``), where ``make check-views`` passed on
-them.
+``make eco-views`` writes the views of release 1.2 under ``build/edelweiss_eco/views``, from the ECO's database,
+and ``make views`` those of the frozen design of release 1.1 under ``build/edelweiss/views``. The views of release
+1.2 are those that ``make signoff`` wrote in the fresh clone of commit accf853 (run ``release-1.2``), where the
+views check passed on them (``make eco-check-views``).
 
 .. list-table::
    :header-rows: 1
@@ -609,7 +629,7 @@ clock latencies.
 
 Known weaknesses of the model:
 
-- Its arcs come from tables over slew and load. In the views check of run ``release-1.1`` the top read 15.3 ps less
+- Its arcs come from tables over slew and load. In the views check of run ``release-1.2`` the top read 15.3 ps less
   to 6.4 ps more slack than the block at the slow corner, 12.2 ps less to 4.8 ps more at typical and 8.3 ps less
   to 3.2 ps more at fast, over 316 port checks at each corner. The check allows 20 ps more and 30 ps less. The
   model session times each gate input on its own, as sign-off does. With the layout program's default, which

@@ -9,10 +9,11 @@ between two macros so that the input always writes the one the resolver is not r
 The design was first planned on single-port 512x64 macros with two adjacent blocks in a word, one macro for each
 store. The current kit release withdraws that shape, and the flow runs without it. The flow's setup removes
 ``RM_IHPSG13_1P_512x64_c2_bm_bist`` from its run-time copy of the kit's macro list and copies no LEF or Liberty of
-it, and the flow stops if the netlist uses a macro that is not on that list. In the release run of release 1.1
-(``release-1.1``, commit c103f27, a fresh clone) the list (``build/edelweiss/kit/macros.txt``) held 27 of the
-kit's 28 SRAM macros, without the 512x64, and the routed netlist used only the three shapes below, ten macros in
-all: five 1P 512x32, four 1P 256x32 and one 2P 512x32.
+it, and the flow stops if the netlist uses a macro that is not on that list. In the release run of release 1.2
+(``release-1.2``, commit accf853, a fresh clone) the list held 27 of the kit's 28 SRAM macros, without the 512x64,
+in the frozen design's build (``build/edelweiss/kit/macros.txt``) and in the ECO's, and the routed netlist of the
+ECO used only the three shapes below, ten macros in all: five 1P 512x32, four 1P 256x32 and one 2P 512x32. The
+ECO of release 1.2 changes no macro and no macro connection.
 
 Row stores
 ----------
@@ -160,4 +161,4 @@ on port B, both on ``clk``.
 
 The read timing at the slow corner and the placement of the pin registers are derived in the Edelweiss-MVP plan,
 section Timing budget inside, and the macro arrangement in its section Floorplan. The macro positions on the
-outline of release 1.1 (core 2,034.24 x 1,270.08 um) are listed in the Edelweiss-MVP integration notes, section Macros.
+outline of releases 1.1 and 1.2 (core 2,034.24 x 1,270.08 um) are listed in the Edelweiss-MVP integration notes, section Macros.

@@ -29,3 +29,4 @@ review-fold,2026-12-21,77257b3,review,,,,,,,
 release-1.1-preflight,2026-12-21,71788e7,signoff,0.534,0.000,0.086,0,0,1297430,36816
 release-1.1,2026-12-21,c103f27,signoff,0.534,0.000,0.086,0,0,1297430,36816
 eco-1.2,2026-12-21,a2d0a99,signoff,0.310,0.000,0.086,0,0,1297755,36841
+release-1.2,2026-12-21,accf853,signoff,0.310,0.000,0.086,0,0,1297755,36841
