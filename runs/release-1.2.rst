@@ -154,3 +154,12 @@ What was not run
 - The kit's extra DRC rules and density, as for every release of over 10,000 cells.
 
 What stays open is listed in the README's status.
+
+CI
+--
+
+CI (``.ci/run``, which calls ``make ci``) ran from clean clones with an empty environment but ``PATH`` and an empty
+HOME. It now also applies the ECO's patch to a copy, runs the patched model's checks and the ECO configuration's
+lock, design and bench checks. It passed on the release commit accf853 in 7 minutes 41 seconds, and on commit
+27f6f12, which adds this record, in 6 minutes 23 seconds.
+
