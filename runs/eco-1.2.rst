@@ -169,6 +169,20 @@ What failed on the way
   stay readable.
 - OpenROAD's ``select`` works only in a session with the GUI, so the close-up is drawn with ``-gui`` offscreen.
 
+The script without edits
+------------------------
+
+After the release run, run ``eco-1.2-no-edits`` took a scratch copy of ``eco/eco.tcl`` with its two
+``limit_component`` lines and the closing report through the new gates taken out, ran it on the frozen database of
+the release clone, and ran the frozen finish on the result. The script's own steps (fill out, every cell locked,
+incremental global and detailed routing, antenna check, fill back in) changed nothing: the finished DEF and netlist
+have the same SHA-256 as the frozen design's (``4301da57ae66c48b...`` and ``3437bfd9e9db57e7...``).
+
+.. code-block:: text
+
+   eco: 0 cells added
+   eco: 0 nets routed again
+   eco: 0 cells added, 0 start cells moved, 0 violations left
+
 Not run: gate-level simulation of the limits outside sign-off's gatesim (which runs every bench run on the
-patched synthesized and the ECO's routed netlists), and an ECO run without edits to show that the script alone
-changes nothing (the frozen comparison of the real edit counts only the 25 gates).
+patched synthesized and the ECO's routed netlists).
