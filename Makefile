@@ -33,9 +33,8 @@ FLOW_COMMON = flow/setup.tcl flow/report.tcl flow/settings.tcl@DESIGN flow/setti
 .PHONY: all setup synth trial floorplan pdn place cts groute route finish views eco sim equivalence function early \
     check-floorplan test-check-floorplan check-views test-check-views scan-shift fourstate hd elaboration candidates \
     bench-built test-bench-built resolver test-resolver model-check feed-points ci signoff \
-    equivalence-routed equivalence-placed test-equivalence-routed eco-sources eco-synth eco-layout eco-finish \
-    eco-views eco-model-check eco-function eco-scan-shift test-chain-order eco-fourstate eco-hd eco-check-floorplan \
-    eco-test-check-floorplan eco-check-views eco-elaboration eco-candidates eco-bench-built eco-limit-mutants eco-equivalence-routed clean FORCE
+    equivalence-routed equivalence-placed test-equivalence-routed test-chain-order check-floorplan-routed \
+    test-check-floorplan-routed limit-mutants clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -205,142 +204,12 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_%.spef flow/view_constraints.tcl $(
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef flow/timing_model.tcl $(TIMING_MODEL_HOOK) $(FUNC_SDC)
 	CORNER=$* $(call layout,timing_model,_$*)
 
-# ECO FOR RELEASE 1.2
-# Release 1.2 limits the output vectors by an ECO on the routed database of
-# release 1.1, which the rules above build unchanged. The patch carries the
-# RTL, model, case and bench changes into a copy of the sources, which gives
-# the ECO's reference netlist, bench and own checks. The ECO's own rules are
-# defined for the frozen build only, since they call make again with BUILD
-# set to the ECO's folder.
-ifeq ($(BUILD),build/$(DESIGN))
-ECO_BUILD := build/$(DESIGN)_eco
-ECO_SOURCES := $(ECO_BUILD)/sources
-ECO_PATCH := eco/$(DESIGN)_eco.patch
-ECO_COPIED := design.json $(sort $(shell find rtl model tb tests scripts -type f -not -path '*/__pycache__/*'))
-ECO_RTL = $(addprefix $(ECO_SOURCES)/,$(RTL))
-ECO_CONFIG := signoff/$(DESIGN)_eco.toml
-ECO_IMAGE := doc/images/eco_output_register.png
-ECO_SESSION = BUILD=$(ECO_BUILD) $(LAYOUT_SESSION)
-
-eco-sources: $(ECO_SOURCES)/design.json
-
-$(ECO_BUILD)/sources.stamp: FORCE
-	@mkdir -p $(ECO_BUILD)/logs
-	@$(STAMP) $@ $(ECO_PATCH) $(ECO_COPIED) eco/design_json.py
-
-$(ECO_SOURCES)/design.json: $(ECO_BUILD)/sources.stamp
-	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
-	@cp --parents $(ECO_COPIED) $(ECO_SOURCES)/
-	patch -p1 -s -d $(ECO_SOURCES) < $(ECO_PATCH)
-	python3 eco/design_json.py $(ECO_SOURCES) --out $(ECO_BUILD)/design.json
-
-# The patched RTL is synthesized by the frozen design's rules.
-eco-synth: $(ECO_BUILD)/synth.v
-
-$(ECO_BUILD)/synth.v: $(ECO_SOURCES)/design.json FORCE
-	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)"
-
-# LAYOUT
-eco-layout: $(ECO_BUILD)/eco.odb
-
-$(ECO_BUILD)/eco.stamp: FORCE $(BUILD)/final.odb $(ECO_BUILD)/synth.v
-	@$(STAMP) $@ $(FLOW_COMMON) $(BUILD)/final.odb eco/eco.tcl flow/settings.tcl@ROUTING
-
-$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.stamp
-	FROZEN_BUILD=$(BUILD) $(ECO_SESSION) eco/eco.tcl > $(ECO_BUILD)/logs/eco.log 2>&1
-
-# The ECO's database goes through the frozen design's finish.
-eco-finish: $(ECO_BUILD)/final.gds
-
-$(ECO_BUILD)/final.stamp: FORCE $(ECO_BUILD)/eco.odb
-	@$(STAMP) $@ $(FLOW_COMMON) $(ECO_BUILD)/eco.odb flow/finish.tcl flow/settings.tcl@FINISHING
-
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.stamp
-	$(ECO_SESSION) flow/finish.tcl > $(ECO_BUILD)/logs/finish.log 2>&1
-
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb scripts/merge_gds.py
-	$(GDS_MERGE) -rd design_def=$(ECO_BUILD)/final.def -rd macros=$(ECO_BUILD)/kit/macros.txt -rd kit=$(KIT) -rd out=$@ \
-	    > $(ECO_BUILD)/logs/gds.log 2>&1
-
-# The released layout is the ECO's.
-$(ROUTED_IMAGE): $(ECO_BUILD)/final.odb flow/image.tcl
+# The released layout.
+$(ROUTED_IMAGE): $(BUILD)/final.odb flow/image.tcl
 	@mkdir -p $(dir $@)
-	DEF=$(ECO_BUILD)/final.def IMAGE=$@ $(PICTURE) flow/image.tcl > $(ECO_BUILD)/logs/image_routed.log 2>&1
+	DEF=$(BUILD)/final.def IMAGE=$@ $(PICTURE) flow/image.tcl > $(BUILD)/logs/image_routed.log 2>&1
 	@test -s $@
 
-$(ECO_IMAGE): $(ECO_BUILD)/final.odb eco/image.tcl
-	@mkdir -p $(dir $@)
-	DEF=$(ECO_BUILD)/final.def IMAGE=$@ $(PICTURE_GUI) eco/image.tcl > $(ECO_BUILD)/logs/image_eco.log 2>&1
-	@test -s $@
-
-# HAND-OFF VIEWS OF RELEASE 1.2
-ECO_VIEWS := $(ECO_BUILD)/views
-ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/$(DESIGN),.lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).spef))
-
-eco-views: $(ECO_VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(addprefix $(ECO_VIEWS)/$(DESIGN)_$(corner),.sdc .lib)) \
-    $(ECO_VIEWS)/$(DESIGN).gds
-
-$(ECO_VIEWS)/$(DESIGN).gds: $(ECO_BUILD)/final.gds
-	@mkdir -p $(ECO_VIEWS)
-	cp $< $@
-
-$(ECO_VIEW_FILES) &: $(ECO_BUILD)/final.odb flow/views.tcl
-	@mkdir -p $(ECO_VIEWS)
-	$(ECO_SESSION) flow/views.tcl > $(ECO_BUILD)/logs/views.log 2>&1
-
-$(ECO_VIEWS)/$(DESIGN)_%.sdc: $(ECO_VIEWS)/$(DESIGN)_%.spef flow/view_constraints.tcl $(FUNC_SDC)
-	CORNER=$* $(ECO_SESSION) flow/view_constraints.tcl > $(ECO_BUILD)/logs/view_constraints_$*.log 2>&1
-
-$(ECO_VIEWS)/$(DESIGN)_%.lib: $(ECO_VIEWS)/$(DESIGN)_%.spef flow/timing_model.tcl $(TIMING_MODEL_HOOK) $(FUNC_SDC)
-	CORNER=$* $(ECO_SESSION) flow/timing_model.tcl > $(ECO_BUILD)/logs/timing_model_$*.log 2>&1
-
-# OWN CHECKS OF THE ECO
-# Checks that read the RTL, the bench or the model run from the patched copy.
-eco-model-check: eco-sources
-	cd $(ECO_SOURCES) && python3 model/test_model.py && python3 model/generate_cases.py --check
-
-eco-function: eco-sources
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_RUNS)/ci_eco_function
-
-eco-scan-shift: $(ECO_BUILD)/final.odb $(BUILD)/final.odb
-	python3 tests/scan/scan_shift.py $(ECO_BUILD)/final.v --work $(ECO_BUILD)/scan
-	python3 tests/scan/chain_order.py $(BUILD)/final.v $(ECO_BUILD)/final.v
-
-test-chain-order: $(BUILD)/final.odb
-	python3 tests/scan/chain_order.py $(BUILD)/final.v $(BUILD)/final.v --faults --work $(BUILD)/chain_order_faults
-
-eco-fourstate: eco-sources
-	python3 $(ECO_SOURCES)/tests/fourstate/fourstate.py --work $(realpath $(ECO_BUILD))/fourstate
-
-eco-hd: eco-sources
-	python3 $(ECO_SOURCES)/tests/hd/hd_field.py --work $(realpath $(ECO_BUILD))/hd
-
-# The ECO's layout is routed, so its utilization is held to the routed band.
-eco-check-floorplan: $(ECO_BUILD)/eco.odb
-	FLOORPLAN_STAGE=routed PLACED_DEF=$(ECO_BUILD)/eco.def openroad -no_init -exit scripts/check_floorplan.tcl
-
-eco-test-check-floorplan: $(ECO_BUILD)/eco.odb
-	FLOORPLAN_STAGE=routed python3 tests/check_floorplan/faults.py --def $(ECO_BUILD)/eco.def
-
-eco-check-views: eco-views
-	python3 tests/views/check_views.py --build $(ECO_BUILD) --work $(ECO_BUILD)/views_check
-
-eco-elaboration: eco-sources
-	python3 $(ECO_SOURCES)/tests/elaboration/check_candidates.py
-
-eco-candidates: eco-sources
-	python3 $(ECO_SOURCES)/tests/candidates/short_runs.py --work $(realpath $(ECO_BUILD))/candidates
-
-eco-bench-built: eco-sources
-	python3 $(ECO_SOURCES)/tests/bench/bench_built.py --work $(realpath $(ECO_BUILD))/bench_built
-
-eco-limit-mutants: eco-sources
-	python3 eco/limit_mutants.py --sources $(ECO_SOURCES) --work $(realpath $(ECO_BUILD))/limit_mutants
-
-# The ECO's routed netlist, register by register, against the patched RTL.
-eco-equivalence-routed: $(ECO_BUILD)/final.odb
-	$(MAKE) --no-print-directory equivalence-routed BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)" POINTS_NETLIST=$(ECO_BUILD)/final.v
-endif
 
 # SIMULATION AND EQUIVALENCE
 # The released bench refuses cases made for another value than its own
@@ -399,6 +268,13 @@ check-floorplan: $(BUILD)/place.odb
 test-check-floorplan: $(BUILD)/place.odb
 	python3 tests/check_floorplan/faults.py --def $(BUILD)/place.def
 
+# The routed layout is held to the routed band.
+check-floorplan-routed: $(BUILD)/final.odb
+	FLOORPLAN_STAGE=routed PLACED_DEF=$(BUILD)/final.def openroad -no_init -exit scripts/check_floorplan.tcl
+
+test-check-floorplan-routed: $(BUILD)/final.odb
+	FLOORPLAN_STAGE=routed python3 tests/check_floorplan/faults.py --def $(BUILD)/final.def
+
 check-views: views
 	python3 tests/views/check_views.py --build $(BUILD) --work $(BUILD)/views_check
 
@@ -410,6 +286,12 @@ fourstate:
 
 scan-shift: $(BUILD)/final.odb
 	python3 tests/scan/scan_shift.py $(BUILD)/final.v --work $(BUILD)/scan
+
+test-chain-order: $(BUILD)/final.odb
+	python3 tests/scan/chain_order.py $(BUILD)/final.v $(BUILD)/final.v --faults --work $(BUILD)/chain_order_faults
+
+limit-mutants:
+	python3 tests/limits/limit_mutants.py --work $(realpath $(BUILD))/limit_mutants
 
 hd:
 	python3 tests/hd/hd_field.py --work $(BUILD)/hd
@@ -429,23 +311,21 @@ early: $(BUILD)/place.odb
 feed-points: $(BUILD)/final.odb
 	python3 scripts/power_sources.py $(BUILD)/final.def signoff/$(DESIGN).power.toml
 
-ci: model-check elaboration candidates resolver bench-built function place equivalence equivalence-placed early check-floorplan test-check-floorplan fourstate \
-    eco-model-check eco-function
+ci: model-check elaboration candidates resolver bench-built function place equivalence equivalence-placed early check-floorplan \
+    test-check-floorplan fourstate
 
 # The own checks run whatever the command's verdict, and make fails if any
 # of them or the command fails. SIGNOFF_FLAGS=--record renews the figures in
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-FROZEN_CHECKS := scan-shift fourstate hd check-floorplan check-views elaboration candidates bench-built equivalence-routed
-ECO_CHECKS := eco-model-check eco-scan-shift eco-fourstate eco-hd eco-check-floorplan eco-check-views eco-elaboration \
-    eco-candidates eco-bench-built eco-limit-mutants eco-equivalence-routed
+OWN_CHECKS := model-check scan-shift fourstate hd check-floorplan check-floorplan-routed check-views elaboration candidates \
+    bench-built limit-mutants equivalence-routed
 
-signoff: finish views eco-finish eco-views $(IMAGE) $(ROUTED_IMAGE) $(ECO_IMAGE)
+signoff: finish views $(IMAGE) $(ROUTED_IMAGE)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(FROZEN_CHECKS) $(ECO_CHECKS); do \
+	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

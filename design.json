@@ -13,7 +13,8 @@
            "data": ["tests/cases"], "seconds": 40, "timescale": "1ns/1ps",
            "plusargs": ["+test=workload", "+test=stalls +seed=1", "+test=stalls +seed=2", "+test=resets +seed=3",
                         "+test=apb +seed=4", "+test=fields +seed=5", "+test=geometry +seed=6", "+test=review",
-                        "+test=abort_recovery +seed=7", "+test=min +seed=8", "+test=min +seed=9"]},
+                        "+test=abort_recovery +seed=7", "+test=min +seed=8", "+test=min +seed=9",
+                        "+test=limits +seed=12"]},
  "spec": "doc/plan.rst", "model": "model/edelweiss_model.py",
  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
  "platform": "ihp-sg13g2",

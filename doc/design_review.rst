@@ -13,8 +13,8 @@ output vector limits of release 1.2 were reviewed before the ECO's edit script b
 who got the requirements, the plan and the change with its planned netlist edit (a 2:1 mux before each limited D
 pin, selected by one XOR per component). The reviewer checked the arithmetic for every mvx and mvy value, read the
 routed netlist of release 1.1 around the output register, and estimated the new stage delays from the slow-corner
-Liberty. E1 to E8 came out of it. Every fix below is part of the Edelweiss-MVP plan and interface notes, or of the
-ECO's script and patch in ``eco/``.
+Liberty. E1 to E8 came out of it. Every fix below is part of the Edelweiss-MVP plan and interface notes, or was part
+of the ECO's script and patch of release 1.2 (commit accf853).
 
 .. list-table::
    :header-rows: 1

@@ -521,10 +521,9 @@ the logic around them only.
 Hand-off views
 --------------
 
-``make eco-views`` writes the views of release 1.2 under ``build/edelweiss_eco/views``, from the ECO's database,
-and ``make views`` those of the frozen design of release 1.1 under ``build/edelweiss/views``. The views of release
-1.2 are those that ``make signoff`` wrote in the fresh clone of commit accf853 (run ``release-1.2``), where the
-views check passed on them (``make eco-check-views``).
+``make views`` writes the views under ``build/edelweiss/views``. The views of release 1.2 are those that
+``make signoff`` wrote under ``build/edelweiss_eco/views`` in the fresh clone of commit accf853 (run
+``release-1.2``), where the views check passed on them; that commit still builds them.
 
 .. list-table::
    :header-rows: 1

@@ -45,8 +45,8 @@ interpolator fetches within a bounded window:
 The limit acts only as a block is loaded into the output register. The resolved rows in the row stores, the
 candidates of later blocks and the L8 and L16 results keep the full range of the table above. Release 1.1 sends
 every resolved entry with its full range. The limits are fixed values with no register (see the interface notes).
-Release 1.2 is an ECO on the routed layout of release 1.1, and its RTL, model, case and bench changes are the patch
-in ``eco/``.
+Release 1.2 was made as an ECO on the routed layout of release 1.1. From release 1.3 the limits are part of the
+RTL and the block is laid out from it.
 
 The geometry is set in 4x4 blocks: WIDTH (W4) from 16 to 512 blocks a row and HEIGHT (H4) from 8 to 512 rows. The
 coarser levels round up, so W8 = ceil(W4/2), H8 = ceil(H4/2), W16 = ceil(W8/2) and H16 = ceil(H8/2).

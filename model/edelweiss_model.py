@@ -9,6 +9,8 @@ CANDIDATE_COUNTS = (7, 8, 9, 10, 11)
 BUILT_CANDIDATES = 7
 MEDIAN_SLOTS = 9
 SUM_WIDTH = 21
+MVX_LIMITS = (-512, 511)
+MVY_LIMITS = (-256, 255)
 
 StreamEntry = namedtuple("StreamEntry", "field_start level row_start data")
 OutputEntry = namedtuple("OutputEntry", "row_start data")
@@ -31,6 +33,12 @@ def unpack_entry(entry):
     if mvy >= 0x200:
         mvy -= 0x400
     return mvx, mvy, cost
+
+
+def limit_entry(entry):
+    """The entry as it leaves the block: mvx and mvy each saturated to its own limits, the cost unchanged."""
+    mvx, mvy, cost = unpack_entry(entry)
+    return pack_entry(clamp(mvx, *MVX_LIMITS), clamp(mvy, *MVY_LIMITS), cost)
 
 
 # GEOMETRY
@@ -249,13 +257,13 @@ def resolve_levels(field, weights=DEFAULT_WEIGHTS, candidates=BUILT_CANDIDATES):
 
 
 def resolve_field(field, weights=DEFAULT_WEIGHTS, candidates=BUILT_CANDIDATES):
-    """The resolved L4 field as a list of rows of 32-bit entries."""
+    """The resolved L4 field as a list of rows of 32-bit entries, at the full range of the entry format."""
     return resolve_levels(field, weights, candidates)[LEVEL_L4]
 
 
 def output_entries(field, weights=DEFAULT_WEIGHTS, candidates=BUILT_CANDIDATES):
-    """Output blocks of one field in transfer order."""
-    return [OutputEntry(column == 0, data)
+    """Output blocks of one field in transfer order, with their vectors limited."""
+    return [OutputEntry(column == 0, limit_entry(data))
             for row in resolve_field(field, weights, candidates)
             for column, data in enumerate(row)]
 

@@ -343,6 +343,126 @@ def equal_demonstration(field):
     assert visible and without_own and between_vectors, "the equal case must show ties going to the lower lane"
 
 
+# OUTPUT LIMITS CASE
+
+# Bins 0 to 13 weigh nothing, so every L8 and L4 block whose candidates all have such costs has only zero sums
+# and takes its own estimate (lane 0). Bins 14 and 15 are used only by the three blocks around LIMITS_BLOCK.
+LIMITS_WEIGHTS = (0,) * 14 + (30, 40)
+LIMITS_FREE_COST = 14 * 128 - 1
+LIMITS_AT = ((511, 0), (-512, 0), (0, 255), (0, -256), (511, 255), (-512, -256), (511, -256), (-512, 255),
+             (510, 254), (-511, -255), (0, 0), (-1, -1), (511, -100), (-512, 100), (300, 255), (-300, -256))
+LIMITS_PAST = ((512, 0), (-513, 0), (0, 256), (0, -257), (512, 256), (-513, -257), (512, -257), (-513, 256),
+               (1023, 0), (-1024, 0), (0, 511), (0, -512), (1023, 511), (-1024, -512), (1023, -512), (-1024, 511))
+LIMITS_MVX = (-1024, -513, -512, 511, 512, 1023)
+LIMITS_MVY = (-512, -257, -256, 255, 256, 511)
+
+# The block takes the block above, (800,0), which lies between its own (1000,200) and the heavier (400,100) above
+# left. Stored at (511,0), the block above would be nearer (400,100), and that one would win instead.
+LIMITS_BLOCK = (7, 12)
+LIMITS_OWN = (1000, 200, 14 * 128 + 5)
+LIMITS_ABOVE = (800, 0, 14 * 128 + 9)
+LIMITS_ABOVE_LEFT = (400, 100, 15 * 128 + 3)
+
+
+def outside_limits(mvx, mvy):
+    return (not model.MVX_LIMITS[0] <= mvx <= model.MVX_LIMITS[1],
+            not model.MVY_LIMITS[0] <= mvy <= model.MVY_LIMITS[1])
+
+
+def on_limits(entry):
+    mvx, mvy, _ = model.unpack_entry(entry)
+    return mvx in model.MVX_LIMITS or mvy in model.MVY_LIMITS
+
+
+def past_vector(source):
+    """A vector past a limit in mvx, in mvy or in both, with any sign."""
+    kind = source.integer(0, 2)
+    mvx = source.integer(-511, 510)
+    mvy = source.integer(-255, 254)
+    if kind != 1:
+        mvx = source.integer(512, 1023) if source.fraction() < 0.5 else source.integer(-1024, -513)
+    if kind != 0:
+        mvy = source.integer(256, 511) if source.fraction() < 0.5 else source.integer(-512, -257)
+    return mvx, mvy
+
+
+def limits_field():
+    """L4 row 0 holds vectors at the limits and just inside, row 1 one past each limit and the ends of the range,
+    row 2 vectors past a limit, and the other rows vectors anywhere in the range. Every cost outside the three
+    blocks at LIMITS_BLOCK weighs nothing."""
+    source = Source(12)
+    free = lambda mvx, mvy: model.pack_entry(mvx, mvy, source.integer(0, LIMITS_FREE_COST))
+    anywhere = lambda: free(source.integer(-1024, 1023), source.integer(-512, 511))
+    estimates = [[[anywhere() for _ in range(width)] for _ in range(height)]
+                 for width, height in model.level_sizes(16, 8)]
+    l4 = estimates[model.LEVEL_L4]
+    l4[0] = [free(*vector) for vector in LIMITS_AT]
+    l4[1] = [free(*vector) for vector in LIMITS_PAST]
+    l4[2] = [free(*past_vector(source)) for _ in range(16)]
+    row, column = LIMITS_BLOCK
+    l4[row][column] = model.pack_entry(*LIMITS_OWN)
+    l4[row - 1][column] = model.pack_entry(*LIMITS_ABOVE)
+    l4[row - 1][column - 1] = model.pack_entry(*LIMITS_ABOVE_LEFT)
+    return model.Field(16, 8, estimates)
+
+
+def limits_demonstration(field):
+    """The output holds every limit, one past it and the ends of the range, in each component and in both at once,
+    and one block shows that the resolved rows keep the full range."""
+    resolved = model.resolve_levels(field, LIMITS_WEIGHTS, BUILT)
+    l4 = resolved[model.LEVEL_L4]
+    vectors = [model.unpack_entry(entry)[:2] for row in l4 for entry in row]
+    outputs = [entry.data for entry in model.output_entries(field, LIMITS_WEIGHTS, BUILT)]
+    missing = [f"mvx {value}" for value in LIMITS_MVX if value not in {mvx for mvx, _ in vectors}]
+    missing += [f"mvy {value}" for value in LIMITS_MVY if value not in {mvy for _, mvy in vectors}]
+    for mvx_sign, mvy_sign in ((1, 1), (1, -1), (-1, 1), (-1, -1)):
+        if not any(outside_limits(mvx, mvy) == (True, True) and mvx * mvx_sign > 0 and mvy * mvy_sign > 0
+                   for mvx, mvy in vectors):
+            missing.append(f"both past with signs {mvx_sign}, {mvy_sign}")
+    assert not missing, f"the limits case lacks {', '.join(missing)}"
+    limited = [outside_limits(mvx, mvy) for mvx, mvy in vectors]
+    print(f"limits: {len(vectors)} blocks, {sum(x for x, _ in limited)} limited in mvx, "
+          f"{sum(y for _, y in limited)} in mvy, {sum(x and y for x, y in limited)} in both")
+
+    # The bench stalls at the first output row whose blocks all lie on a limit, and holds the next one in reset.
+    width = field.width
+    rows = [outputs[row * width:(row + 1) * width] for row in range(field.height)]
+    first = next(row for row, entries in enumerate(rows) if all(on_limits(entry) for entry in entries))
+    assert first == 1 and all(any(outside_limits(*vector)) for vector in vectors[width:3 * width]), \
+        "L4 rows 1 and 2 must be the first rows on a limit and hold only blocks past one"
+
+    # The block above wins at full range. Stored limited, it would lose to the block above left.
+    row, column = LIMITS_BLOCK
+    sizes = model.level_sizes(field.width, field.height)
+    window = model.fine_window(row, column, sizes[model.LEVEL_L4], sizes[model.LEVEL_L8], BUILT)
+    present = [slot is not None for slot in window]
+
+    def entries(limited_stores):
+        chosen = []
+        for slot in window:
+            if slot is None:
+                chosen.append(0)
+            elif slot[0] == "own":
+                chosen.append(field.estimates[model.LEVEL_L4][slot[1]][slot[2]])
+            else:
+                entry = resolved[model.LEVEL_L8 if slot[0] == "parent" else model.LEVEL_L4][slot[1]][slot[2]]
+                chosen.append(model.limit_entry(entry) if slot[0] in limited_stores else entry)
+        return chosen
+
+    full = entries(())
+    lane = model.pick(full, present, LIMITS_WEIGHTS)
+    assert window[lane][0] == "above" and any(outside_limits(*model.unpack_entry(full[lane])[:2])), \
+        "a block above past a limit must win"
+    assert l4[row][column] == full[lane]
+    for limited_stores in (("above",), ("above", "parent")):
+        stored_limited = entries(limited_stores)
+        other = stored_limited[model.pick(stored_limited, present, LIMITS_WEIGHTS)]
+        assert model.limit_entry(other) != outputs[row * width + column], \
+            f"limited {' and '.join(limited_stores)} rows must change the block's output"
+    print(f"limits: L4 block {LIMITS_BLOCK} takes lane {lane}, {model.unpack_entry(full[lane])[:2]} from the row "
+          f"above, and would take {model.unpack_entry(other)[:2]} if the resolved rows were stored limited")
+
+
 # CASES
 
 # Each case is built for one value of CANDIDATES, which its configuration file names.
@@ -404,6 +524,12 @@ def equal_case():
     return field, EQUAL_WEIGHTS, BUILT
 
 
+def limits_case():
+    field = limits_field()
+    limits_demonstration(field)
+    return field, LIMITS_WEIGHTS, BUILT
+
+
 CASES = {
     "workload": workload_case,
     "min": min_case,
@@ -416,6 +542,7 @@ CASES = {
     "hd": hd_case,
     "widest": widest_case,
     "equal": equal_case,
+    "limits": limits_case,
 }
 
 # The edge field at every other legal value, for the short runs of each build.

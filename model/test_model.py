@@ -21,6 +21,44 @@ expect("pack minus one", pack_entry(-1, -1, 0), 0xFFFFF800)
 expect("unpack extremes", model.unpack_entry(0x800FFFFF), (-1024, 511, 2047))
 expect("unpack positive", model.unpack_entry(0x7FE00000 | (0x1FF << 11) | 5), (1023, 511, 5))
 
+# OUTPUT LIMITS
+# Each component saturates on its own, and the cost passes unchanged.
+
+LIMITED = [
+    ((511, 0), (511, 0)), ((512, 0), (511, 0)), ((1023, 0), (511, 0)),
+    ((-512, 0), (-512, 0)), ((-513, 0), (-512, 0)), ((-1024, 0), (-512, 0)),
+    ((0, 255), (0, 255)), ((0, 256), (0, 255)), ((0, 511), (0, 255)),
+    ((0, -256), (0, -256)), ((0, -257), (0, -256)), ((0, -512), (0, -256)),
+    ((510, 254), (510, 254)), ((-511, -255), (-511, -255)),
+    ((511, 255), (511, 255)), ((-512, -256), (-512, -256)),
+    ((512, 256), (511, 255)), ((-513, -257), (-512, -256)), ((512, -257), (511, -256)), ((-513, 256), (-512, 255)),
+    ((1023, 511), (511, 255)), ((1023, -512), (511, -256)), ((-1024, 511), (-512, 255)), ((-1024, -512), (-512, -256)),
+    ((700, -100), (511, -100)), ((-100, 300), (-100, 255)),
+]
+
+
+def check_limits():
+    """Return the names of the failed limit checks."""
+    before = len(failures)
+    for index, (vector, limited) in enumerate(LIMITED):
+        cost = (0x7FF, 0x2A5, 0)[index % 3]
+        expect(f"limit {vector}", model.unpack_entry(model.limit_entry(pack_entry(*vector, cost))), (*limited, cost))
+    return failures[before:]
+
+
+check_limits()
+
+saved_failures = list(failures)
+for name, limits in (("MVX_LIMITS", (-512, 512)), ("MVX_LIMITS", (-511, 511)),
+                     ("MVY_LIMITS", (-256, 256)), ("MVY_LIMITS", (-257, 255))):
+    saved = getattr(model, name)
+    setattr(model, name, limits)
+    print(f"planted: {name} {limits}")
+    planted = check_limits()
+    setattr(model, name, saved)
+    failures[:] = saved_failures
+    expect(f"planted {name} {limits} is caught", bool(planted), True)
+
 # GEOMETRY
 
 expect("sizes 640x360", model.level_sizes(160, 90), ((40, 23), (80, 45), (160, 90)))
@@ -183,6 +221,29 @@ for value in model.CANDIDATE_COUNTS:
         [[zero] * 16 for _ in range(12)]])
     median = model.resolve_levels(field, candidates=value)[LEVEL_L16][1][1]
     expect(f"R1 median at {value} candidates", model.unpack_entry(median)[:2], (0, 0))
+
+
+# FULL RANGE INSIDE
+# Only the output is limited. The resolved levels keep the full range, and so do the candidates that later blocks
+# take from them.
+
+far = pack_entry(800, -400, 100)
+field = model.Field(16, 8, [[[far] * w for _ in range(h)] for w, h in model.level_sizes(16, 8)])
+resolved = model.resolve_levels(field)
+expect("resolved levels keep (800,-400)", {entry for level in resolved for row in level for entry in row}, {far})
+expect("L4 field keeps (800,-400)", {entry for row in model.resolve_field(field) for entry in row}, {far})
+expect("output is (511,-256)", {entry.data for entry in model.output_entries(field)}, {pack_entry(511, -256, 100)})
+
+# At full range the block above, (800,0), lies between own and the heavier block above left and wins. Limited to
+# (511,0) it would bring the block above left nearer the others, and that one would win.
+weights = (0,) * 14 + (30, 40)
+light = pack_entry(-300, -200, 0)
+above = pack_entry(800, 0, 14 * 128)
+window = [pack_entry(1000, 200, 14 * 128), light, light, light, above, pack_entry(400, 100, 15 * 128), light]
+expect("above sums", model.candidate_sums(window, [True] * 7, weights)[4:6], [32000, 36000])
+expect("full-range block above wins", model.pick(window, [True] * 7, weights), 4)
+window[4] = model.limit_entry(above)
+expect("limited block above loses", model.pick(window, [True] * 7, weights), 5)
 
 if failures:
     print(f"{len(failures)} check(s) failed")

@@ -91,6 +91,39 @@ module output_stream (
     end
   end
 
+  // OUTPUT VECTOR LIMITS
+  // Only the transferred copy is limited, because the resolved rows feed the
+  // candidates of later blocks at their full range.
+  localparam logic signed [10:0] MVX_MIN = -11'sd512;
+  localparam logic signed [10:0] MVX_MAX = 11'sd511;
+  localparam logic signed [9:0]  MVY_MIN = -10'sd256;
+  localparam logic signed [9:0]  MVY_MAX = 10'sd255;
+
+  logic [32:0]        next_entry;
+  logic signed [10:0] next_mvx;
+  logic signed [9:0]  next_mvy;
+  logic signed [10:0] limited_mvx;
+  logic signed [9:0]  limited_mvy;
+
+  assign next_entry = fifo_empty ? {pick_row_start, pick_entry} : fifo_entry[fifo_read];
+  assign next_mvx = next_entry[31:21];
+  assign next_mvy = next_entry[20:11];
+
+  always_comb begin
+    limited_mvx = next_mvx;
+    if (next_mvx > MVX_MAX) begin
+      limited_mvx = MVX_MAX;
+    end else if (next_mvx < MVX_MIN) begin
+      limited_mvx = MVX_MIN;
+    end
+    limited_mvy = next_mvy;
+    if (next_mvy > MVY_MAX) begin
+      limited_mvy = MVY_MAX;
+    end else if (next_mvy < MVY_MIN) begin
+      limited_mvy = MVY_MIN;
+    end
+  end
+
   // OUTPUT REGISTER
   logic output_clock;
 
@@ -105,11 +138,9 @@ module output_stream (
     if (!rst_n) begin
       out_data <= '0;
       out_row_start <= 1'b0;
-    end else if (fifo_empty) begin
-      out_row_start <= pick_row_start;
-      out_data <= pick_entry;
     end else begin
-      {out_row_start, out_data} <= fifo_entry[fifo_read];
+      out_row_start <= next_entry[32];
+      out_data <= {limited_mvx, limited_mvy, next_entry[10:0]};
     end
   end
 

@@ -13,17 +13,3 @@ edelweiss,setup_slack_ns,0.533917
 edelweiss,synth_cells,29240
 edelweiss,timed_endpoints,16270
 edelweiss,wire_length_um,2.26706e+06
-edelweiss-eco,bench_field_cycles,38839
-edelweiss-eco,cell_area_um2,550551
-edelweiss-eco,core_area_um2,2.58365e+06
-edelweiss-eco,die_area_um2,2.72896e+06
-edelweiss-eco,excepted_endpoints,576
-edelweiss-eco,exceptions,18
-edelweiss-eco,hold_slack_ns,0.086293
-edelweiss-eco,max_delays_ns,78.4175
-edelweiss-eco,period_ns,8.4175
-edelweiss-eco,power_mw,37.9684
-edelweiss-eco,setup_slack_ns,0.310386
-edelweiss-eco,synth_cells,29184
-edelweiss-eco,timed_endpoints,16270
-edelweiss-eco,wire_length_um,2.26889e+06

@@ -19,6 +19,15 @@ module edelweiss_tb #(
   localparam longint HD_WATCHDOG_CYCLES = 500000;
   localparam longint HD_FIELD_LIMIT = 360000;     // 1080p at one block every two cycles
 
+  // OUTPUT VECTOR LIMITS
+  localparam int MVX_MIN = -512;
+  localparam int MVX_MAX = 511;
+  localparam int MVY_MIN = -256;
+  localparam int MVY_MAX = 255;
+
+  localparam int OUTPUT_SLOTS = 9;           // the output FIFO (8) and the output register
+  localparam int HOLD_CYCLES = 64;
+
   // A short close stops the issue once the strobe has passed its three stages and the pending
   // flag. The FIFO (8) and the output register then hold at most nine issued blocks, and a few
   // more can issue on the way, so more than 16 blocks after a closing strobe is a fault.
@@ -35,6 +44,7 @@ module edelweiss_tb #(
   int unsigned seed;
   real period_ns;
   bit known_controls;   // +known_controls: no control output is X or Z once both resets have been applied
+  string case_folder;   // +cases=DIR, default tests/cases/
 
   // DUT PORTS
   logic        clk;
@@ -138,6 +148,7 @@ module edelweiss_tb #(
   sink_mode_t sink_mode;
   int         sink_run;
   bit         sink_level;
+  bit         sink_hold;   // out_ready low whatever the mode
 
   // OUTPUT CHECKER STATE
   typedef enum int {
@@ -216,6 +227,22 @@ module edelweiss_tb #(
 
   function automatic int random_range(inout int unsigned state, input int low, input int high);
     return low + int'(next_random(state) % unsigned'(high - low + 1));
+  endfunction
+
+  function automatic bit within_limits(input logic [31:0] data);
+    int mvx;
+    int mvy;
+    mvx = int'($signed(data[31:21]));
+    mvy = int'($signed(data[20:11]));
+    return mvx >= MVX_MIN && mvx <= MVX_MAX && mvy >= MVY_MIN && mvy <= MVY_MAX;
+  endfunction
+
+  function automatic bit on_limit(input logic [31:0] data);
+    int mvx;
+    int mvy;
+    mvx = int'($signed(data[31:21]));
+    mvy = int'($signed(data[20:11]));
+    return mvx == MVX_MIN || mvx == MVX_MAX || mvy == MVY_MIN || mvy == MVY_MAX;
   endfunction
 
   // CLOCK GENERATORS
@@ -315,6 +342,10 @@ module edelweiss_tb #(
       // OUTPUT TRANSFERS
       transfer = out_valid && out_ready;
       if (transfer) begin
+        if (!within_limits(out_data)) begin
+          fail($sformatf("block %09h leaves with mvx %0d and mvy %0d, outside %0d..%0d and %0d..%0d", {out_row_start, out_data},
+                         $signed(out_data[31:21]), $signed(out_data[20:11]), MVX_MIN, MVX_MAX, MVY_MIN, MVY_MAX));
+        end
         if (expected_fields.size() == 0) begin
           fail($sformatf("output %09h with no field expected", {out_row_start, out_data}));
         end
@@ -413,6 +444,10 @@ module edelweiss_tb #(
 
   task automatic drive_sink();
     int draw;
+    if (sink_hold) begin
+      out_ready = 1'b0;
+      return;
+    end
     if (sink_mode == SINK_READY) begin
       out_ready = 1'b1;
       return;
@@ -582,7 +617,7 @@ module edelweiss_tb #(
     int    width;
     int    height;
     int    blocks;
-    path = {"tests/cases/", name, ".cfg"};
+    path = {case_folder, name, ".cfg"};
     require_file(path);
     for (int i = 0; i < CFG_LINES; i++) config_buffer[i] = '1;
     $readmemh(path, config_buffer);
@@ -612,12 +647,12 @@ module edelweiss_tb #(
     output_base[slot] = outputs_stored;
     inputs_stored += input_count[slot];
     outputs_stored += output_count[slot];
-    read_entries({"tests/cases/", name, ".in.hex"}, input_count[slot]);
+    read_entries({case_folder, name, ".in.hex"}, input_count[slot]);
     for (int i = 0; i < input_count[slot]; i++) begin
       if (file_buffer[i][35] != (i == 0) || file_buffer[i][34:33] == 2'd3) fail($sformatf("%s.in.hex line %0d is malformed", name, i));
       case_input[input_base[slot] + i] = file_buffer[i];
     end
-    read_entries({"tests/cases/", name, ".out.hex"}, output_count[slot]);
+    read_entries({case_folder, name, ".out.hex"}, output_count[slot]);
     for (int i = 0; i < output_count[slot]; i++) begin
       if (file_buffer[i][35:33] != 3'b000) fail($sformatf("%s.out.hex line %0d is malformed", name, i));
       case_output[output_base[slot] + i] = file_buffer[i];
@@ -1523,6 +1558,91 @@ module edelweiss_tb #(
     expect_ended(1'b0, 1'b0, 3);
   endtask
 
+  // TEST: LIMITS
+  // Holds out_ready low from the cycle in which block `index` of the running field is next to
+  // leave, until the output register and the FIFO are full. The block must then wait in the
+  // output register with its limited vector.
+  task automatic hold_output_at(input int slot, input int index);
+    logic [32:0] expected;
+    expected = case_output[output_base[slot] + index][32:0];
+    if (!on_limit(expected[31:0])) fail($sformatf("block %0d of %s is not on a limit", index, case_name[slot]));
+    wait_output(index);
+    sink_hold = 1'b1;
+    out_ready = 1'b0;
+    wait_cycles(HOLD_CYCLES);
+    if (out_valid !== 1'b1 || {out_row_start, out_data} !== expected) begin
+      fail($sformatf("block %0d does not wait in the output register: out_valid %b, %09h, expected %09h", index, out_valid,
+                     {out_row_start, out_data}, expected));
+    end
+  endtask
+
+  // Raises out_ready and counts the transfers that follow back to back.
+  task automatic release_output(output int run);
+    int start;
+    start = output_index;
+    sink_hold = 1'b0;
+    out_ready = 1'b1;
+    run = 0;
+    forever begin
+      @(clk_drive);
+      if (output_index != start + run + 1) break;
+      run++;
+    end
+  endtask
+
+  // The first L4 row of the case whose blocks all lie on a limit. The case puts blocks past a
+  // limit in that row and the next.
+  function automatic int first_limited_row(input int slot);
+    bit limited;
+    for (int row = 0; row + 1 < case_height(slot); row++) begin
+      limited = 1'b1;
+      for (int column = 0; column < case_width(slot); column++) begin
+        if (!on_limit(case_output[output_base[slot] + row * case_width(slot) + column][31:0])) limited = 1'b0;
+      end
+      if (limited) return row;
+    end
+    return -1;
+  endfunction
+
+  task automatic test_limits();
+    int first;
+    int run;
+    configure(0);
+    if (first_limited_row(0) < 0) fail($sformatf("%s has no row on the limits followed by another", case_name[0]));
+    first = first_limited_row(0) * case_width(0);
+    for (int i = first; i < first + OUTPUT_SLOTS; i++) begin
+      if (!on_limit(case_output[output_base[0] + i][31:0])) fail($sformatf("block %0d of %s is not on a limit", i, case_name[0]));
+    end
+
+    // Limited blocks in the output register and the FIFO
+    offer_field(0);
+    expect_field(0);
+    strobe_field_start();
+    hold_output_at(0, first);
+    release_output(run);
+    $display("%0d blocks left back to back after the stall at block %0d", run, first);
+    if (run < OUTPUT_SLOTS) fail($sformatf("only %0d blocks left back to back after the stall, expected %0d", run, OUTPUT_SLOTS));
+    wait_fields_done(1);
+    expect_ended(1'b0, 1'b0, 1);
+
+    // Core reset while a limited block waits in the output register
+    offer_field(0);
+    expect_field(0);
+    strobe_field_start();
+    hold_output_at(0, first + case_width(0));
+    assert_core_reset();
+    truncate_source(0);
+    wait_cycles(6);
+    @(clk_drive);
+    rst_n = 1'b1;
+    wait_configured();
+    sink_hold = 1'b0;
+
+    // The field again in full, with random stalls
+    sink_mode = SINK_RANDOM;
+    run_field(0, 1);
+  endtask
+
   // RUN
   initial begin : run
     string names [SLOTS];
@@ -1532,6 +1652,10 @@ module edelweiss_tb #(
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.4175;
     known_controls = $test$plusargs("known_controls");
+    if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases/";
+    if (case_folder.len() == 0 || case_folder.substr(case_folder.len() - 1, case_folder.len() - 1) != "/") begin
+      case_folder = {case_folder, "/"};
+    end
     if (period_ns < 4.0) begin
       $display("BENCH FAIL bad period_ns %f", period_ns);
       $finish;
@@ -1562,6 +1686,7 @@ module edelweiss_tb #(
     sink_mode = SINK_READY;
     sink_run = 0;
     sink_level = 1'b0;
+    sink_hold = 1'b0;
     output_index = 0;
     strobe_output_index = 0;
     fields_done = 0;
@@ -1619,6 +1744,7 @@ module edelweiss_tb #(
       "geometry": names = '{"geo_a", "geo_b", "odd"};
       "review": names = '{"r1", "v3", "edge"};
       "min": names = '{min_case, "", ""};
+      "limits": names = '{"limits", "", ""};
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     foreach (names[slot]) begin
@@ -1705,6 +1831,14 @@ module edelweiss_tb #(
     @(test_start);
     if (test_name == "min") begin
       test_min();
+      pass();
+    end
+  end
+
+  initial begin : limits_run
+    @(test_start);
+    if (test_name == "limits") begin
+      test_limits();
       pass();
     end
   end

@@ -9,7 +9,7 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parents[1]
+ROOT = Path(__file__).resolve().parents[2]
 SOURCES = ROOT
 CLOCK_GATE_MODEL = ROOT / "tests" / "hd" / "sg13g2_slgcp_1.sv"
 RUNS = ["+test=limits +seed=12", "+test=stalls +seed=1"]
@@ -195,7 +195,7 @@ def prepare(work, number, label):
 
 def main():
     parser = argparse.ArgumentParser(description="Plant mutants of the output vector limits and run the bench on each.")
-    parser.add_argument("--sources", default=str(ROOT), help="the patched copy of the sources")
+    parser.add_argument("--sources", default=str(ROOT), help="the project root or a copy of it")
     parser.add_argument("--work", default=str(ROOT / "build" / "limit_mutants"))
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()

@@ -1,38 +1,0 @@
-source flow/settings.tcl
-
-set list_file [open $macro_list]
-set macros [split [string trim [read $list_file]] "\n"]
-close $list_file
-read_lef $tech_lef
-read_lef $cell_lef
-foreach macro $macros {
-    read_lef $macro_dir/lef/$macro.lef
-}
-read_def $::env(DEF)
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-
-# AREA
-# The output register's flops and the ECO's gates, with a margin of 15 um
-set boxes {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match "eco_*" $name] || [string match "u_output_stream.out_data*" $name]} {
-        set box [$inst getBBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-set margin [expr {15 * $dbu}]
-set x0 [expr {([tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] - $margin) / double($dbu)}]
-set y0 [expr {([tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] - $margin) / double($dbu)}]
-set x1 [expr {([tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] + $margin) / double($dbu)}]
-set y1 [expr {([tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] + $margin) / double($dbu)}]
-puts "image: area $x0 $y0 $x1 $y1 um"
-
-# Cell outlines only, with the new gates in the first highlight color and the
-# register's flops in the second. The selection needs a session with the GUI.
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Nets/*" visible false
-select -type Inst -name "eco_*" -highlight 0
-select -type Inst -name "u_output_stream.out_data*" -highlight 1
-save_image -area [list $x0 $y0 $x1 $y1] -width 900 $::env(IMAGE)
