@@ -751,6 +751,73 @@ Static IR drop is held to 3% of 1.2 V (36 mV) on each rail. The feed points sit 
 150 um pitch would cross the TopMetal1 straps, not along whole straps. The 3% is the block's share, from its feed
 points down to the cells, and the chip's grid above them carries its own share.
 
+Power recovery
+~~~~~~~~~~~~~~
+
+Release 1.3 must draw at most 34.2 mW, 10% under release 1.2, on the sustained workload at the typical corner, as
+sign-off computes it (the 640x360 field with ``in_valid`` and ``out_ready`` high). Release 1.2 draws 37.97 mW, of
+which 11.6 mW is in the macros, 8.4 mW in the clock network, 11.8 mW in the flops and 6.1 mW in the other logic.
+The function, the rate, the 7-cycle bound, the ports, the registers, the reset behavior and the outline stay as
+they are. The measured breakdown of the baseline layout (the 1.2 function laid out from RTL) is in run
+``power-baseline-1.3``.
+
+A scan flop that is clocked and holds its value costs about 5.1 uW at 118.8 MHz (the weight table's 96 flops draw
+0.49 mW with no data change), and its leaf of the clock tree about 1 uW more. About 1,250 ``clk`` flops see every
+clock edge, although most of them load once a block, once a row or once a field. A macro read costs 26 to 36 pJ
+and a write 33 to 42 pJ. We take these measures, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Expected saving
+     - Cost
+     - Test
+   * - M1. Pin registers behind one clock gate per macro port, enabled in the cycle after that port was read
+       (320 flops at 5% to 37% duty)
+     - about 1.4 mW in flops and 0.3 mW in the tree
+     - 11 clock gates, no logic on the macro output path
+     - locked bench; power check of gate duty against reads
+   * - M2. Clock gates on the registers that load once a row, once a field or once a block: the weight table
+       (load), the core copies of the geometry and the field count, the row walkers, the sequencer's row
+       registers, the resolved-store write register (``pick_valid``), the input's write register (a write),
+       the row parameters of the fetch (a row load) and its window status (a block end), about 540 flops
+     - about 2.2 mW in flops and 0.4 mW in the tree
+     - about 12 clock gates; each enable is a registered signal or a few gates from one
+     - locked bench; power check of gate duty against loads
+   * - M3. With seven candidates an L8 or L4 block weighs only the near vertical neighbor of its parent, so the
+       coarse row that is not the near one is no longer read (res8 during L4, res16 during L8); the median and
+       eight or more candidates keep all three rows
+     - about 0.8 mW in res8, 0.1 mW in res16
+     - a few gates on the read requests
+     - locked bench (the edge and v3 cases hold the clamped rows); power check of reads per block
+   * - M4. The read enable of a single-port macro and both ports of the two-port macro follow the memory enable,
+       because the kit's model charges 0.3 to 0.5 pJ for every idle cycle with a read or write enable high
+     - about 0.3 mW
+     - one gate per port in the wrappers
+     - locked bench
+   * - M5. Clock tree: smaller leaf buffers and sinks clustered by gate, judged at the tree stage by the power of
+       the clock network and the skew
+     - up to 1 mW
+     - none in cells; skew and insertion within the budgets of the timing sections
+     - sign-off clocks and slack
+   * - M6. Hold repair with sign-off's timing of each gate input on its own, and sizing down on paths with setup
+       slack after the tree
+     - under 0.3 mW
+     - none
+     - sign-off slack at both corners
+
+Every new gate has ``scan_en`` as its test enable, like the existing ones, so shift clocks every flop, and in
+capture the functional enables decide, so the enable logic is tested too. ``test_mode`` and ``scan_en`` still hold
+every macro enable low, so M3 and M4 change no test behavior. Each enable is a registered signal or a few gates
+from registers, and is timed at the slow corner against the gate's earlier clock. We do not gate the input's pin
+register, because its enable would be ``in_valid``, a port with 2.70 ns left, and a gate's clock arrives before the
+flops' clock.
+
+The estimates above add up to about 6 mW against the 3.8 mW needed. If M1 to M4 fall short after layout, operand
+isolation of the masked resolver lanes (lanes 7 and 8 at L8 and L4, whose 15 distance units switch with no result
+used) is the next measure.
+
 Verification
 ------------
 
