@@ -796,13 +796,16 @@ and a write 33 to 42 pJ. We take these measures, in this order:
      - about 0.3 mW
      - one gate per port in the wrappers
      - locked bench
-   * - M5. Clock tree: smaller leaf buffers and sinks clustered by gate, judged at the tree stage by the power of
-       the clock network and the skew
-     - up to 1 mW
-     - none in cells; skew and insertion within the budgets of the timing sections
-     - sign-off clocks and slack
+   * - M5. Clock tree: the tree builder places its own buffers instead of one every 151 um (40 rows), and the
+       leaves aim at 140 ps of slew at the slow corner instead of the libraries' 92 ps. Judged at the tree stage
+       with the workload's activity: 21 levels and 908 buffers became 8 levels and about 600, the insertion
+       delay fell from 2.5 to 1.3 ns, and the clock network's power from 8.9 to 5.5 mW
+     - about 3 mW
+     - about 700 cells fewer; skew up from 155 to 177 ps, within the 200 ps that the tree is given
+     - sign-off clocks (slew at the registers, port skew) and slack at both corners
    * - M6. Hold repair with sign-off's timing of each gate input on its own, and sizing down on paths with setup
-       slack after the tree
+       slack after the tree. Sizing down (every path with slack, 0.4 ns kept) was tried at the tree stage:
+       1,422 cells smaller, 0.1 mW less, setup slack 0.3 ns lower
      - under 0.3 mW
      - none
      - sign-off slack at both corners
@@ -814,7 +817,7 @@ from registers, and is timed at the slow corner against the gate's earlier clock
 register, because its enable would be ``in_valid``, a port with 2.70 ns left, and a gate's clock arrives before the
 flops' clock.
 
-The estimates above add up to about 6 mW against the 3.8 mW needed. If M1 to M4 fall short after layout, operand
+The estimates above add up to about 9 mW against the 3.8 mW needed. If M1 to M4 fall short after layout, operand
 isolation of the masked resolver lanes (lanes 7 and 8 at L8 and L4, whose 15 distance units switch with no result
 used) is the next measure.
 
