@@ -150,7 +150,9 @@ What changed
 What was not run
 ----------------
 
-- Gate-level simulation outside sign-off's gatesim, and the ECO script without edits.
+- Gate-level simulation outside sign-off's gatesim, and the ECO script without edits. The latter was run after
+  this release, as run ``eco-1.2-no-edits`` (``runs/eco-1.2.rst``): without its two edit calls the script left the
+  final DEF and netlist byte-identical to the frozen design's.
 - The kit's extra DRC rules and density, as for every release of over 10,000 cells.
 
 What stays open is listed in the README's status.
