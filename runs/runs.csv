@@ -31,3 +31,4 @@ release-1.1,2026-12-21,c103f27,signoff,0.534,0.000,0.086,0,0,1297430,36816
 eco-1.2,2026-12-21,a2d0a99,signoff,0.310,0.000,0.086,0,0,1297755,36841
 release-1.2,2026-12-21,accf853,signoff,0.310,0.000,0.086,0,0,1297755,36841
 eco-1.2-no-edits,2026-12-21,accf853,eco,,,,,0,1297430,36816
+baseline-1.3,2026-12-21,2d191d6,signoff,0.805,0.000,0.103,0,0,1298946,36830
