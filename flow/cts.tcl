@@ -3,8 +3,7 @@ load_stage place
 
 # CLOCK TREE
 clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
-    -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
-    -max_skew $cts_max_skew
+    -sink_clustering_size $cts_cluster_size -max_slew $cts_sink_slew -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
 
 # PORT BUDGETS

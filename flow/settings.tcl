@@ -82,7 +82,12 @@ set cap_margin 15
 # CLOCK TREE
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
-set cts_buffer_distance 151.2
+# The tree builder places its own buffers along long wires. A forced distance of
+# 151 um (40 rows) built 21 levels and 908 buffers, against 8 levels and about
+# 600 without it, and cost 3 mW of clock power on the workload. The leaves aim
+# at 140 ps at the slow corner, which stays under sign-off's 150 ps clock slew
+# at the typical corner and lets smaller buffers drive them.
+set cts_sink_slew 0.14
 set macro_early_limit 0.4
 set cts_max_skew 0.2
 set hold_margin 0.0
