@@ -223,11 +223,27 @@ module apb_registers (
     if (!rst_core_n) begin
       need_config <= 1'b1;
       cfg_valid <= 1'b0;
-      cfg_width <= WIDTH_DEFAULT;
-      cfg_height <= HEIGHT_DEFAULT;
     end else if (cfg_load) begin
       need_config <= 1'b0;
       cfg_valid <= 1'b1;
+    end
+  end
+
+  // The core's gates are also open in reset, so that the reset values load where the reset is low from the start.
+  logic config_clk;
+
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (cfg_load | ~rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      cfg_width <= WIDTH_DEFAULT;
+      cfg_height <= HEIGHT_DEFAULT;
+    end else begin
       cfg_width <= held_width;
       cfg_height <= held_height;
     end
@@ -275,26 +291,45 @@ module apb_registers (
   );
 
   // FIELD COUNTER
-  always_ff @(posedge clk or negedge rst_core_n) begin
+  logic counter_clk;
+
+  clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      (stat_field_end | ~rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       field_counter <= '0;
-    end else if (stat_field_end) begin
+    end else begin
       field_counter <= field_counter + 16'd1;
     end
   end
 
   // The count is sent again on every round trip of the toggle, and the held copy changes only between round trips.
   // It has no reset, so a core reset cannot change it under a capture that is already in flight.
-  always_ff @(posedge clk) begin
-    if (count_ack_sync == count_request) begin
-      count_hold <= field_counter;
-    end
+  logic count_turn;
+  logic count_hold_clk;
+
+  assign count_turn = count_ack_sync == count_request;
+
+  clock_gate u_count_hold_gate (
+    .clk         (clk),
+    .enable      (count_turn),
+    .test_enable (scan_en),
+    .gated_clk   (count_hold_clk)
+  );
+
+  always_ff @(posedge count_hold_clk) begin
+    count_hold <= field_counter;
   end
 
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       count_request <= 1'b0;
-    end else if (count_ack_sync == count_request) begin
+    end else if (count_turn) begin
       count_request <= ~count_request;
     end
   end

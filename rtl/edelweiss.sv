@@ -409,6 +409,7 @@ module edelweiss #(
   ) u_weight_table (
     .clk         (clk),
     .rst_n       (rst_core_n),
+    .scan_en     (scan_en),
     .load        (cfg_load),
     .load_weights(held_weights),
     .index       (weight_index),

@@ -160,6 +160,7 @@ module input_stream (
   ) u_order (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .restart  (field_begin),
     .height16 (height16),
     .height8  (height8),
@@ -262,14 +263,8 @@ module input_stream (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       job_loaded <= 1'b0;
-      column <= '0;
-      column_zero <= 1'b0;
-      columns_left <= '0;
       first_entry <= 1'b0;
       slot_free <= 1'b0;
-      written16 <= '0;
-      written8 <= '0;
-      written4 <= '0;
       order_error <= 1'b0;
       last_taken <= 1'b0;
       row_written <= 1'b0;
@@ -294,27 +289,38 @@ module input_stream (
         first_entry <= 1'b0;
       end else if (write_now) begin
         first_entry <= 1'b0;
-        column <= column + 9'd1;
-        column_zero <= 1'b0;
-        columns_left <= columns_left - 10'd1;
       end else if (!job_loaded && job_valid) begin
         job_loaded <= 1'b1;
-        column <= '0;
-        column_zero <= 1'b1;
-        columns_left <= job_width - 10'd1;
       end
+    end
+  end
 
-      if (field_begin) begin
-        written16 <= '0;
-        written8 <= '0;
-        written4 <= '0;
-      end else if (row_written) begin
-        case (row_written_level)
-          LEVEL16: written16 <= written16 + 10'd1;
-          LEVEL8: written8 <= written8 + 10'd1;
-          default: written4 <= written4 + 10'd1;
-        endcase
-      end
+  // ROW COUNTS
+  logic count_clock;
+
+  // The gates are also open in reset, so that the reset values load where the reset is low from the start.
+  clock_gate u_count_gate (
+    .clk        (clk),
+    .enable     (field_begin || row_written || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (count_clock)
+  );
+
+  always_ff @(posedge count_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      written16 <= '0;
+      written8 <= '0;
+      written4 <= '0;
+    end else if (field_begin) begin
+      written16 <= '0;
+      written8 <= '0;
+      written4 <= '0;
+    end else begin
+      case (row_written_level)
+        LEVEL16: written16 <= written16 + 10'd1;
+        LEVEL8: written8 <= written8 + 10'd1;
+        default: written4 <= written4 + 10'd1;
+      endcase
     end
   end
 
@@ -342,10 +348,41 @@ module input_stream (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store_write <= '0;
+    end else begin
+      store_write <= write_now ? write_select : 5'b00000;
+    end
+  end
+
+  // COLUMN AND WRITE REGISTER
+  // The address and data only matter with a write, so they share the column's gate.
+  logic write_clock;
+
+  clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (write_now || (!job_loaded && job_valid) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (write_clock)
+  );
+
+  always_ff @(posedge write_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      column <= '0;
+      column_zero <= 1'b0;
+      columns_left <= '0;
       store_address <= '0;
       store_data <= '0;
     end else begin
-      store_write <= write_now ? write_select : 5'b00000;
+      if (!field_begin && !row_end) begin
+        if (write_now) begin
+          column <= column + 9'd1;
+          column_zero <= 1'b0;
+          columns_left <= columns_left - 10'd1;
+        end else begin
+          column <= '0;
+          column_zero <= 1'b1;
+          columns_left <= job_width - 10'd1;
+        end
+      end
       store_address <= write_address;
       store_data <= head.data;
     end

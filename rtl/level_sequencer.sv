@@ -173,6 +173,7 @@ module level_sequencer (
   ) u_order (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .restart  (field_begin),
     .height16 (height16),
     .height8  (height8),
@@ -256,12 +257,14 @@ module level_sequencer (
   logic decide_fill;
   logic decide_block;
   logic row_done;
+  logic row_start;
 
   assign row_ready = inputs_ready && ((banks_read & ~bank_free) == 4'b0000);
   // An op decided in the previous cycle still holds its second slot.
   assign decide_fill = (row_state == ROW_WAIT) && !op_issue && !aborted && row_ready;
   assign decide_block = (row_state == ROW_RUN) && !op_issue && !aborted && ((row_level != LEVEL4) || issue_room);
   assign row_done = decide_block && (blocks_left == 10'd1);
+  assign row_start = job_valid && field_running && !aborted;
   assign job_advance = row_done;
 
   always_comb begin
@@ -289,11 +292,6 @@ module level_sequencer (
     if (!rst_n) begin
       row_state <= ROW_NONE;
       row_load <= 1'b0;
-      row_level <= LEVEL16;
-      row_index <= '0;
-      row_needed <= '0;
-      last_row <= 1'b0;
-      blocks_left <= '0;
       op_issue <= 1'b0;
       op_fill <= 1'b0;
       issue_output <= 1'b0;
@@ -309,28 +307,20 @@ module level_sequencer (
       end else begin
         case (row_state)
           ROW_NONE: begin
-            if (job_valid && field_running && !aborted) begin
+            if (row_start) begin
               row_load <= 1'b1;
-              row_level <= job_level;
-              row_index <= job_row;
-              row_needed <= job_needed;
-              last_row <= job_last;
               row_state <= ROW_WAIT;
             end
           end
           ROW_WAIT: begin
             if (decide_fill) begin
-              blocks_left <= row_width;
               row_state <= ROW_RUN;
             end
           end
           default: begin
-            if (decide_block) begin
-              blocks_left <= blocks_left - 10'd1;
-              if (row_done) begin
-                row_state <= ROW_NONE;
-                all_issued <= last_row;
-              end
+            if (row_done) begin
+              row_state <= ROW_NONE;
+              all_issued <= last_row;
             end
           end
         endcase
@@ -338,8 +328,64 @@ module level_sequencer (
     end
   end
 
+  // ROW REGISTERS
+  // A row's registers load only while no row runs, and the block count only in a
+  // cycle that can decide an op. The gates are also open in reset, so that the
+  // reset values load where the reset is low from the start.
+  logic row_clock;
+  logic block_clock;
+
+  clock_gate u_row_gate (
+    .clk        (clk),
+    .enable     (((row_state == ROW_NONE) && job_valid) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (row_clock)
+  );
+
+  always_ff @(posedge row_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      row_level <= LEVEL16;
+      row_index <= '0;
+      row_needed <= '0;
+      last_row <= 1'b0;
+    end else if (!field_begin && (row_state == ROW_NONE) && row_start) begin
+      row_level <= job_level;
+      row_index <= job_row;
+      row_needed <= job_needed;
+      last_row <= job_last;
+    end
+  end
+
+  clock_gate u_block_gate (
+    .clk        (clk),
+    .enable     (((row_state != ROW_NONE) && !op_issue && !aborted && !field_begin) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (block_clock)
+  );
+
+  always_ff @(posedge block_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      blocks_left <= '0;
+    end else if (decide_fill) begin
+      blocks_left <= row_width;
+    end else if (decide_block) begin
+      blocks_left <= blocks_left - 10'd1;
+    end
+  end
+
   // BANK TIMERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Only L16 and L8 blocks write the banks that the timers guard.
+  logic bank_clock;
+
+  clock_gate u_bank_gate (
+    .clk        (clk),
+    .enable     (((row_state == ROW_RUN) && !op_issue && (row_level != LEVEL4)) || (bank_timer[0] != 4'd0)
+                 || (bank_timer[1] != 4'd0) || (bank_timer[2] != 4'd0) || (bank_timer[3] != 4'd0) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (bank_clock)
+  );
+
+  always_ff @(posedge bank_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
         bank_timer[i] <= '0;
@@ -381,9 +427,6 @@ module level_sequencer (
       release_delay <= '0;
       release_level <= LEVEL16;
       release_level_delay <= LEVEL16;
-      released16 <= '0;
-      released8 <= '0;
-      released4 <= '0;
       hold16 <= 1'b0;
       hold8 <= 1'b0;
     end else begin
@@ -391,19 +434,9 @@ module level_sequencer (
       release_level <= row_level;
       release_level_delay <= release_level;
       if (field_begin) begin
-        released16 <= '0;
-        released8 <= '0;
-        released4 <= '0;
         hold16 <= 1'b0;
         hold8 <= 1'b0;
       end else begin
-        if (release_delay[1]) begin
-          case (release_level_delay)
-            LEVEL16: released16 <= released16 + 10'd1;
-            LEVEL8: released8 <= released8 + 10'd1;
-            default: released4 <= released4 + 10'd1;
-          endcase
-        end
         if (decide_fill && (row_level == LEVEL16)) begin
           hold16 <= 1'b1;
         end else if (release_delay[1] && (release_level_delay == LEVEL16)) begin
@@ -415,6 +448,33 @@ module level_sequencer (
           hold8 <= 1'b0;
         end
       end
+    end
+  end
+
+  logic release_clock;
+
+  clock_gate u_release_gate (
+    .clk        (clk),
+    .enable     (field_begin || release_delay[1] || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (release_clock)
+  );
+
+  always_ff @(posedge release_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      released16 <= '0;
+      released8 <= '0;
+      released4 <= '0;
+    end else if (field_begin) begin
+      released16 <= '0;
+      released8 <= '0;
+      released4 <= '0;
+    end else begin
+      case (release_level_delay)
+        LEVEL16: released16 <= released16 + 10'd1;
+        LEVEL8: released8 <= released8 + 10'd1;
+        default: released4 <= released4 + 10'd1;
+      endcase
     end
   end
 

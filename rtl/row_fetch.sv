@@ -123,7 +123,18 @@ module row_fetch #(
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gates of this unit are also open in reset, so that the reset values
+  // load where the reset is low from the start.
+  logic row_clock;
+
+  clock_gate u_row_gate (
+    .clk        (clk),
+    .enable     (row_load || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (row_clock)
+  );
+
+  always_ff @(posedge row_clock or negedge rst_n) begin
     if (!rst_n) begin
       level <= LEVEL16;
       row_bank <= '0;
@@ -133,7 +144,7 @@ module row_fetch #(
       own_last <= '0;
       parent_last <= '0;
       row_bits <= '0;
-    end else if (row_load) begin
+    end else begin
       level <= row_level;
       row_bank <= {row_lower[0], center[0], row_upper[0]};
       row_half <= {row_lower[1], center[1], row_upper[1]};
@@ -189,7 +200,16 @@ module row_fetch #(
 
   assign block_end = slot1 && !slot1_fill;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic column_clock;
+
+  clock_gate u_column_gate (
+    .clk        (clk),
+    .enable     (row_load || block_end || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (column_clock)
+  );
+
+  always_ff @(posedge column_clock or negedge rst_n) begin
     if (!rst_n) begin
       column <= '0;
       lead <= '0;
@@ -198,7 +218,7 @@ module row_fetch #(
       column <= '0;
       lead <= (row_level == LEVEL16) ? 9'd1 : 9'(AHEAD);
       parent_lead <= 9'd1;
-    end else if (block_end) begin
+    end else begin
       column <= column + 9'd1;
       if (lead != own_last) begin
         lead <= lead + 9'd1;
@@ -221,10 +241,23 @@ module row_fetch #(
   logic [7:0] column_center;
   logic [8:0] column_above;
 
+  // NEAR VERTICAL NEIGHBOUR
+  // An even row takes the parent above unless the row is 0, and an odd row the
+  // parent below unless that is clamped onto the parent, where the lower row
+  // shares the center's bank. With seven candidates L8 and L4 weigh only this
+  // neighbour, so the other coarse row is not read. The median reads all three.
+  logic near_upper;
+  logic upper_wanted;
+  logic lower_wanted;
+
+  assign near_upper = row_bits[0] ? lower_first : above_present;
+  assign upper_wanted = median || (CANDIDATES != 7) || near_upper;
+  assign lower_wanted = median || (CANDIDATES != 7) || !near_upper;
+
   assign three_rows = median || (!fill && parent_turn);
-  assign read_upper = op_issue && three_rows;
+  assign read_upper = op_issue && three_rows && upper_wanted;
   assign read_center = slot1 && (three_rows || fill);
-  assign read_lower = three_rows && (lower_first ? op_issue : slot1);
+  assign read_lower = three_rows && (lower_first ? op_issue : slot1) && lower_wanted;
   assign read_own = slot1 && !fill && !median;
   assign above_fill = op_issue && fill;
   assign read_above = !median && above_present && (above_fill || (slot1 && (!fill || (AHEAD == 2))));
@@ -364,14 +397,66 @@ module row_fetch #(
 
   // PIN REGISTERS
   // Each macro output goes straight into its own register, because the
-  // macros' clock-to-output leaves little of the cycle.
+  // macros' clock-to-output leaves little of the cycle. A port's register is
+  // clocked only in the cycle after that port was read, so its gate takes a
+  // copy of the read request one edge later and the data path stays bare.
   logic [3:0][31:0] short_pin;
   logic [4:0][31:0] long_pin;
   logic [31:0]      above_pin;
+  logic [3:0]       short_pin_load;
+  logic [4:0]       long_pin_load;
+  logic             above_pin_load;
 
-  always_ff @(posedge clk) begin
-    short_pin <= short_read_data;
-    long_pin <= long_read_data;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      short_pin_load <= '0;
+      long_pin_load <= '0;
+      above_pin_load <= 1'b0;
+    end else begin
+      short_pin_load <= short_read;
+      long_pin_load <= long_read;
+      above_pin_load <= above_read;
+    end
+  end
+
+  logic [3:0] short_pin_clock;
+  logic [4:0] long_pin_clock;
+  logic       above_pin_clock;
+
+  for (genvar i = 0; i < 4; i++) begin : g_short_pin
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (short_pin_load[i]),
+      .test_enable(scan_en),
+      .gated_clk  (short_pin_clock[i])
+    );
+
+    always_ff @(posedge short_pin_clock[i]) begin
+      short_pin[i] <= short_read_data[i];
+    end
+  end
+
+  for (genvar i = 0; i < 5; i++) begin : g_long_pin
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (long_pin_load[i]),
+      .test_enable(scan_en),
+      .gated_clk  (long_pin_clock[i])
+    );
+
+    always_ff @(posedge long_pin_clock[i]) begin
+      long_pin[i] <= long_read_data[i];
+    end
+  end
+
+  clock_gate u_above_pin_gate (
+    .clk        (clk),
+    .enable     (above_pin_load),
+    .test_enable(scan_en),
+    .gated_clk  (above_pin_clock)
+  );
+
+  always_ff @(posedge above_pin_clock) begin
     above_pin <= above_read_data;
   end
 
@@ -521,16 +606,10 @@ module row_fetch #(
     end
   end
 
-  // NEAR VERTICAL NEIGHBOUR
-  // An even row takes the parent above unless the row is 0, and an odd row the
-  // parent below unless that is clamped onto the parent, where the lower row
-  // shares the center's bank. The choice is fixed for the row and follows its
-  // reads to the load.
+  // NEAR VERTICAL LANE
+  // The choice is fixed for the row and follows its reads to the load.
   if (CANDIDATES == 7) begin : g_near_vertical
-    logic       near_upper;
     logic [2:0] near_upper_stage;         // request, macro, pin
-
-    assign near_upper = row_bits[0] ? lower_first : above_present;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -620,21 +699,34 @@ module row_fetch #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_valid <= 1'b0;
+    end else begin
+      window_valid <= load.block_end;
+    end
+  end
+
+  logic status_clock;
+
+  clock_gate u_status_gate (
+    .clk        (clk),
+    .enable     (load.block_end || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (status_clock)
+  );
+
+  always_ff @(posedge status_clock or negedge rst_n) begin
+    if (!rst_n) begin
       window_present <= '0;
       window_median <= 1'b0;
       window_tag <= '0;
     end else begin
-      window_valid <= load.block_end;
-      if (load.block_end) begin
-        window_median <= (load.level == LEVEL16);
-        window_tag <= load.tag;
-        if (load.level == LEVEL16) begin
-          window_present <= present_median;
-        end else if (load.above_present) begin
-          window_present <= present_fine;
-        end else begin
-          window_present <= present_first_row;
-        end
+      window_median <= (load.level == LEVEL16);
+      window_tag <= load.tag;
+      if (load.level == LEVEL16) begin
+        window_present <= present_median;
+      end else if (load.above_present) begin
+        window_present <= present_fine;
+      end else begin
+        window_present <= present_first_row;
       end
     end
   end
@@ -652,8 +744,8 @@ module row_fetch #(
   logic [8:0]  result_address;
   logic [31:0] result_data;
 
-  // The address and data registers load on every cycle, because only the
-  // write enables need the pick's valid and the pick path is the longest.
+  // The pick path is the longest, so the address and data registers take the
+  // pick's valid only at their gate and keep it out of their data path.
   logic [4:0] pick_write;
   logic [8:0] pick_address;
 
@@ -677,10 +769,25 @@ module row_fetch #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_write <= '0;
+    end else begin
+      result_write <= pick_valid ? pick_write : 5'b00000;
+    end
+  end
+
+  logic result_clock;
+
+  clock_gate u_result_gate (
+    .clk        (clk),
+    .enable     (pick_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (result_clock)
+  );
+
+  always_ff @(posedge result_clock or negedge rst_n) begin
+    if (!rst_n) begin
       result_address <= '0;
       result_data <= '0;
     end else begin
-      result_write <= pick_valid ? pick_write : 5'b00000;
       result_address <= pick_address;
       result_data <= pick_entry;
     end

@@ -4,6 +4,7 @@ module row_order #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       restart,
   input  logic [9:0] height16,
   input  logic [9:0] height8,
@@ -94,8 +95,43 @@ module row_order #(
     endcase
   end
 
-  // WALK
+  // WALK CLOCK
+  // Without room in the queue the walk moves only into a phase whose row does
+  // not exist, and a walk that stood still stands still until room, an advance
+  // or a restart. The gate therefore opens on those and in the cycle after a move.
+  logic exists_phase;
+  logic walk_change;
+  logic walk_moved;
+  logic walk_clock;
+
+  always_comb begin
+    case (phase)
+      PHASE16: exists_phase = exists16;
+      PHASE8: exists_phase = exists8;
+      default: exists_phase = exists4;
+    endcase
+  end
+
+  assign walk_change = restart || ((phase != PHASE_DONE) && (room || !exists_phase));
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_moved <= 1'b0;
+    end else begin
+      walk_moved <= walk_change;
+    end
+  end
+
+  // The gate is also open in reset, so that the reset values load where the reset is low from the start.
+  clock_gate u_walk_gate (
+    .clk        (clk),
+    .enable     (restart || room || advance || walk_moved || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (walk_clock)
+  );
+
+  // WALK
+  always_ff @(posedge walk_clock or negedge rst_n) begin
     if (!rst_n) begin
       phase <= PHASE_DONE;
       row16 <= '0;
@@ -146,7 +182,7 @@ module row_order #(
   end
 
   // QUEUE UPDATE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge walk_clock or negedge rst_n) begin
     if (!rst_n) begin
       slot0_valid <= 1'b0;
       slot0_level <= LEVEL16;

@@ -4,6 +4,7 @@ module weight_table #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     load,
   input  logic [15:0][5:0]         load_weights,
   input  logic [LOOKUPS-1:0][3:0]  index,
@@ -12,12 +13,21 @@ module weight_table #(
 
   // TABLE
   logic [15:0][5:0] table_weight;
+  logic             table_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate is also open in reset, so that the reset values load where the reset is low from the start.
+  clock_gate u_table_gate (
+    .clk        (clk),
+    .enable     (load || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (table_clock)
+  );
+
+  always_ff @(posedge table_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 16; k++)
         table_weight[k] <= 6'(48 - 3 * k);
-    end else if (load) begin
+    end else begin
       table_weight <= load_weights;
     end
   end
