@@ -34,7 +34,7 @@ FLOW_COMMON = flow/setup.tcl flow/report.tcl flow/settings.tcl@DESIGN flow/setti
     check-floorplan test-check-floorplan check-views test-check-views scan-shift fourstate hd elaboration candidates \
     bench-built test-bench-built resolver test-resolver model-check feed-points ci signoff \
     equivalence-routed equivalence-placed test-equivalence-routed test-chain-order check-floorplan-routed \
-    test-check-floorplan-routed limit-mutants clean FORCE
+    test-check-floorplan-routed limit-mutants power-check test-power-check clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -295,6 +295,14 @@ limit-mutants:
 
 hd:
 	python3 tests/hd/hd_field.py --work $(BUILD)/hd
+
+# Gate duty and macro accesses on the workload run, against the counts that
+# the stream order, the candidates and the banking give.
+power-check:
+	python3 tests/power/power_check.py --work $(BUILD)/power_check
+
+test-power-check:
+	python3 tests/power/power_check.py --work $(BUILD)/power_faults --faults
 
 # SIGN-OFF
 SIGNOFF_RUNS := $(BUILD)/signoff
