@@ -13,7 +13,10 @@ output vector limits of release 1.2 were reviewed before the ECO's edit script b
 who got the requirements, the plan and the change with its planned netlist edit (a 2:1 mux before each limited D
 pin, selected by one XOR per component). The reviewer checked the arithmetic for every mvx and mvy value, read the
 routed netlist of release 1.1 around the output register, and estimated the new stage delays from the slow-corner
-Liberty. E1 to E8 came out of it. Every fix below is part of the Edelweiss-MVP plan and interface notes, or was part
+Liberty. E1 to E8 came out of it. The power recovery of release 1.3 was reviewed before its RTL by a reviewer with
+no part in it, who got the requirements, the plan with its power recovery measures, the interface notes and the
+measured breakdown of the baseline layout, read the RTL of release 1.2 to work cases through it, and recomputed the
+savings. P1 to P7 came out of it. Every fix below is part of the Edelweiss-MVP plan and interface notes, or was part
 of the ECO's script and patch of release 1.2 (commit accf853).
 
 .. list-table::
@@ -275,6 +278,63 @@ of the ECO's script and patch of release 1.2 (commit accf853).
      - minor
      - The interface notes (Output stream) and the plan (Data) give both ranges and which release sends which.
      - the range check of the patched bench, which fails on the 1.1 RTL with the 1.1 cases
+
+   * - P1
+     - Three flags that M2 would gate must also clear. With its gate open only on a load, ``store_write`` stays 1
+       after the field's last entry (L4 row 89, column 159 at 640x360), so ``est4_1`` is written in every cycle
+       and the 160 reads of that row's own estimates collide with the write. ``result_write`` likewise stays on
+       ``res8_odd`` after L8 row 3, and ``window_valid`` stays 1 after the first block, so the sums lose their
+       second half and every cycle writes a pick.
+     - serious
+     - Only the addresses, data and status fields are gated. ``store_write``, ``result_write`` and
+       ``window_valid`` stay on the free clock.
+     - locked bench with the single-port assertions, run ``power-1.3``; power check (reads and writes of every
+       port exact)
+   * - P2
+     - Some M2 enables as first written were not the registers' own load conditions. A row walker steps three
+       times after ``field_begin`` with no row event, so an enable of a restart or an advance leaves it at row -1
+       and the field never ends. The held field count loads on each turn of its handshake (about every 19 cycles),
+       so a gate that opens once a field would send the count one field late. The sequencer's row registers,
+       gated by the ``row_load`` flop, would load one edge after the fetch samples them.
+     - serious
+     - Each enable is the register's own load condition: the walker's restart, room, advance or a walk step in
+       the cycle before; the count handshake's turn for the held count; the idle row state with a job waiting for
+       the row registers.
+     - locked bench (fields back to back, short closes, order errors, ``rst_n`` in mid-field, field count reads),
+       run ``power-1.3``; power check bounds
+   * - P3
+     - M5's routed clock skew is 198 ps, not the 177 ps of the tree stage, and that layout had none of the new
+       gates, which move about 950 flops into gated branches.
+     - serious
+     - The plan gives the routed figure. The layout with the gates was built and signed off: skew 195 ps, port
+       skew 105 ps, setup and hold met at both corners.
+     - sign-off clocks and slack at both corners, run ``power-1.3``
+   * - P4
+     - A new gate on registers with an asynchronous reset, closed while the reset is low from the first cycle,
+       leaves them without their reset values in the simulator.
+     - minor
+     - Every gate of M2 is also open while the synchronized core reset is low, as the APB staging gate already was.
+     - four-state simulation, bench runs with resets, run ``power-1.3``
+   * - P5
+     - Figures of the plan were off: the target and the saving needed are counted from 37.97 and 38.05 mW, M5 alone
+       saves 3.4 mW, the tree savings of M1 and M2 overlap M5's, the lowest read duty is 3.5%, and there are ten
+       read ports, not eleven.
+     - minor
+     - The plan gives the measured figures and ten pin gates.
+     - sign-off power of each step, run ``power-1.3``
+   * - P6
+     - Operand isolation of lanes 7 and 8 in their window registers would break L4 blocks, because lane 8 carries
+       the parent's right neighbor into lane 1 and the left-lane copy.
+     - minor
+     - Isolation, if ever needed, goes to the distance units' inputs. It was not needed.
+     - locked bench at seven candidates
+   * - P7
+     - The plan still gave one gate per resolver stage, window bank and APB group, and M5 changes the clock
+       insertion delay at hand-off from about 2.5 to 1.4 ns without the integration notes saying so.
+     - minor
+     - The plan's test section lists every gate, and the integration notes give the new insertion delay and
+       timing model.
+     - views check on the release layout, run ``release-1.3``
 
 Every cover named above has been run. The bench runs pass on the RTL, and on the synthesized and routed netlists
 in the sign-off's gate-level simulation. The elaboration check accepts 7 to 11 candidates and refuses 6 and 12, and

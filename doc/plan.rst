@@ -587,8 +587,9 @@ synchronizer. In the RTL, ``scan_in`` is unread and ``scan_out`` is tied to 0, a
 
 - ``test_mode`` bypasses the reset synchronizers and holds every macro enable low.
 - ``scan_en`` is the test enable of every clock gate and also holds the macro enables low.
-- Clock gates are the kit's ``sg13g2_slgcp_1`` behind ``clock_gate``, one for each resolver stage, window bank and
-  APB register group.
+- Clock gates are the kit's ``sg13g2_slgcp_1`` behind ``clock_gate``: one for each resolver stage, window lane,
+  skid slot, FIFO entry, the output register and each APB register group, and from release 1.3 those of the
+  power recovery below (52 in all).
 
 Ports and budgets
 -----------------
@@ -754,17 +755,16 @@ points down to the cells, and the chip's grid above them carries its own share.
 Power recovery
 ~~~~~~~~~~~~~~
 
-Release 1.3 must draw at most 34.2 mW, 10% under release 1.2, on the sustained workload at the typical corner, as
-sign-off computes it (the 640x360 field with ``in_valid`` and ``out_ready`` high). Release 1.2 draws 37.97 mW, of
-which 11.6 mW is in the macros, 8.4 mW in the clock network, 11.8 mW in the flops and 6.1 mW in the other logic.
-The function, the rate, the 7-cycle bound, the ports, the registers, the reset behavior and the outline stay as
-they are. The measured breakdown of the baseline layout (the 1.2 function laid out from RTL) is in run
-``power-baseline-1.3``.
+From release 1.3 the block must draw at most 34.2 mW, 10% under release 1.2, on the sustained workload at the
+typical corner, as sign-off computes it (the 640x360 field with ``in_valid`` and ``out_ready`` high). The 1.2
+function laid out from RTL draws 38.05 mW, of which 11.6 mW is in the macros, 8.4 mW in the clock network,
+11.8 mW in the flops and 6.3 mW in the other logic (run ``power-baseline-1.3``). The function, the rate, the
+7-cycle bound, the ports, the registers, the reset behavior and the outline stay as they are.
 
 A scan flop that is clocked and holds its value costs about 5.1 uW at 118.8 MHz (the weight table's 96 flops draw
-0.49 mW with no data change), and its leaf of the clock tree about 1 uW more. About 1,250 ``clk`` flops see every
-clock edge, although most of them load once a block, once a row or once a field. A macro read costs 26 to 36 pJ
-and a write 33 to 42 pJ. We take these measures, in this order:
+0.49 mW with no data change), and its leaf of the clock tree about 1 uW more. In release 1.2, 1,229 ``clk`` flops
+see every clock edge, although most of them load once a block, once a row or once a field. A macro read costs
+26 to 36 pJ and a write 33 to 42 pJ. We take these measures:
 
 .. list-table::
    :header-rows: 1
@@ -773,53 +773,109 @@ and a write 33 to 42 pJ. We take these measures, in this order:
      - Expected saving
      - Cost
      - Test
-   * - M1. Pin registers behind one clock gate per macro port, enabled in the cycle after that port was read
-       (320 flops at 5% to 37% duty)
-     - about 1.4 mW in flops and 0.3 mW in the tree
-     - 11 clock gates, no logic on the macro output path
-     - locked bench; power check of gate duty against reads
-   * - M2. Clock gates on the registers that load once a row, once a field or once a block: the weight table
-       (load), the core copies of the geometry and the field count, the row walkers, the sequencer's row
-       registers, the resolved-store write register (``pick_valid``), the input's write register (a write),
-       the row parameters of the fetch (a row load) and its window status (a block end), about 540 flops
-     - about 2.2 mW in flops and 0.4 mW in the tree
-     - about 12 clock gates; each enable is a registered signal or a few gates from one
-     - locked bench; power check of gate duty against loads
-   * - M3. With seven candidates an L8 or L4 block weighs only the near vertical neighbor of its parent, so the
-       coarse row that is not the near one is no longer read (res8 during L4, res16 during L8); the median and
-       eight or more candidates keep all three rows
-     - about 0.8 mW in res8, 0.1 mW in res16
+   * - M1. Each macro read port's pin register behind its own clock gate, enabled by the port's read request
+       one edge later (10 ports, 320 flops at 3.5% to 37% duty)
+     - 1.4 mW in flops, 0.2 mW in the tree
+     - 10 clock gates and 10 flops, no logic on the macro output path
+     - locked bench; power check (a pin gate opens exactly once for each read of its port)
+   * - M2. Clock gates on the registers that load once a row, a field or a block (table below, about 630 flops)
+     - about 2.4 mW
+     - 16 clock gates and 2 flops; each enable is the register's own load condition, a flop or a few gates from
+       flops
+     - locked bench; power check (each gate's enabled cycles within the bound of its load rule)
+   * - M3. With seven candidates an L8 or L4 block weighs only the near vertical neighbor of its parent, or the
+       far one where the near one is clamped, so the other coarse row is not read (res8 during L4, res16 during
+       L8). The median and eight or more candidates read all three rows
+     - 0.8 mW in res8, 0.1 mW in res16
      - a few gates on the read requests
-     - locked bench (the edge and v3 cases hold the clamped rows); power check of reads per block
-   * - M4. The read enable of a single-port macro and both ports of the two-port macro follow the memory enable,
-       because the kit's model charges 0.3 to 0.5 pJ for every idle cycle with a read or write enable high
-     - about 0.3 mW
-     - one gate per port in the wrappers
-     - locked bench
+     - locked bench (the edge and v3 cases hold the clamped rows); power check (reads of every port exact)
    * - M5. Clock tree: the tree builder places its own buffers instead of one every 151 um (40 rows), and the
-       leaves aim at 140 ps of slew at the slow corner instead of the libraries' 92 ps. Judged at the tree stage
-       with the workload's activity: 21 levels and 908 buffers became 8 levels and about 600, the insertion
-       delay fell from 2.5 to 1.3 ns, and the clock network's power from 8.9 to 5.5 mW
-     - about 3 mW
-     - about 700 cells fewer; skew up from 155 to 177 ps, within the 200 ps that the tree is given
+       leaves aim at 140 ps of slew at the slow corner instead of the libraries' 92 ps. On the baseline
+       placement 21 levels and 908 buffers became 8 levels and about 600, and the insertion delay fell from 2.5
+       to 1.4 ns. Routed and signed off alone, it took the clock network from 8.4 to 5.0 mW
+     - 3.4 mW
+     - about 350 buffers fewer; routed clock skew 198 ps
      - sign-off clocks (slew at the registers, port skew) and slack at both corners
-   * - M6. Hold repair with sign-off's timing of each gate input on its own, and sizing down on paths with setup
-       slack after the tree. Sizing down (every path with slack, 0.4 ns kept) was tried at the tree stage:
-       1,422 cells smaller, 0.1 mW less, setup slack 0.3 ns lower
-     - under 0.3 mW
-     - none
-     - sign-off slack at both corners
 
-Every new gate has ``scan_en`` as its test enable, like the existing ones, so shift clocks every flop, and in
-capture the functional enables decide, so the enable logic is tested too. ``test_mode`` and ``scan_en`` still hold
-every macro enable low, so M3 and M4 change no test behavior. Each enable is a registered signal or a few gates
-from registers, and is timed at the slow corner against the gate's earlier clock. We do not gate the input's pin
-register, because its enable would be ``in_valid``, a port with 2.70 ns left, and a gate's clock arrives before the
-flops' clock.
+Two more measures were measured and not taken:
 
-The estimates above add up to about 9 mW against the 3.8 mW needed. If M1 to M4 fall short after layout, operand
-isolation of the masked resolver lanes (lanes 7 and 8 at L8 and L4, whose 15 distance units switch with no result
-used) is the next measure.
+- M4. The read enable of a single-port macro, and the write and read enables of the two-port macro, would follow
+  the memory enable, since the kit's model charges 0.3 to 0.5 pJ for every idle cycle with one of them high (about
+  0.3 mW in all). Sign-off's power takes the enable pins' duties as independent when it weighs the model's
+  access states, so with the read enable derived from the memory enable it counted about a third of the reads,
+  and gave 3.75 mW for the macros where the accesses come to about 10 mW. A figure that far from the accesses
+  would not show the design's power, so the wrappers keep the read enable as the inverse of the write enable, as in
+  release 1.2.
+- M6. Hold repair with sign-off's timing of each gate input on its own removed 6 to 12 of the 1,148 hold
+  buffers (well under 0.01 mW), because most hold buffers pad scan and data inputs that sign-off also finds
+  short. Sizing down every path with slack after the tree (0.4 ns kept) saved 0.1 mW for 0.3 ns of setup slack.
+
+The clock gates of M1 and M2, all ``clock_gate`` with ``scan_en`` as the test enable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``u_row_fetch.g_short_pin[i]``, ``g_long_pin[i]``, ``u_above_pin_gate``
+     - the pin register of each read port, 32 flops each
+     - that port's read request, one edge later
+   * - ``u_row_fetch.u_row_gate``
+     - the row parameters
+     - ``row_load``
+   * - ``u_row_fetch.u_column_gate``
+     - ``column``, ``lead``, ``parent_lead``
+     - ``row_load`` or a block end
+   * - ``u_row_fetch.u_status_gate``
+     - ``window_present``, ``window_median``, ``window_tag``
+     - a block end at the window load
+   * - ``u_row_fetch.u_result_gate``
+     - the resolved-store write address and data
+     - ``pick_valid``
+   * - ``u_input_stream.u_write_gate``
+     - the column counters and the write address and data
+     - a write, or a row's job being taken
+   * - ``u_input_stream.u_count_gate``
+     - the written-row counts
+     - a field beginning or a row written
+   * - ``u_input_stream.u_order``, ``u_level_sequencer.u_order`` (``u_walk_gate``)
+     - the row walker and its job queue
+     - a restart, room in the queue, an advance, or a walk step in the cycle before
+   * - ``u_level_sequencer.u_row_gate``
+     - the row registers
+     - the row state idle with a job waiting
+   * - ``u_level_sequencer.u_block_gate``
+     - ``blocks_left``
+     - a row running in a cycle without an issue
+   * - ``u_level_sequencer.u_bank_gate``
+     - the bank timers and free flags
+     - an L16 or L8 row running, or a timer running
+   * - ``u_level_sequencer.u_release_gate``
+     - the released-row counts
+     - a field beginning or a row released
+   * - ``u_weight_table.u_table_gate``
+     - the weight table
+     - a configuration load
+   * - ``u_apb_registers.u_config_gate``
+     - the core copies of the width and height
+     - a configuration load
+   * - ``u_apb_registers.u_counter_gate``, ``u_count_hold_gate``
+     - the field counter and its held copy
+     - ``fld_done``, and a turn of the count handshake
+
+Every gate of M2 is also open while the synchronized core reset is low, so that its registers take their reset
+values even where the reset is low from the first cycle. The write and valid flags (``store_write``,
+``result_write``, ``window_valid``) stay on the free clock, because they must return to 0 in the cycle after a
+load. In shift every flop is clocked, and in capture the functional enables decide, so the enable logic is
+tested too. ``test_mode`` and ``scan_en`` still hold every macro enable low. Each enable is timed at the slow
+corner against the gate's clock, which arrives before its flops' clock. The input's pin register is not gated,
+because its enable would be ``in_valid``, a port with 2.70 ns left. The control pipelines of the fetch, the
+pipeline timer and the read address registers change in most cycles and are not gated either.
+
+Release 1.3's figures by class, measure by measure, are in run ``power-1.3``. If the measures had fallen short,
+operand isolation of the masked resolver lanes (lanes 7 and 8 at L8 and L4) at the distance units' inputs would
+have been next. The window register of lane 8 cannot be held, since it carries the parent's right neighbor.
 
 Verification
 ------------
