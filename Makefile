@@ -319,8 +319,8 @@ early: $(BUILD)/place.odb
 feed-points: $(BUILD)/final.odb
 	python3 scripts/power_sources.py $(BUILD)/final.def signoff/$(DESIGN).power.toml
 
-ci: model-check elaboration candidates resolver bench-built function place equivalence equivalence-placed early check-floorplan \
-    test-check-floorplan fourstate
+ci: model-check elaboration candidates resolver bench-built power-check function place equivalence equivalence-placed early \
+    check-floorplan test-check-floorplan fourstate
 
 # The own checks run whatever the command's verdict, and make fails if any
 # of them or the command fails. SIGNOFF_FLAGS=--record renews the figures in
@@ -328,7 +328,7 @@ ci: model-check elaboration candidates resolver bench-built function place equiv
 SIGNOFF_FLAGS ?=
 
 OWN_CHECKS := model-check scan-shift fourstate hd check-floorplan check-floorplan-routed check-views elaboration candidates \
-    bench-built limit-mutants equivalence-routed
+    bench-built limit-mutants power-check equivalence-routed
 
 signoff: finish views $(IMAGE) $(ROUTED_IMAGE)
 	@status=0; \

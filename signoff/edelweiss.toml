@@ -16,6 +16,13 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds"]
 netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl"]
 
+# POWER
+# Release 1.3 draws at most 34.2 mW on the sustained workload at the typical
+# corner, 10% under release 1.2's 37.97 mW.
+[[goal]]
+figure = "power_mw"
+max = 34.2
+
 # MODES
 [[mode]]
 name = "func"
