@@ -16,7 +16,10 @@ routed netlist of release 1.1 around the output register, and estimated the new 
 Liberty. E1 to E8 came out of it. The power recovery of release 1.3 was reviewed before its RTL by a reviewer with
 no part in it, who got the requirements, the plan with its power recovery measures, the interface notes and the
 measured breakdown of the baseline layout, read the RTL of release 1.2 to work cases through it, and recomputed the
-savings. P1 to P7 came out of it. Every fix below is part of the Edelweiss-MVP plan and interface notes, or was part
+savings. P1 to P7 came out of it. The further measure M7, which gates the median-only lanes' registers in the
+resolver, was reviewed before it landed by another reviewer with no part in it, who got the requirements, the
+plan and the RTL change, worked level changes, resets and both stage edges through it cycle by cycle, and ran the
+resolver unit test, planted faults and a four-state run on copies. Q1 to Q3 came out of it. Every fix below is part of the Edelweiss-MVP plan and interface notes, or was part
 of the ECO's script and patch of release 1.2 (commit accf853).
 
 .. list-table::
@@ -335,6 +338,26 @@ of the ECO's script and patch of release 1.2 (commit accf853).
      - The plan's test section lists every gate, and the integration notes give the new insertion delay and
        timing model.
      - views check on the release layout, run ``release-1.3``
+
+   * - Q1
+     - Built with nine to eleven candidates, the resolver has no median-only lanes and so no M7 gates, and the
+       power check would fail its M7 row, which then matches no gate.
+     - minor
+     - The power check leaves the M7 rows out from nine candidates up.
+     - power check at the built value; the rule stands in the script with its reason
+   * - Q2
+     - The plan said the power check shows the M7 gates open once per L16 block, but the check bounds them from
+       above only, so a gate that never opens passes it.
+     - minor
+     - The plan says "at most once"; a gate that stays shut loses the median and fails the bench and the resolver
+       unit test (seen on a copy with the edge 5 gate never enabled).
+     - resolver unit test at every legal value, locked bench
+   * - Q3
+     - The plan's pipeline table did not show the median flag at edge 3, and gave 54 gates also where nine or more
+       candidates leave M7 without gates.
+     - minor
+     - The pipeline table and the gate count say both.
+     - none needed
 
 Every cover named above has been run. The bench runs pass on the RTL, and on the synthesized and routed netlists
 in the sign-off's gate-level simulation. The elaboration check accepts 7 to 11 candidates and refuses 6 and 12, and

@@ -40,7 +40,7 @@ Widths are given at the widest legal field (512 4x4 blocks a row, so 256 L8 and 
      - 1 x 1P 512x64, two blocks a word, 1,024 blocks
      - 2 x 1P 256x32 (``res16_even``, ``res16_odd``)
      - row parity, two rows a bank
-     - 3 reads for every two L8 blocks
+     - 2 reads for every two L8 blocks at 7 candidates, 3 from 8 up
    * - est8
      - 2 of 256 blocks
      - 1 x 1P 512x64, two blocks a word, 1,024 blocks
@@ -52,7 +52,8 @@ Widths are given at the widest legal field (512 4x4 blocks a row, so 256 L8 and 
      - 1 x 1P 512x64, two blocks a word, 1,024 blocks
      - 2 x 1P 512x32 (``res8_even``, ``res8_odd``)
      - row parity, two rows a bank
-     - 3 reads for every two L4 blocks, or 1 read and 1 write during the L8 rows
+     - 2 reads for every two L4 blocks at 7 candidates, 3 from 8 up, or 1 read and 1 write during the L8
+       rows
    * - est4
      - 2 of 512 blocks
      - 1 x 1P 512x64, two blocks a word, 1,024 blocks
@@ -78,9 +79,12 @@ candidate windows:
 - The median window moves one column a block, so every block needs a new column of three L16 estimates (rows r-1, r
   and r+1). Rows r-1 and r+1 have the same parity and share a bank, which is then read in both cycles.
 - An L8 block's parent candidates use parent column c/2 in rows r/2-1, r/2 and r/2+1, and the parent row's
-  neighbours to the left and right. All of them are read at every value of ``CANDIDATES``, and with 7 or 8 the
-  window keeps only the near ones. A new parent column is needed every two blocks, so res16 sees three reads in
-  four cycles, spread over both banks. The same holds for res8 during the L4 rows.
+  neighbours to the left and right. A new parent column is needed every two blocks. From 8 candidates up all
+  three rows are read, so res16 sees three reads in four cycles, spread over both banks. With 7 the block weighs
+  only the near vertical neighbour (the far one where the near one is clamped), and from release 1.3 only that
+  row and the parent row are read, two reads in four cycles. The same holds for res8 during the L4 rows. On the
+  sustained workload this takes the res16 reads from 5,445 to 3,645 and the res8 reads from 25,254 to 18,054
+  (power check, ``tb/README.rst``).
 - During the L8 rows res8 gives one read of the row above and takes one write of the result. The two rows have
   different parity, so they lie in different banks.
 - The own estimate is one read a block from est8 or est4. The input writes est8 only outside the L8 rows, and it
@@ -89,7 +93,8 @@ candidate windows:
   row above behind the window.
 
 No single-port macro is ever read and written by different units in one cycle, so no store needs an arbiter. An
-RTL assertion checks this.
+RTL assertion checks this. A macro is enabled only in a cycle with a read or a write, and from release 1.3 the
+register at each read port's pins is clocked only in the cycle after that port was read.
 
 Macro area
 ----------
