@@ -87,6 +87,33 @@ module resolver #(
     .gated_clk   (sum_clk)
   );
 
+  // MEDIAN LANE CLOCKS
+  // Lanes from CANDIDATES up are masked at L8 and L4, so their distances, entries
+  // and sums load only for a median window. The weighed lanes' sums mask these
+  // stale distances by the lane's present bit, and the minimum search skips them.
+  logic median_term;                      // the window in the edge 3 registers is a median
+  logic median_distance_clk;
+  logic median_sum_clk;
+
+  if (LANES > CANDIDATES) begin : g_median_clocks
+    clock_gate u_median_distance_gate (
+      .clk         (clk),
+      .enable      (window_valid && window_median),
+      .test_enable (scan_en),
+      .gated_clk   (median_distance_clk)
+    );
+
+    clock_gate u_median_sum_gate (
+      .clk         (clk),
+      .enable      (term_valid && median_term),
+      .test_enable (scan_en),
+      .gated_clk   (median_sum_clk)
+    );
+  end else begin : g_no_median_clocks
+    assign median_distance_clk = 1'b0;
+    assign median_sum_clk = 1'b0;
+  end
+
   // WEIGHT LOOKUP
   // A masked candidate gets weight zero here, so its terms in the other sums vanish
   // without a mask at edge 4.
@@ -130,11 +157,44 @@ module resolver #(
   logic [TAG_WIDTH-1:0]                 tag;
 
   always_ff @(posedge distance_clk) begin
-    distance <= distance_next;
     weight <= weight_next;
-    entry <= window_entry;
     present <= window_present;
     tag <= window_tag;
+    median_term <= window_median;
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : g_distance_row
+    for (genvar j = i + 1; j < LANES; j++) begin : g_distance
+      logic [DISTANCE_WIDTH-1:0] value;
+
+      if (j < CANDIDATES) begin : g_weighed
+        always_ff @(posedge distance_clk) begin
+          value <= distance_next[pair_of(i, j)];
+        end
+      end else begin : g_median
+        always_ff @(posedge median_distance_clk) begin
+          value <= distance_next[pair_of(i, j)];
+        end
+      end
+
+      assign distance[pair_of(i, j)] = value;
+    end
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : g_entry
+    logic [31:0] value;
+
+    if (i < CANDIDATES) begin : g_weighed
+      always_ff @(posedge distance_clk) begin
+        value <= window_entry[i];
+      end
+    end else begin : g_median
+      always_ff @(posedge median_distance_clk) begin
+        value <= window_entry[i];
+      end
+    end
+
+    assign entry[i] = value;
   end
 
   // FOLDED TERMS
@@ -212,9 +272,24 @@ module resolver #(
 
   always_ff @(posedge sum_clk) begin
     sum <= lane_total;
-    sum_entry <= entry;
     sum_present <= present;
     sum_tag <= tag;
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : g_sum_entry
+    logic [31:0] value;
+
+    if (i < CANDIDATES) begin : g_weighed
+      always_ff @(posedge sum_clk) begin
+        value <= entry[i];
+      end
+    end else begin : g_median
+      always_ff @(posedge median_sum_clk) begin
+        value <= entry[i];
+      end
+    end
+
+    assign sum_entry[i] = value;
   end
 
   // MEDIAN LANE SUMS
@@ -234,7 +309,7 @@ module resolver #(
         median_sum_next = median_sum_next + MEDIAN_SUM_WIDTH'(distance[pair_of(i, other_of(i, k))]);
     end
 
-    always_ff @(posedge sum_clk) begin
+    always_ff @(posedge median_sum_clk) begin
       median_sum <= median_sum_next;
     end
 
