@@ -422,15 +422,17 @@ candidate out of a macro (edge 0) to the edge at which its vector transfers at t
      - the read's window register (32 each, nine lanes with presence bits, level and tag)
    * - 3
      - 36 distance units, weight lookup from each candidate's cost
-     - distances (36 x 12), weights (7 x 6), entries (9 x 32), presence (9), tag, valid, and one select copy for
-       each weighed lane
+     - distances (36 x 12), weights (7 x 6), entries (9 x 32), presence (9), tag, valid, the median flag, and
+       one select copy for each weighed lane; the median-only lanes' distances and entries load only for a
+       median window (M7)
    * - 4
      - first cycle of the fold: F products per weighed lane and its gated distances
      - partial sums (7 x 21), valid
    * - 5
      - second cycle of the fold: the other products added to the partial sum, and the sums of eight distances of
        the median-only lanes
-     - sums (7 x 21, and 15 bits each for lanes 7 and 8), entries (9 x 32), presence (9), tag, valid
+     - sums (7 x 21, and 15 bits each for lanes 7 and 8, which load only for a median window), entries (9 x 32),
+       presence (9), tag, valid
    * - 6
      - all-pairs compare (36 comparators of 21 bits), one-hot pick
      - the output register or FIFO (32 and the row marker), and the resolved store's write register
@@ -589,7 +591,8 @@ synchronizer. In the RTL, ``scan_in`` is unread and ``scan_out`` is tied to 0, a
 - ``scan_en`` is the test enable of every clock gate and also holds the macro enables low.
 - Clock gates are the kit's ``sg13g2_slgcp_1`` behind ``clock_gate``: one for each resolver stage, window lane,
   skid slot, FIFO entry, the output register and each APB register group, and from release 1.3 those of the
-  power recovery below (52 in all).
+  power recovery below (54 in all at seven and eight candidates; from nine up the resolver has no median-only
+  lanes and M7 adds no gate).
 
 Ports and budgets
 -----------------
@@ -789,6 +792,15 @@ see every clock edge, although most of them load once a block, once a row or onc
      - 0.8 mW in res8, 0.1 mW in res16
      - a few gates on the read requests
      - locked bench (the edge and v3 cases hold the clamped rows); power check (reads of every port exact)
+   * - M7. The registers of the lanes that only the median weighs (lanes 7 and 8 at seven candidates: the 15
+       distances that involve them, their entries at edges 3 and 5 and their median sums, about 340 flops) load
+       only for a median window, behind two gates enabled by ``window_median`` with the stage valid. At L8 and L4
+       these lanes are masked, the weighed lanes' sums mask their distances by the lane's present bit, and the
+       minimum search skips them, so their stale values are never used
+     - about 0.9 mW (run ``power-baseline-1.3``: lanes 7 and 8 draw 1.1 mW at L8 and L4)
+     - 2 clock gates and 1 flop
+     - locked bench and resolver unit test at every legal value (a gate that stays shut fails both); power check
+       (the gates open at most once per L16 block)
    * - M5. Clock tree: the tree builder places its own buffers instead of one every 151 um (40 rows), and the
        leaves aim at 140 ps of slew at the slow corner instead of the libraries' 92 ps. On the baseline
        placement 21 levels and 908 buffers became 8 levels and about 600, and the insertion delay fell from 2.5
@@ -810,7 +822,7 @@ Two more measures were measured and not taken:
   buffers (well under 0.01 mW), because most hold buffers pad scan and data inputs that sign-off also finds
   short. Sizing down every path with slack after the tree (0.4 ns kept) saved 0.1 mW for 0.3 ns of setup slack.
 
-The clock gates of M1 and M2, all ``clock_gate`` with ``scan_en`` as the test enable:
+The clock gates of M1, M2 and M7, all ``clock_gate`` with ``scan_en`` as the test enable:
 
 .. list-table::
    :header-rows: 1
@@ -863,6 +875,12 @@ The clock gates of M1 and M2, all ``clock_gate`` with ``scan_en`` as the test en
    * - ``u_apb_registers.u_counter_gate``, ``u_count_hold_gate``
      - the field counter and its held copy
      - ``fld_done``, and a turn of the count handshake
+   * - ``u_resolver.g_median_clocks.u_median_distance_gate``
+     - the median lanes' distances and entries at edge 3
+     - a window that is a median
+   * - ``u_resolver.g_median_clocks.u_median_sum_gate``
+     - the median lanes' entries at edge 5 and their sums
+     - the term stage valid with a median window
 
 Every gate of M2 is also open while the synchronized core reset is low, so that its registers take their reset
 values even where the reset is low from the first cycle. The write and valid flags (``store_write``,
@@ -873,9 +891,10 @@ corner against the gate's clock, which arrives before its flops' clock. The inpu
 because its enable would be ``in_valid``, a port with 2.70 ns left. The control pipelines of the fetch, the
 pipeline timer and the read address registers change in most cycles and are not gated either.
 
-Release 1.3's figures by class, measure by measure, are in run ``power-1.3``. If the measures had fallen short,
-operand isolation of the masked resolver lanes (lanes 7 and 8 at L8 and L4) at the distance units' inputs would
-have been next. The window register of lane 8 cannot be held, since it carries the parent's right neighbor.
+Release 1.3's figures by class, measure by measure, are in run ``power-1.3``. M7 gates the median lanes'
+registers, not their window registers: the window register of lane 8 cannot be held at L8 and L4, since it
+carries the parent's right neighbor into lanes 1 and 3. Their distance units still switch with the weighed lane
+of each pair; isolating their inputs would take about 330 AND gates on the distance path, and was not done.
 
 Verification
 ------------

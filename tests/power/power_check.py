@@ -58,6 +58,8 @@ GATES = [
      "a window register loads once for each read of its row, one a block and the fill at the row start", None),
     (r"u_resolver\.u_(distance|term|sum)_gate", "blocks",
      "each resolver stage takes one window, and a window is one block", None),
+    (r"u_resolver\.g_median_clocks\.u_median_(distance|sum)_gate", "blocks16",
+     "the lanes that only the median weighs load only for an L16 window", "M7"),
     (r"u_output_stream\.u_output_gate", "blocks4",
      "the output register loads once for each L4 block", None),
     (r"u_output_stream\.g_fifo\[\d+\]\.u_gate", "math.ceil(blocks4 / 8) + 1",
@@ -179,6 +181,7 @@ def expected_counts(width4, height4, candidates):
         "writes": writes,
         "blocks": width16 * height16 + width8 * height8 + width4 * height4,
         "blocks4": width4 * height4,
+        "blocks16": width16 * height16,
         "rows": height16 + height8 + height4,
         "entries_expected": width16 * height16 + width8 * height8 + width4 * height4,
     }
@@ -361,6 +364,9 @@ def check(lines, problem, value, report):
                     f"{enabled} of {cycles} cycles enabled ({100.0 * enabled / max(cycles, 1):.1f}%), "
                     f"bound {formula} = {bound}")
     for index, (pattern, formula, reason, measure) in enumerate(GATES):
+        # From nine candidates up the resolver has no median-only lanes, and so no gates of M7.
+        if measure == "M7" and value >= 9:
+            continue
         if not matched_rows[index]:
             report.item(f"gate row {pattern}", False, "matches no clock gate")
 
