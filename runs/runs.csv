@@ -32,3 +32,6 @@ eco-1.2,2026-12-21,a2d0a99,signoff,0.310,0.000,0.086,0,0,1297755,36841
 release-1.2,2026-12-21,accf853,signoff,0.310,0.000,0.086,0,0,1297755,36841
 eco-1.2-no-edits,2026-12-21,accf853,eco,,,,,0,1297430,36816
 baseline-1.3,2026-12-21,2d191d6,signoff,0.805,0.000,0.103,0,0,1298946,36830
+power-m5,2026-12-21,f69f3c6,signoff,0.886,0.000,0.073,0,,,
+power-1.3a,2026-12-21,f134ed7,signoff,0.828,0.000,0.103,0,0,1283616,35056
+power-1.3,2026-12-21,df75b90,signoff,0.911,0.000,0.068,0,0,1280251,34891
