@@ -95,7 +95,7 @@ trial:
 floorplan: $(BUILD)/floorplan.odb
 
 $(BUILD)/floorplan.stamp: FORCE $(BUILD)/synth.v
-	@$(STAMP) $@ $(FLOW_COMMON) $(BUILD)/synth.v flow/floorplan.tcl flow/scan_swap.tcl \
+	@$(STAMP) $@ $(FLOW_COMMON) $(BUILD)/synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/pin_positions.tcl \
 	    flow/settings.tcl@FLOORPLAN flow/settings.tcl@SCAN
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp

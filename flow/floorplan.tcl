@@ -177,10 +177,31 @@ foreach bterm [$block getBTerms] {
         lappend south_pins $name
     }
 }
-set_io_pin_constraint -pin_names $west_pins -region left:[join $west_span -]
-set_io_pin_constraint -pin_names $east_pins -region right:[join $east_span -]
-set_io_pin_constraint -pin_names $south_pins -region bottom:[join $south_span -]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# The pins keep the positions of release 1.2, so that the chip's wiring to the
+# block stays as it is. Each must lie in the span of its edge.
+source flow/pin_positions.tcl
+set placed_pins {}
+foreach entry $pin_positions {
+    lassign $entry name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    lappend placed_pins $name
+}
+foreach {side pins span} [list west $west_pins $west_span east $east_pins $east_span south $south_pins $south_span] {
+    foreach name $pins {
+        set index [lsearch -exact $placed_pins $name]
+        if {$index < 0} {
+            error "pins: $name has no position"
+        }
+        lassign [lindex $pin_positions $index] - - x y
+        set along [expr {$side eq "south" ? $x : $y}]
+        if {$along < [lindex $span 0] || $along > [lindex $span 1]} {
+            error [format "pins: %s at %.2f um lies outside the %s span %.2f to %.2f" $name $along $side {*}$span]
+        }
+    }
+}
+if {[llength $placed_pins] != [llength $west_pins] + [llength $east_pins] + [llength $south_pins]} {
+    error "pins: the table names [llength $placed_pins] pins, the design has a different count"
+}
 
 # SCAN FLOPS
 source flow/scan_swap.tcl

@@ -42,8 +42,6 @@ set macro_orientations {
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
-set pin_layer_horizontal Metal3
-set pin_layer_vertical Metal2
 set signal_layers Metal1-Metal5
 set clock_layers Metal2-Metal5
 
