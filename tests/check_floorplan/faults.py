@@ -46,9 +46,10 @@ def flipped_macro(text):
 def moved_pin(text):
     die_x1 = max(int(x) for x in re.findall(r"\( (-?\d+) -?\d+ \)", re.search(r"DIEAREA(.*?);", text).group(1)))
 
+    # Pins placed from the pin table are FIXED, others PLACED.
     def to_east(statement):
-        x, y = re.search(r"PLACED \( (-?\d+) (-?\d+) \)", statement).groups()
-        return statement.replace(f"PLACED ( {x} {y} )", f"PLACED ( {die_x1 - int(x)} {y} )")
+        status, x, y = re.search(r"(PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement).groups()
+        return statement.replace(f"{status} ( {x} {y} )", f"{status} ( {die_x1 - int(x)} {y} )")
 
     return replace_statement(text, "PINS", lambda statement: statement.startswith("- in_valid "), to_east)
 
@@ -111,13 +112,13 @@ def scaled_outline(text, factor):
     text = text.replace(die.group(0), f"DIEAREA ( {die_x0} {die_y0} ) ( {die_x1 + grow_x} {die_y1 + grow_y} ) ;", 1)
 
     def follow_edge(match):
-        x, y = int(match.group(1)), int(match.group(2))
+        x, y = int(match.group(2)), int(match.group(3))
         x += grow_x if x >= x1 else 0
         y += grow_y if y >= y1 else 0
-        return f"PLACED ( {x} {y} )"
+        return f"{match.group(1)} ( {x} {y} )"
 
     start, end = section(text, "PINS")
-    return text[:start] + re.sub(r"PLACED \( (-?\d+) (-?\d+) \)", follow_edge, text[start:end]) + text[end:]
+    return text[:start] + re.sub(r"(PLACED|FIXED) \( (-?\d+) (-?\d+) \)", follow_edge, text[start:end]) + text[end:]
 
 
 def large_outline(text):
