@@ -6,30 +6,92 @@ with ten SRAM macros inside, a core clock ``clk`` at 118.8 MHz and an APB clock 
 asynchronous to it. Its ports and registers are specified in the Edelweiss-MVP interface notes, and its function
 in the Edelweiss-MVP plan.
 
-The outline, pin, power grid, keep-out, macro and scan chain figures below, the timing model's clock latencies,
-and the timing, power and views figures come from release 1.2, commit accf853: its release run ``release-1.2``,
-which rebuilt the routed layout of release 1.1 and the ECO of release 1.2 on it, with the hand-off views of the
-ECO, in a fresh clone (release record of 1.2). The outline is the one refrozen for the folded resolver (RTL freeze
+The outline, pin, power grid, keep-out, macro and scan chain figures below, the timing model's clock latencies, and
+the timing, power and views figures are those of release 1.3. They come from its release run ``release-1.3``, in
+which ``make signoff`` built the release's sources in a fresh clone from RTL to the GDS and the hand-off views and
+ran the whole sign-off and the project's own checks on them (release record of 1.3). Release 1.2's figures stand
+beside them where the chip sees a change. The outline is the one refrozen for the folded resolver (RTL freeze
 record, section Refreeze for the folded resolver). Positions are in um from the block's lower-left corner.
+
+Release 1.3
+-----------
+
+Release 1.3 has the function of release 1.2, bit for bit, and draws less power (Edelweiss-MVP plan, section Power
+recovery). Clock gates now stop the clock of the registers that load once a block, a row or a field, and of the pin
+registers of the macros' read ports. At seven candidates an L8 or L4 block reads one coarse row fewer for its parent
+column, and the registers of the resolver lanes that only the median weighs load only for a median window. The clock
+tree is built without a forced buffer distance.
+
+Release 1.2 was an ECO on the layout of release 1.1. Release 1.3 is a new layout from RTL with the same floorplan
+and power grid scripts, so cell placement, clock tree, routing and every view are new. For the chip it changes:
+
+- The GDS and the LEF obstructions. The Metal1 to Metal5 obstructions of the LEF are drawn from the new routing
+  (9,980 rectangles in all). The TopMetal1 obstruction, the supply pins and every signal pin are unchanged.
+- The clock tree. The tree builder reports 7 levels for ``clk``, against 21 for the tree of releases 1.1 and 1.2,
+  and sign-off's ``clk`` insertion delay at the slow corner falls from 2.600 to 1.519 ns. The timing model's clock
+  latencies fall with it (table under Timing model notes), and so do the reference arrivals of the port budgets
+  (table under Port budgets). The model's ``minimum_period`` on
+  ``clk`` at the slow corner is 7.669 ns (8.392 ns in release 1.2).
+- Port timing at the top. The budgets are the same, but the input and output delays that the top derives from them
+  move with the reference arrivals. The worst hold slack at the fast corner is +0.089 ns inside the fetch, and
+  +0.091 ns at a port (``scan_in[3]``), against +0.086 ns at ``scan_in[7]`` in release 1.2, on top of the 50 ps of
+  hold uncertainty.
+- The scan chains. The power recovery adds 13 flops, so the block has 3,645 scan flops, and the chains are stitched
+  again by location (table under Test). Test patterns of release 1.2 do not apply.
+- Power. The block draws 27.91 mW at the typical corner on the sustained workload, against 37.97 mW in release 1.2
+  and the plan's goal of at most 34.2 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power at the typical corner, sustained workload
+     - Release 1.2 (mW)
+     - Release 1.3 (mW)
+   * - internal
+     - 29.894
+     - 21.301
+   * - switching
+     - 8.066
+     - 6.601
+   * - leakage
+     - 0.009
+     - 0.009
+   * - clock network
+     - 8.422
+     - 3.629
+   * - sequential
+     - 11.789
+     - 7.465
+   * - combinational
+     - 6.124
+     - 6.099
+   * - macro
+     - 11.634
+     - 10.719
+   * - total
+     - 37.968
+     - 27.911
+
+The first three rows and the next four are two splits of the same total. Sign-off computes the power on the
+routed layout with the typical parasitics, from the activity of the 640x360 field with ``in_valid`` and
+``out_ready`` high. The activity comes from a simulation without cell delays, so glitch power is left out.
+
+It keeps the ports and their directions, every signal pin's position, layer and size (the floorplan places them
+from a table written from release 1.2's routed DEF), the outline, the power grid and
+its supply pins, the feed points, the macro placement, the APB register set, the reset behavior, the stream timing
+and rate, the 7-cycle bound and the port budgets. The 640x360 field still takes 38,839 cycles and the 1080p field
+343,294. The output is that of release 1.2 bit for bit, because every bench run matches the reference model of
+release 1.2, which is unchanged, limits on ``out_data`` included.
 
 Release 1.2
 -----------
 
-Release 1.2 is an ECO on the routed layout of release 1.1 (ECO record of 1.2). For the chip it changes:
-
-- ``out_data``. Each block's ``mvx`` is sent limited to -512..511 and its ``mvy`` to -256..255, so the frame
-  interpolator's fetch window can be sized for 128 pixels each way horizontally and 64 vertically. The interface
-  notes (Output stream) give the rule. The limits are fixed, with no register.
-- The GDS. 25 gates and their wires are added next to the output register, within x 1,456 to 1,721 and y 896 to
-  1,013 um, and the fill is placed again around them.
-- The views, which come from the ECO's database. The LEF keeps every pin and changes only a few obstruction
-  rectangles near (1,650, 904 to 1,001) um, where the new wires run. The timing model's ``minimum_period`` on
-  ``clk`` rises from 8.158 to 8.392 ns at the slow corner, still under the 8.4175 ns period, because the block's
-  worst internal path now runs through the new gates. At the slow corner the reference register of the port
-  budgets is another one, 8 ps later (table under Port budgets).
-
-It keeps the ports, pins, pin order, outline, power grid, clock tree, register set, reset behavior, stream timing
-and rate, the 7-cycle bound, the scan chains (the same 3,632 flops in the same order) and the port budgets.
+Release 1.2 was an ECO of 25 gates on the routed layout of release 1.1 (ECO record of 1.2). It limited each
+block's ``mvx`` on ``out_data`` to -512..511 and its ``mvy`` to -256..255, so the frame interpolator's fetch
+window can be sized for 128 pixels each way horizontally and 64 vertically (interface notes, Output stream). For
+the chip it changed a few LEF obstruction rectangles near (1,650, 904 to 1,001) um, and the model's
+``minimum_period`` on ``clk`` rose from 8.158 to 8.392 ns at the slow corner. It kept every pin, the clock tree
+and the scan chains of release 1.1. Release 1.2 is rebuilt from its own commit, accf853.
 
 Outline
 -------
@@ -107,12 +169,13 @@ edge has no pins.
      - x 956.64 to 1,133.28
 
 The south pins of all groups are mixed in one span from x 903.84 to 1,133.28, in the order that the pin placer
-chose, so their spans overlap. The LEF gives each pin's rectangle, and we compared it with the routed DEF: all 178
-signal pins have the same layer and rectangle in both.
+chose for release 1.1, so their spans overlap. From release 1.3 the floorplan places every signal pin at its
+position of release 1.1 and 1.2, from a table that ``scripts/pin_table.py`` wrote from the routed DEF of release
+1.2, and stops if a pin lies outside its edge's span. The LEF gives each pin's rectangle, and the views check
+found the same layer and rectangle for all 178 signal pins in the routed DEF.
 
 The floorplan reserves wider spans than the pins use: y 648.42 to 1,071.42 on the west edge, y 917.27 to 1,071.42
-on the east edge and x 903.44 to 1,171.12 on the south edge. The pin placer may use all of them, so pins can move
-within these spans when the block is laid out again.
+on the east edge and x 903.44 to 1,171.12 on the south edge.
 
 Clocks and modes
 ----------------
@@ -230,7 +293,7 @@ clock, and ``test_mode``, ``scan_en``, ``rst_n`` and ``presetn`` are held consta
 The reference is the mean clock arrival at the block's registers. The sign-off procedure picks the register whose
 arrival lies nearest that mean, leaving out the clock gates. The views check measures its arrival with sta on the
 hand-off netlist and each corner's SPEF, under ``edelweiss_func.sdc``. The table holds the arrivals of run
-``release-1.2``:
+``release-1.3``, with those of release 1.2 in parentheses:
 
 .. list-table::
    :header-rows: 1
@@ -241,20 +304,20 @@ hand-off netlist and each corner's SPEF, under ``edelweiss_func.sdc``. The table
      - ``pclk`` late
      - ``pclk`` early
    * - slow (1.08 V, 125 C)
-     - 2.728 ns
-     - 2.410 ns
-     - 1.098 ns
-     - 0.957 ns
+     - 1.558 ns (2.728)
+     - 1.368 ns (2.410)
+     - 1.100 ns (1.098)
+     - 0.961 ns (0.957)
    * - typical (1.20 V, 25 C)
-     - 1.699 ns
-     - 1.493 ns
-     - 0.695 ns
-     - 0.601 ns
+     - 0.991 ns (1.699)
+     - 0.863 ns (1.493)
+     - 0.692 ns (0.695)
+     - 0.600 ns (0.601)
    * - fast (1.32 V, -40 C)
-     - 1.134 ns
-     - 0.993 ns
-     - 0.465 ns
-     - 0.400 ns
+     - 0.659 ns (1.134)
+     - 0.572 ns (0.993)
+     - 0.454 ns (0.465)
+     - 0.391 ns (0.400)
 
 The arrivals are counted from the block's clock pins and carry the 5% derate.
 
@@ -263,11 +326,13 @@ In a top whose clocks start at the block's clock pins, the budgets therefore bec
 - an input, ``set_input_delay -max`` of budget plus the late arrival and ``-min`` of the early arrival,
 - an output, ``set_output_delay -max`` of budget less the late arrival and ``-min`` of minus the early arrival.
 
-For ``in_data`` at the slow corner that is 8.198 ns and 2.410 ns, and for ``out_data`` 1.072 ns and -2.410 ns.
-Where the chip's tree reaches its own registers later or earlier than the block's pin, the difference moves these
-figures. A chip register that sees the clock before the block's reference register costs the block hold margin at
-its inputs. The block's worst hold slack at the fast corner, ports included, is +0.086 ns (run ``release-1.2``), on
-top of a hold uncertainty of 50 ps.
+For ``in_data`` at the slow corner that is 7.028 ns and 1.368 ns (8.198 and 2.410 ns in release 1.2), and for
+``out_data`` 2.242 ns and -1.368 ns (1.072 and -2.410 ns). Where the chip's tree reaches its own registers later or
+earlier than the block's pin, the difference moves these figures. A chip register that sees the clock before the
+block's reference register costs the block hold margin at its inputs. The block's worst hold slack at the fast
+corner, ports included, is +0.089 ns, and +0.091 ns at a port (run ``release-1.3``, against +0.086 ns in release
+1.2), on top
+of a hold uncertainty of 50 ps.
 
 The APB outputs are decoded in the access phase. The timing model has combinational arcs from ``paddr``, ``psel``
 and ``pwrite`` to ``prdata``, from the same inputs and ``penable`` and ``pwdata`` to ``pslverr``, and from
@@ -334,17 +399,20 @@ the clocks, so none has a lockup latch.
    * - Chain
      - Clock
      - Flops
-   * - 0
+   * - 0 and 3
      - ``clk``
-     - 480
-   * - 1 to 6
+     - 482 each
+   * - 1, 2, 4, 5 and 6
      - ``clk``
-     - 481 each
+     - 483 each
    * - 7
      - ``pclk``
      - 266
 
-The 3,632 scan flops shift at 20 MHz on both clocks, so ``pclk`` must run during the shift as well as ``clk``. The
+The chains of release 1.3 hold 13 flops more than the 3,632 of release 1.2, the flops that the power recovery adds.
+They are stitched again by location, so their order is new as well.
+
+The 3,645 scan flops shift at 20 MHz on both clocks, so ``pclk`` must run during the shift as well as ``clk``. The
 tester holds ``rst_n`` and ``presetn`` high for the whole shift, because with ``test_mode`` at 1 the raw resets
 reach the flops. Only ``func`` and ``shift`` are constrained. A capture cycle with ``scan_en`` at 0 and
 ``test_mode`` at 1 was not timed as a mode of its own.
@@ -412,9 +480,10 @@ each net with the TopMetal1 pin shapes of that net: nine ``VDD`` stripes at y = 
 that is coarser, or that skips straps, gives the block a larger drop than the figure below.
 
 The specification's limit is 3% of 1.2 V (36 mV) of static IR drop on each rail, and the drops of the levels add.
-In run ``release-1.2`` the block's own drop from its feed points to the cells was 0.47 mV (0.04% of 1.2 V, 1.3% of
-the limit) on the worse rail, and the block drew 38.0 mW at the typical corner on the sustained workload (the
-640x360 field). The chip's grid, from its supply pads to the feed points, gets the rest of the 36 mV.
+In run ``release-1.3`` the block's own drop from its feed points to the cells was 0.60 mV (0.05% of 1.2 V, 1.7% of
+the limit) on the worse rail (0.47 mV in release 1.2), and the block drew 27.91 mW at the typical corner on the
+sustained workload (the 640x360 field). The chip's grid, from its supply pads to the feed points, gets the rest of
+the 36 mV.
 
 Keep-outs
 ---------
@@ -521,9 +590,9 @@ the logic around them only.
 Hand-off views
 --------------
 
-``make views`` writes the views under ``build/edelweiss/views``. The views of release 1.2 are those that
-``make signoff`` wrote under ``build/edelweiss_eco/views`` in the fresh clone of commit accf853 (run
-``release-1.2``), where the views check passed on them; that commit still builds them.
+``make views`` writes the views under ``build/edelweiss/views``. The views of release 1.3 are those that
+``make signoff`` wrote there in the release run ``release-1.3``, where the views check passed on them. The views of
+release 1.2 came from its ECO's database, and its commit accf853 still builds them.
 
 .. list-table::
    :header-rows: 1
@@ -601,14 +670,18 @@ tree latency of the capturing clock, times the late derate. That latency is the 
      - ``clk`` latency
      - ``pclk`` latency
    * - slow
-     - 3.000 ns
-     - 1.403 ns
+     - 1.900 ns
+     - 1.357 ns
    * - typical
-     - 1.920 ns
-     - 0.939 ns
+     - 1.250 ns
+     - 0.910 ns
    * - fast
-     - 1.310 ns
-     - 0.656 ns
+     - 0.861 ns
+     - 0.636 ns
+
+These are the latencies of release 1.3. The shorter tree took them down from 3.000, 1.920 and 1.310 ns for
+``clk`` and 1.403, 0.939 and 0.656 ns for ``pclk`` in release 1.2. A top that keeps the bounds of release 1.2
+stays on the safe side, but reads less slack than the block has.
 
 .. code-block:: tcl
 
@@ -620,19 +693,20 @@ tree latency of the capturing clock, times the late derate. That latency is the 
        [expr {20.0 - 1.05 * $pclk_latency}]
    set_false_path -hold -from [get_ports {rst_n presetn test_mode}]
 
-At the slow corner the bounds come to 5.268 ns for ``rst_n``, 16.850 ns for ``presetn`` and ``test_mode`` to
-``clk``, and 18.527 ns to ``pclk``.
+At the slow corner the bounds come to 6.423 ns for ``rst_n``, 18.005 ns for ``presetn`` and ``test_mode`` to
+``clk``, and 18.575 ns to ``pclk`` (5.268, 16.850 and 18.527 ns in release 1.2).
 
 The ports' budgets at the top are set from the reference arrivals under Port budgets. They are not the model's
 clock latencies.
 
 Known weaknesses of the model:
 
-- Its arcs come from tables over slew and load. In the views check of run ``release-1.2`` the top read 15.3 ps less
-  to 6.4 ps more slack than the block at the slow corner, 12.2 ps less to 4.8 ps more at typical and 8.3 ps less
-  to 3.2 ps more at fast, over 316 port checks at each corner. The check allows 20 ps more and 30 ps less. The
-  model session times each gate input on its own, as sign-off does. With the layout program's default, which
-  takes two inputs carrying one signal as switching together, the APB muxes in front of the staging registers
-  gave hold arcs up to 73.6 ps tighter than the block (``pwdata[0]``, slow corner).
+- Its arcs come from tables over slew and load. In the views check of run ``release-1.3`` the top read 14.8 ps
+  less to 8.1 ps more slack than the block at the slow corner, 13.0 ps less to 6.0 ps more at typical and
+  8.8 ps less to 4.3 ps more at fast, over 316 port checks at each corner. The check allows 20 ps more and
+  30 ps less. The model session times each gate input on its own, as sign-off does. With the layout program's
+  default, which takes two inputs carrying one signal as switching together, the APB muxes in front of the staging
+  registers gave hold arcs up to 73.6 ps tighter than the block (``pwdata[0]``, slow corner). That was measured on
+  the layout of release 1.1 and not measured again.
 - Its tables reach the largest clock latency only at an input slew of 2.5 ns on the clock pin, so the shortened
   bounds above err on the safe side too.

@@ -719,6 +719,8 @@ and no signal crosses a channel between macros.
   standing 685.49 um tall. The two rotated macros stand 20 um plus a lift of 40.32 um (96 tracks) above the south row,
   so that the ends of the south row's pin edges that they cover keep a band of rows for the cells at those pins.
 - The input pins use the west edge beside ``est8``, and the output pins the east edge beside ``res4_above``.
+  From release 1.3 every signal pin keeps the position that it had in releases 1.1 and 1.2, from a table written
+  from the routed DEF of release 1.2, so that a new layout from RTL leaves the chip's wiring to the block as it is.
 - Signals route on Metal1 to Metal5.
 
 The floorplan script finds the macros by their instance names and places them from the core size, so it follows

@@ -313,5 +313,15 @@ What failed or was not taken
 - Gate enables are timed at the slow corner inside sign-off's slack check; no path through a gate enable is among
   the worst.
 
+After this run
+--------------
+
+The integration notes' review of this layout found that the pin placer had placed the signal pins again for the
+new netlist: 144 of the 178 moved along their edges, within the reserved spans, so the chip's wiring to the block
+would have changed. The floorplan now places every pin from a table written from release 1.2's routed DEF
+(commit 67e316f), and the placed DEF has the pins of release 1.2 exactly. The release run is the first layout with
+them, and gave 27.91 mW, setup +0.965 ns and hold +0.280 / +0.089 ns (release record of 1.3), within 0.05 mW and
+60 ps of this run.
+
 Not run: glitch power (sign-off's activity comes from a simulation without cell delays), power at other
 geometries or with stalls, and power at the slow and fast corners.
