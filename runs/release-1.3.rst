@@ -179,3 +179,10 @@ What was not run
 - Power at the slow and fast corners, with glitches, with stalls or idle time, or at other geometries.
 
 What stays open is listed in the README's status.
+
+CI of the record commit
+-----------------------
+
+The README's test command ran through ``.ci/run`` in a fresh clone of commit 43f692b, the commit of this record,
+with an empty HOME and a bare environment (``env -i`` with PATH alone). It passed in 6 minutes 53 seconds (413 s),
+with the placed layout's floorplan fault test at 6 of 6.
