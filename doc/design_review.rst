@@ -19,7 +19,12 @@ measured breakdown of the baseline layout, read the RTL of release 1.2 to work c
 savings. P1 to P7 came out of it. The further measure M7, which gates the median-only lanes' registers in the
 resolver, was reviewed before it landed by another reviewer with no part in it, who got the requirements, the
 plan and the RTL change, worked level changes, resets and both stage edges through it cycle by cycle, and ran the
-resolver unit test, planted faults and a four-state run on copies. Q1 to Q3 came out of it. Every fix below is part of the Edelweiss-MVP plan and interface notes, or was part
+resolver unit test, planted faults and a four-state run on copies. Q1 to Q3 came out of it. The spare cells of release 1.4 and the metal-only ECO of release 1.4.1 were reviewed
+before the flow changed, by a reviewer with no part in them, who got the requirements, the plan's section on
+spare cells and ECOs with its ECO plan, and read the routed netlist of release 1.3 around the output register. The
+reviewer timed the planned edit in memory on that database with the slow-corner Liberty and placement wires, ran
+the timer's setup check on a tied spare flop, and read the flow's ECO stage and the floorplan check. K1 to K7 came
+out of it. Every fix below is part of the Edelweiss-MVP plan and interface notes, or was part
 of the ECO's script and patch of release 1.2 (commit accf853).
 
 .. list-table::
@@ -358,6 +363,54 @@ of the ECO's script and patch of release 1.2 (commit accf853).
      - minor
      - The pipeline table and the gate count say both.
      - none needed
+
+   * - K1
+     - The cost bits' D drivers are small AOI cells of the frozen netlist. With next[10] driving six OR gates and a
+       buffer, its driver's delay rose from 0.216 to 0.716 ns (slew 0.54 ns), and with placement wires bit 9 kept
+       +0.02 ns of slack. The cost flops of bits 0, 2 and 5 stand about 120 um west of the planned groups.
+     - serious
+     - One output group stands at the cost bits; next[10] drives two spare ``buf_4``, five OR gates each. The
+       plan gives the real estimate (about +0.4 ns left).
+     - run ``eco-1.4.1`` with sign-off's slack at both corners and the slack through each new gate
+   * - K2
+     - A spare flop whose clock pin is tied is listed by the timer as unclocked, and neither case analysis nor a
+       disabled arc clears it, so sign-off's constraint check fails on all 30.
+     - serious
+     - Kept as the change request asks (clock, reset and data tied). The three items of sign-off's constraint
+       check stand in the pending list with a 'tool:' reason; the own constraint check passes only where the
+       unclocked pins are exactly the tied spare flops.
+     - ``make check-constraints`` on the placed and routed layout, its fault test (a real flop without clock, a
+       spare flop's clock open, a spare flop's reset untied); sign-off run ``spares-1.4``
+   * - K3
+     - The floorplan check's full-scan item fails on every plain flop, so the 30 plain spare flops fail it.
+     - serious
+     - The item takes as plain only the spare flops whose clock, reset and data sit on their group's tie nets.
+     - floorplan check and its fault test (a plain flop outside the spares is still caught)
+   * - K4
+     - The flow's ECO stage runs design, setup and hold repair, detailed placement and diode repair, which add,
+       resize and move cells, and reroutes only nets of changed cells.
+     - serious
+     - The 1.4.1 edit script has its own path with no repair, destroys the wires of the nets whose pins it
+       changes, routes them incrementally with antenna bridges alone, and fails on any cell change or violation.
+     - sign-off's frozen figures of run ``eco-1.4.1``; the run without edits leaves the layout byte-identical
+   * - K5
+     - No group had a free tie-low cell for bit 10, and the fullest tie net already had eight loads.
+     - minor
+     - Bit 10 joins the nearest spare tie net with fewer than eight loads; the edit script's query holds the limit.
+     - sign-off's electrical check on the ECO
+   * - K6
+     - The plan gave 34 clock gates (54 in the netlist), a spare area of 5,600 um2 (6,615 um2) and the output
+       register's point as the centroid of all output stream flops.
+     - minor
+     - Corrected in the plan.
+     - none needed
+   * - K7
+     - A later fix that uses a spare flop connects its clock, which adds a sink that the frozen clock-tree check
+       rejects, and the flop is not a scan flop.
+     - minor
+     - The plan says that such an ECO lists the flop as an exception of its frozen clock tree, with its reason,
+       and that the flop stays out of the chains.
+     - none in release 1.4.1, which uses no spare flop
 
 Every cover named above has been run. The bench runs pass on the RTL, and on the synthesized and routed netlists
 in the sign-off's gate-level simulation. The elaboration check accepts 7 to 11 candidates and refuses 6 and 12, and

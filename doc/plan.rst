@@ -898,6 +898,180 @@ registers, not their window registers: the window register of lane 8 cannot be h
 carries the parent's right neighbor into lanes 1 and 3. Their distance units still switch with the weighed lane
 of each pair; isolating their inputs would take about 330 AND gates on the distance path, and was not done.
 
+Spare cells and ECOs
+--------------------
+
+From release 1.4 the base layers (wells, active, poly, implants and contacts) carry spare cells, so that a fix
+found after the base masks are made can be done in the metal and via layers alone. Release 1.4 is the layout of
+release 1.3 with the spares added: the function, the ports, the pin positions, the outline, the macros and the
+power grid stay. Release 1.4.1 is the first such fix.
+
+Likely fixes
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Where it lies (placed centroid of its named registers, release 1.3)
+     - A likely fix and what it needs
+   * - Output register's D logic (``u_output_stream.out_data``, 32 flops)
+     - east, beside ``res4_above`` and the output pins (about 1,620, 947 um; the cost bits about 1,550, 925 um)
+     - a limit or a field of the sent entry changed: one two-input gate a bit (10 to 12 gates), a tie for a bit
+       that becomes constant, a buffer where one net then drives more than eight pins
+   * - APB decode and ``STATUS`` (``u_apb_registers``)
+     - south, above the APB pins between the south row's pairs (about 880, 215 um)
+     - an address decoded wrongly or a status bit added: a compare of a few address bits (NAND, NOR, XOR/XNOR),
+       an AND-OR (AOI, OAI) or a 2:1 mux into the read data, a flop with reset for a sticky bit
+   * - Level sequencer counters and state (``u_level_sequencer``)
+     - middle west (about 650, 435 um)
+     - a count's end value or a state condition: a compare of a few bits (XOR/XNOR, NAND/NOR), an AND-OR on the
+       next state, a flop
+   * - Resolver's final compare and select (from ``u_resolver.sum`` to ``u_row_fetch.result_data``)
+     - middle (about 1,150, 690 um)
+     - a tie-break or a masked lane: an XOR, an AND-OR and a 2:1 mux on a few bits
+   * - Row fetch address logic (``u_row_fetch`` read and write addresses)
+     - middle (about 1,000, 670 um)
+     - an off-by-one or a clamp: a few XOR/XNOR and NAND/NOR gates, a 2:1 mux
+   * - Clock-gate enables (54 ``clock_gate`` instances over all units)
+     - everywhere
+     - an enable widened or narrowed: an OR or AND (or NAND/NOR with an inverter) on the enable
+
+A fix of a few register bits or a compare takes about 4 to 12 two-input gates, an AOI or OAI or a mux or two, an
+inverter or two, and a buffer where a net gains loads; a new state bit takes a flop with reset. Each spare input
+is tied, and IHP's fanout limit of 8 holds on tie nets too, so every eight tied inputs need a tie cell.
+
+Groups and mix
+~~~~~~~~~~~~~~
+
+Spares stand in groups of three kinds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells of the kit (``sg13g2_``)
+     - Logic cells
+     - Tie cells
+   * - grid group
+     - ``inv_1``, ``buf_1``, ``buf_4``, ``nand2_1``, ``nor2_1``, ``and2_1``, ``or2_1``, ``xor2_1``, ``xnor2_1``,
+       ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``dfrbp_1``, one each
+     - 13 (27 inputs)
+     - 4 ``tielo`` for the inputs, 1 ``tiehi`` free
+   * - unit group
+     - twice the grid group
+     - 26 (54 inputs)
+     - 7 ``tielo`` for the inputs, 1 ``tiehi`` free
+   * - output group
+     - ``inv_1`` x2, ``buf_1``, ``buf_4`` x2, ``nand2_1`` x3, ``nor2_1`` x3, ``and2_1`` x2, ``or2_1`` x6,
+       ``xor2_1``, ``xnor2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``dfrbp_1``
+     - 25 (49 inputs)
+     - 7 ``tielo`` for the inputs, 1 ``tiehi`` free
+
+The grid covers the core with 5 x 4 windows of 406.85 x 317.52 um, one grid group a window. Every window has free
+rows (the macros stand along the edges), so every window holds its group. Beside the likely fixes stand four unit
+groups (APB, level sequencer, resolver select, row fetch address) and two output groups at the output register,
+one at the cost bits (``out_data`` 10:0) and one at the whole register.
+The two output groups hold 12 ``or2_1``, enough for the cost limit of release 1.4.1 below (10 gates, a tie and a
+buffer) and for one more fix of that size from the NAND, NOR, AND and inverters beside them. The clock-gate enables
+are served by the grid and the unit groups; the spare report gives each gate's distance to the nearest free AND
+and OR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Logic cells
+     - Tie cells
+     - Cells
+   * - 20 grid
+     - 260
+     - 100
+     - 360
+   * - 4 unit
+     - 104
+     - 32
+     - 136
+   * - 2 output
+     - 50
+     - 16
+     - 66
+   * - all
+     - 414
+     - 148
+     - 562, 1.9% of the 28,990 synthesized cells of release 1.3
+
+The spares' cell area is 6,615 um2, 0.26 points of utilization; their leakage is a few nanowatts, and they do
+not switch.
+
+Placement and ties
+~~~~~~~~~~~~~~~~~~
+
+- The spare script runs in the placement stage after global placement and the scan chains, and after the tie
+  repair, so that neither the chains nor the tie repair take spares. It creates every group from the tables above,
+  with no per-cell coordinates: a grid group at its window's centre, a unit or output group at the centroid of its
+  logic's named registers after global placement (found by a pattern on the register names). Where that point is
+  under a macro or in a keep-out, the group moves to the nearest free point of its window. The cells of a group stand in rows of six around the point, and
+  the detailed placement that legalizes the design legalizes them with the rest.
+- Names: ``spare_G_KIND_N`` for a cell of group G (``grid_C_R``, ``apb``, ``sequencer``, ``select``,
+  ``address``, ``output_0``, ``output_1``), and ``spare_G_tie_N`` for the nets of the input ties.
+- Every spare input is tied low; each input tie cell drives at most eight of them. A spare flop has its clock,
+  its reset and its data tied low, so it stays in reset and holds 0. Outputs are open.
+- Combinational spares and all tie cells of the groups, and their tie nets, are ``dont_touch``, so that design
+  repair, timing repair and hold repair leave them alone. Spare flops are not, since the tree builder stops on a
+  ``dont_touch`` flop; their clock pin is on a tie net, so the tree never takes them, and they are plain
+  ``dfrbp_1``, not scan flops, so they are in no chain. A fix that uses a spare flop connects its clock to a leaf
+  net of the tree in metal, so that ECO's frozen clock tree lists that flop as an exception with its reason, and
+  the flop stays out of the chains.
+- The timer lists a register whose clock pin is tied as one with no clock, and sign-off's constraint check fails
+  on the 30 spare flops (clock and register items in both modes). It has no entry for spare cells, so those three
+  items stand as open, with a reason that starts with 'tool:', in the pending list. Our own constraint check runs
+  the timer's setup check in both modes on the placed and the routed layout and fails on any register clock pin
+  without a clock that is not a tied spare flop's.
+- The floorplan check counts the groups by window and region (kinds and counts of the tables), and fails on a
+  spare under a macro or in a keep-out, a spare in a scan chain, a spare flop on the clock, or an input that is
+  not tied. Its full-scan item takes the spare flops, and only those, as plain flops.
+
+How the checks treat them:
+
+- Sign-off's equivalence and RTL comparison: spare outputs drive nothing, and a spare flop's next state is its
+  constant reset value, so no compared point changes.
+- The register-point proof exposes the reference's registers and their netlist copies; spares are none of them
+  and feed none of them.
+- The scan shift script counts scan flops; spares are plain flops, and the floorplan check shows that none is on
+  a chain.
+- The power check counts macro accesses and clock-gate duty; spares add neither. Sign-off's power counts their
+  leakage.
+
+ECO of release 1.4.1: the cost limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4.1 sends ``cost`` (10:0) limited to 1023, as the interface notes give it; bit 10 is then always 0.
+Only the copy loaded into the output register is limited. The netlist of release 1.4 gives each output register
+bit's D pin from the next entry's bit; the change is
+
+- bit i of 0 to 9: D = next[i] OR next[10], one spare ``or2_1`` a bit;
+- bit 10: D = 0, from the nearest spare tie net with fewer than eight loads (the inputs of the used OR gates leave
+  room on theirs);
+- next[10] then drives ten OR inputs. Its driver is a small AOI of the frozen netlist, so it drives two spare
+  ``buf_4``, and each buffer drives five OR gates.
+
+The edit script reads release 1.4's routed database, finds the output register's flops by register name and
+the next-entry nets at their D pins, and takes for each needed kind the nearest free spare (all inputs on its
+group's tie nets, output open). It disconnects only pins, connects spare pins to the nets above, destroys the
+wires of the touched nets, and routes them again incrementally; no cell is added, removed, moved or resized, and
+filler and decap cells stay. The script runs no design, timing or antenna repair of the flow, since those add,
+resize or move cells. The router cures antennas by metal bridges alone, and the script fails on any cell change,
+routing violation or antenna violation left.
+
+Estimate: 12 spares used (10 ``or2_1``, two ``buf_4``); nets touched: 10 next[i], next[10], 10 new OR outputs, two
+buffer outputs and the input tie nets of the used spares (about 5), about 28; with the router's disturbance of
+neighbours (59 nets rerouted for 46 touched in release 1.2), about 40 nets rerouted. The sign-off goal is at most
+twice that, 80. The cost bits' D paths (from ``u_resolver.sum`` through the minimum search and the FIFO or pick
+mux) have +1.14 to +1.58 ns of routed setup slack in release 1.3. The buffer and the OR stage with up to 120 um
+of wire cost about 0.6 to 0.8 ns of it at the slow corner, so about +0.4 ns should remain. ``out_data`` stays
+driven from its flops, so its port budget does not change.
+
 Verification
 ------------
 
