@@ -10,6 +10,9 @@ if {[info exists ::env(FLOW_SETTINGS)]} {
 
 # PLAN
 set aspect_ratio 1.6
+# Frozen at RTL freeze, to the grid of sites and rows
+set frozen_core {2034.24 1270.08}
+set frozen_die {2074.56 1315.44}
 # The outline is frozen so that the routed layout fills 50%. A placed layout
 # lacks the clock tree and the repairs after it, 1.2 to 1.3 points, so the
 # band ends at 50% and reaches 2 points below it. A routed layout, which is
@@ -171,7 +174,7 @@ proc is_scan_flop {inst} {
 
 proc check {} {
     global def_file settings_file aspect_ratio utilization_range macro_keepout pin_edge_keepout signal_layer_range
-    global macro_plan chain_clocks
+    global macro_plan chain_clocks frozen_core frozen_die
 
     # LAYOUT
     if {![file exists $def_file]} {
@@ -198,6 +201,19 @@ proc check {} {
     verdict [expr {abs($aspect / $aspect_ratio - 1) <= 0.02}] outline [format \
         "core %.2f x %.2f um (%.3f:1, wanted %.1f:1 within 2%%), die %.2f x %.2f um, from %s" \
         $core_width $core_height $aspect $aspect_ratio [lindex $die 2] [lindex $die 3] $def_file]
+
+    set die_width [expr {[lindex $die 2] - [lindex $die 0]}]
+    set die_height [expr {[lindex $die 3] - [lindex $die 1]}]
+    set frozen 1
+    foreach {measured wanted} [list $core_width [lindex $frozen_core 0] $core_height [lindex $frozen_core 1] \
+                                   $die_width [lindex $frozen_die 0] $die_height [lindex $frozen_die 1]] {
+        if {abs($measured - $wanted) > 0.005} {
+            set frozen 0
+        }
+    }
+    verdict $frozen outline/frozen [format \
+        "core %.2f x %.2f um, die %.2f x %.2f um, frozen at core %.2f x %.2f um and die %.2f x %.2f um" \
+        $core_width $core_height $die_width $die_height {*}$frozen_core {*}$frozen_die]
 
     # UTILIZATION
     set cell_area 0.0

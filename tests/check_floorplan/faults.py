@@ -129,13 +129,18 @@ def small_outline(text):
     return scaled_outline(text, 0.97)
 
 
+# Each fault is caught when the check fails with every line named.
+# On a routed layout an outline 3% too small reads inside the routed band, so
+# there the frozen outline alone must catch it.
+ROUTED = os.environ.get("FLOORPLAN_STAGE") == "routed"
+
 FAULTS = {
-    "flipped_macro": (flipped_macro, "FAIL macro/est4_0/pins"),
-    "moved_pin": (moved_pin, "in_valid east"),
-    "crowded_keepout": (crowded_keepout, "FAIL macro/est4_0/keepout"),
-    "cut_chain": (cut_chain, "FAIL scan/chain3:"),
-    "large_outline": (large_outline, "FAIL utilization:"),
-    "small_outline": (small_outline, "FAIL utilization:"),
+    "flipped_macro": (flipped_macro, ["FAIL macro/est4_0/pins"]),
+    "moved_pin": (moved_pin, ["in_valid east"]),
+    "crowded_keepout": (crowded_keepout, ["FAIL macro/est4_0/keepout"]),
+    "cut_chain": (cut_chain, ["FAIL scan/chain3:"]),
+    "large_outline": (large_outline, ["FAIL outline/frozen:", "FAIL utilization:"]),
+    "small_outline": (small_outline, ["FAIL outline/frozen:"] + ([] if ROUTED else ["FAIL utilization:"])),
 }
 
 # CHECK RUNS
@@ -166,14 +171,15 @@ def main():
     _, clean = run_check(layout)
     missed = 0
     with tempfile.TemporaryDirectory() as folder:
-        for name, (plant, symptom) in FAULTS.items():
+        for name, (plant, symptoms) in FAULTS.items():
             damaged = Path(folder) / f"{name}.def"
             damaged.write_text(plant(text))
             code, output = run_check(damaged)
-            caught = code != 0 and symptom in output and symptom not in clean
+            caught = code != 0 and all(symptom in output and symptom not in clean for symptom in symptoms)
             missed += not caught
-            lines = [line for line in output.splitlines() if symptom in line]
-            print(f"{'caught' if caught else 'MISSED'} {name}: {lines[0] if lines else 'no line with ' + repr(symptom)}")
+            for symptom in symptoms:
+                lines = [line for line in output.splitlines() if symptom in line]
+                print(f"{'caught' if caught else 'MISSED'} {name}: {lines[0] if lines else 'no line with ' + repr(symptom)}")
     print(f"{len(FAULTS) - missed} of {len(FAULTS)} planted faults caught")
     return 1 if missed else 0
 
