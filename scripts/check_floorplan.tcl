@@ -172,6 +172,41 @@ proc is_scan_flop {inst} {
     expr {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"}
 }
 
+# The spare tie cell that alone drives a net named as a spare tie net, or none.
+proc tie_driver {net} {
+    if {$net eq "NULL" || ![regexp {^spare_\w+_tie_\d+$} [$net getName]] || [llength [$net getBTerms]]} {
+        return ""
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers $iterm
+        }
+    }
+    if {[llength $drivers] != 1} {
+        return ""
+    }
+    set inst [[lindex $drivers 0] getInst]
+    if {[[$inst getMaster] getName] ne "sg13g2_tielo" || ![string match spare_* [$inst getName]]} {
+        return ""
+    }
+    return $inst
+}
+
+# A spare flop stays in reset with its clock, reset and data tied low.
+proc is_tied_spare_flop {inst} {
+    if {![string match spare_* [$inst getName]]} {
+        return 0
+    }
+    foreach pin {CLK RESET_B D} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [tie_driver [$iterm getNet]] eq ""} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc check {} {
     global def_file settings_file aspect_ratio utilization_range macro_keepout pin_edge_keepout signal_layer_range
     global macro_plan chain_clocks frozen_core frozen_die
@@ -411,20 +446,26 @@ proc check {} {
     # SCAN CHAINS
     set scan_flops {}
     set plain_flops {}
+    set spare_flops {}
     set scan_enables {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {[is_scan_flop $inst]} {
             dict set scan_flops [$inst getName] $inst
         } elseif {[regexp {^sg13g2_(df|dlh|dll)} $master]} {
-            lappend plain_flops [$inst getName]
+            if {[is_tied_spare_flop $inst]} {
+                lappend spare_flops [$inst getName]
+            } else {
+                lappend plain_flops [$inst getName]
+            }
         }
         if {[$inst findITerm SCE] ne "NULL"} {
             lappend scan_enables [$inst findITerm SCE]
         }
     }
     verdict [expr {[dict size $scan_flops] > 0 && ![llength $plain_flops]}] scan/flops \
-        "[dict size $scan_flops] scan flops, [llength $plain_flops] flops or latches without scan[some $plain_flops]"
+        "[dict size $scan_flops] scan flops, [llength $plain_flops] flops or latches without scan[some $plain_flops],\
+        [llength $spare_flops] spare flops with clock, reset and data tied low"
 
     set loose {}
     foreach iterm $scan_enables {
