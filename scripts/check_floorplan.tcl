@@ -44,6 +44,20 @@ set macro_plan {
 }
 set chain_clocks {clk clk clk clk clk clk clk pclk}
 
+# Spare groups, one in each window of the grid and six beside the likely fixes
+set spare_grid {5 4}
+set spare_mix {
+    grid {inv_1 1 buf_1 1 buf_4 1 nand2_1 1 nor2_1 1 and2_1 1 or2_1 1 xor2_1 1 xnor2_1 1 a21oi_1 1 o21ai_1 1
+        mux2_1 1 dfrbp_1 1 tielo 4 tiehi 1}
+    unit {inv_1 2 buf_1 2 buf_4 2 nand2_1 2 nor2_1 2 and2_1 2 or2_1 2 xor2_1 2 xnor2_1 2 a21oi_1 2 o21ai_1 2
+        mux2_1 2 dfrbp_1 2 tielo 7 tiehi 1}
+    output {inv_1 2 buf_1 1 buf_4 2 nand2_1 3 nor2_1 3 and2_1 2 or2_1 6 xor2_1 1 xnor2_1 1 a21oi_1 1 o21ai_1 1
+        mux2_1 1 dfrbp_1 1 tielo 7 tiehi 1}
+}
+set spare_regions {apb unit sequencer unit select unit address unit output_0 output output_1 output}
+set spare_totals {logic 414 tie 148}
+set spare_tie_fanout 8
+
 # REPORTING
 set failures 0
 
@@ -210,6 +224,7 @@ proc is_tied_spare_flop {inst} {
 proc check {} {
     global def_file settings_file aspect_ratio utilization_range macro_keepout pin_edge_keepout signal_layer_range
     global macro_plan chain_clocks frozen_core frozen_die
+    global spare_grid spare_mix spare_regions spare_totals spare_tie_fanout
 
     # LAYOUT
     if {![file exists $def_file]} {
@@ -296,6 +311,7 @@ proc check {} {
     set core_middle_x [expr {($core_x0 + $core_x1) / 2}]
     set core_middle_y [expr {($core_y0 + $core_y1) / 2}]
     set macro_boxes {}
+    set keepout_zones {}
     dict for {store plan} $macro_plan {
         lassign $plan wanted_master wanted_place wanted_pins
         if {![dict exists $found $store]} {
@@ -349,6 +365,7 @@ proc check {} {
             west { lset zone 0 [expr {[lindex $zone 0] - $grow}] }
             east { lset zone 2 [expr {[lindex $zone 2] + $grow}] }
         }
+        dict set keepout_zones $store $zone
         set intruders 0
         foreach cell $cells {
             if {[overlaps $cell $zone]} {
@@ -574,6 +591,188 @@ proc check {} {
     verdict [expr {![llength $missing]}] scan/coverage \
         "[llength $missing] of [dict size $scan_flops] scan flops on no chain[some $missing]"
     puts "chain lengths: [join $lengths { }]"
+
+    # SPARE CELLS
+    lassign $spare_grid columns grid_rows
+    set groups {}
+    for {set column 0} {$column < $columns} {incr column} {
+        for {set row 0} {$row < $grid_rows} {incr row} {
+            dict set groups grid_${column}_$row grid
+        }
+    }
+    set groups [dict merge $groups $spare_regions]
+    set group_pattern "^spare_(grid_\\d+_\\d+|[join [dict keys $spare_regions] |])_(\\w+)_\\d+\$"
+    set spares {}
+    set members {}
+    set group_of {}
+    set strays {}
+    set totals {logic 0 tie 0}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} continue
+        lappend spares $inst
+        set kind [regsub {^sg13g2_} [[$inst getMaster] getName] {}]
+        dict incr totals [expr {$kind in {tielo tiehi} ? "tie" : "logic"}]
+        if {![regexp $group_pattern $name -> group named_kind] || ![dict exists $groups $group]
+            || $named_kind ne $kind} {
+            lappend strays $name
+            continue
+        }
+        dict lappend members $group $inst
+        dict set group_of $name $group
+    }
+    set found_total [expr {[dict get $totals logic] + [dict get $totals tie]}]
+    set wanted_total [expr {[dict get $spare_totals logic] + [dict get $spare_totals tie]}]
+    verdict [expr {$totals eq $spare_totals && ![llength $strays]}] spares/count [format \
+        "%d cells (%d logic, %d tie), wanted %d (%d logic, %d tie), %d in no group of the plan%s" \
+        $found_total [dict get $totals logic] [dict get $totals tie] $wanted_total \
+        [dict get $spare_totals logic] [dict get $spare_totals tie] [llength $strays] [some $strays]]
+
+    # Kinds, counts and windows
+    set window_width [expr {$core_width / $columns}]
+    set window_height [expr {$core_height / $grid_rows}]
+    dict for {group kind} $groups {
+        set wanted [dict get $spare_mix $kind]
+        set cells [expr {[dict exists $members $group] ? [dict get $members $group] : {}}]
+        set counts {}
+        set sum_x 0.0
+        set sum_y 0.0
+        set centres {}
+        foreach inst $cells {
+            dict incr counts [regsub {^sg13g2_} [[$inst getMaster] getName] {}]
+            lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+            set x [expr {($x0 + $x1) / 2}]
+            set y [expr {($y0 + $y1) / 2}]
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend centres [$inst getName] $x $y
+        }
+        set tally {have_logic 0 have_tie 0 want_logic 0 want_tie 0}
+        set differences {}
+        foreach cell [lsort -unique [concat [dict keys $wanted] [dict keys $counts]]] {
+            set have [expr {[dict exists $counts $cell] ? [dict get $counts $cell] : 0}]
+            set want [expr {[dict exists $wanted $cell] ? [dict get $wanted $cell] : 0}]
+            set class [expr {$cell in {tielo tiehi} ? "tie" : "logic"}]
+            dict incr tally have_$class $have
+            dict incr tally want_$class $want
+            if {$have != $want} {
+                lappend differences "$cell $have of $want"
+            }
+        }
+        set text [format "%d logic and %d tie cells, wanted %d and %d" [dict get $tally have_logic] \
+            [dict get $tally have_tie] [dict get $tally want_logic] [dict get $tally want_tie]]
+        if {[llength $differences]} {
+            append text ", kinds off the plan[some $differences]"
+        }
+        set passed [expr {[llength $cells] && ![llength $differences]}]
+        if {$kind eq "grid"} {
+            lassign [split [string range $group 5 end] _] column row
+            set wx0 [expr {$core_x0 + $column * $window_width}]
+            set wy0 [expr {$core_y0 + $row * $window_height}]
+            set wx1 [expr {$wx0 + $window_width}]
+            set wy1 [expr {$wy0 + $window_height}]
+            set outside {}
+            foreach {name x y} $centres {
+                if {$x < $wx0 || $x > $wx1 || $y < $wy0 || $y > $wy1} {
+                    lappend outside $name
+                }
+            }
+            set passed [expr {$passed && ![llength $outside]}]
+            append text [format ", %d outside the window (%.2f, %.2f) to (%.2f, %.2f)%s" \
+                [llength $outside] $wx0 $wy0 $wx1 $wy1 [some $outside]]
+        } elseif {[llength $cells]} {
+            append text [format ", centred at (%.2f, %.2f)" \
+                [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
+        }
+        verdict $passed spares/$group $text
+    }
+
+    # Keep-outs and blockages
+    set blockages [lmap blockage [$block getBlockages] { box_of [$blockage getBBox] }]
+    set intruders {}
+    foreach inst $spares {
+        set box [box_of [$inst getBBox]]
+        dict for {store zone} $keepout_zones {
+            if {[overlaps $box $zone]} {
+                lappend intruders "[$inst getName] at $store"
+            }
+        }
+        foreach blockage $blockages {
+            if {[overlaps $box $blockage]} {
+                lappend intruders "[$inst getName] in a placement blockage"
+            }
+        }
+    }
+    verdict [expr {![llength $intruders]}] spares/keepout [format \
+        "%d of %d spare cells in a macro keep-out (%.0f um at the pin edge, %.0f um elsewhere)\
+        or one of %d placement blockages%s" [llength $intruders] [llength $spares] $pin_edge_keepout $macro_keepout \
+        [llength $blockages] [some $intruders]]
+
+    # Ties and open outputs
+    set astray {}
+    set untied {}
+    set mistied {}
+    set inputs 0
+    set tie_loads {}
+    foreach inst $spares {
+        set name [$inst getName]
+        set group [expr {[dict exists $group_of $name] ? [dict get $group_of $name] : ""}]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set pin "$name/[[$iterm getMTerm] getName]"
+            set net [$iterm getNet]
+            set own_tie 0
+            if {$net ne "NULL" && $group ne "" && [regexp "^spare_${group}_tie_\\d+\$" [$net getName]]} {
+                set tie [tie_driver $net]
+                set own_tie [expr {$tie ne "" && [dict exists $group_of [$tie getName]]
+                                   && [dict get $group_of [$tie getName]] eq $group}]
+            }
+            if {[$iterm isInputSignal]} {
+                incr inputs
+                if {$net eq "NULL"} {
+                    lappend untied $pin
+                } elseif {!$own_tie} {
+                    lappend mistied "$pin on [$net getName]"
+                    lappend astray "$pin on [$net getName]"
+                } else {
+                    dict incr tie_loads [$net getName]
+                }
+            } elseif {$net ne "NULL" && !($own_tie && [tie_driver $net] eq $inst)} {
+                lappend astray "$pin on [$net getName]"
+            }
+        }
+    }
+    set tie_nets 0
+    set strangers {}
+    foreach net [$block getNets] {
+        if {![regexp {^spare_\w+_tie_\d+$} [$net getName]]} continue
+        incr tie_nets
+        foreach iterm [$net getITerms] {
+            if {![dict exists $group_of [[$iterm getInst] getName]]} {
+                lappend strangers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName]"
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lappend strangers "port [$bterm getName] on [$net getName]"
+        }
+    }
+    verdict [expr {![llength $astray] && ![llength $strangers]}] spares/isolation \
+        "[llength $astray] spare pins on nets other than their group's tie nets[some $astray],\
+        [llength $strangers] other pins on $tie_nets spare tie nets[some $strangers]"
+    verdict [expr {![llength $untied] && ![llength $mistied]}] spares/ties \
+        "[expr {$inputs - [llength $untied] - [llength $mistied]}] of $inputs spare inputs (clock pins included)\
+        on [dict size $tie_loads] tie nets driven by a tielo of their group, [llength $untied] open[some $untied],\
+        [llength $mistied] on another net[some $mistied]"
+    set crowded {}
+    set most 0
+    dict for {net loads} $tie_loads {
+        set most [expr {max($most, $loads)}]
+        if {$loads > $spare_tie_fanout} {
+            lappend crowded "$net $loads"
+        }
+    }
+    verdict [expr {[dict size $tie_loads] && ![llength $crowded]}] spares/fanout \
+        "[dict size $tie_loads] tie nets, at most $most loads, allowed $spare_tie_fanout[some $crowded]"
 }
 
 # VERDICT
