@@ -692,15 +692,19 @@ proc check {} {
     set intruders {}
     foreach inst $spares {
         set box [box_of [$inst getBBox]]
+        set places {}
         dict for {store zone} $keepout_zones {
             if {[overlaps $box $zone]} {
-                lappend intruders "[$inst getName] at $store"
+                lappend places $store
             }
         }
         foreach blockage $blockages {
             if {[overlaps $box $blockage]} {
-                lappend intruders "[$inst getName] in a placement blockage"
+                lappend places blockage
             }
+        }
+        if {[llength $places]} {
+            lappend intruders "[$inst getName] at [join $places { and }]"
         }
     }
     verdict [expr {![llength $intruders]}] spares/keepout [format \
