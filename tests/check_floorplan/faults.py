@@ -129,6 +129,93 @@ def small_outline(text):
     return scaled_outline(text, 0.97)
 
 
+# SPARE FAULTS
+
+SPARE_GROUP = "spare_grid_2_1"
+
+
+def drop_statements(text, name, wanted):
+    doomed = [(start, end) for start, end, statement in statements(text, name) if wanted(statement)]
+    if not doomed:
+        raise SystemExit(f"no {name} statement to drop")
+    for start, end in reversed(doomed):
+        text = text[:start] + text[end:]
+    header = re.search(rf"^{name} (\d+) ;", text, re.M)
+    return text[:header.start(1)] + str(int(header.group(1)) - len(doomed)) + text[header.end(1):]
+
+
+def pin_pattern(inst, pin):
+    return re.compile(rf"\s*\( {re.escape(inst)} {re.escape(pin)} \)")
+
+
+def detach(text, inst, pin):
+    pattern = pin_pattern(inst, pin)
+    return replace_statement(text, "NETS", pattern.search, lambda statement: pattern.sub("", statement, 1))
+
+
+def attach(text, wanted, inst, pin):
+    return replace_statement(text, "NETS", wanted,
+                             lambda statement: re.sub(r"^(- \S+)", rf"\1 ( {inst} {pin} )", statement, 1))
+
+
+def on_port(port):
+    return lambda statement: f"( PIN {port} )" in statement
+
+
+def missing_group(text):
+    text = drop_statements(text, "COMPONENTS", lambda statement: statement.startswith(f"- {SPARE_GROUP}_"))
+    return drop_statements(text, "NETS", lambda statement: statement.startswith(f"- {SPARE_GROUP}_tie_"))
+
+
+def short_group(text):
+    text = drop_statements(text, "COMPONENTS", lambda statement: statement.startswith("- spare_output_0_or2_1_6 "))
+    return detach(detach(text, "spare_output_0_or2_1_6", "A"), "spare_output_0_or2_1_6", "B")
+
+
+def chained_input(text):
+    flop = f"{SPARE_GROUP}_dfrbp_1_1"
+    return attach(detach(text, flop, "D"), on_port("scan_in[3]"), flop, "D")
+
+
+def chained_output(text):
+    return attach(text, on_port("scan_in[3]"), f"{SPARE_GROUP}_or2_1_1", "X")
+
+
+def untied_input(text):
+    return detach(text, f"{SPARE_GROUP}_nand2_1_1", "B")
+
+
+def clocked_spare_flop(text):
+    flop = f"{SPARE_GROUP}_dfrbp_1_1"
+    return attach(detach(text, flop, "CLK"), on_port("clk"), flop, "CLK")
+
+
+# A flop that is neither a scan flop nor a tied spare, in the place of a spare.
+def plain_flop(text):
+    return re.sub(rf"\b{SPARE_GROUP}_dfrbp_1_1\b", "planted_flop", text)
+
+
+# One more load on a full tie net, from the group's emptiest one.
+def crowded_tie(text):
+    ties = {}
+    for _, _, statement in statements(text, "NETS"):
+        name = re.match(rf"- ({SPARE_GROUP}_tie_\d+) ", statement)
+        if name:
+            connections = statement.split(" + ")[0]
+            ties[name.group(1)] = [load for load in re.findall(r"\( (\S+) (\S+) \)", connections) if load[1] != "L_LO"]
+    full = max(ties, key=lambda net: len(ties[net]))
+    inst, pin = ties[min(ties, key=lambda net: len(ties[net]))][0]
+    return attach(detach(text, inst, pin), lambda statement: statement.startswith(f"- {full} "), inst, pin)
+
+
+def spare_under_macro(text):
+    macro = next(statement for _, _, statement in statements(text, "COMPONENTS") if macro_statement("est4_0")(statement))
+    x, y = (int(value) for value in re.search(r"\( (-?\d+) (-?\d+) \)", macro).groups())
+    spot = f"PLACED ( {x + 100 * dbu(text)} {y + 50 * dbu(text)} )"
+    return replace_statement(text, "COMPONENTS", lambda statement: statement.startswith("- spare_grid_0_3_inv_1_1 "),
+                             lambda statement: re.sub(r"PLACED \( -?\d+ -?\d+ \)", spot, statement))
+
+
 # Each fault is caught when the check fails with every line named.
 # On a routed layout an outline 3% too small reads inside the routed band, so
 # there the frozen outline alone must catch it.
@@ -141,6 +228,15 @@ FAULTS = {
     "cut_chain": (cut_chain, ["FAIL scan/chain3:"]),
     "large_outline": (large_outline, ["FAIL outline/frozen:", "FAIL utilization:"]),
     "small_outline": (small_outline, ["FAIL outline/frozen:"] + ([] if ROUTED else ["FAIL utilization:"])),
+    "missing_group": (missing_group, ["FAIL spares/grid_2_1:", "FAIL spares/count:"]),
+    "short_group": (short_group, ["FAIL spares/output_0:", "FAIL spares/count:"]),
+    "chained_input": (chained_input, ["FAIL spares/isolation:", "FAIL spares/ties:"]),
+    "chained_output": (chained_output, ["FAIL spares/isolation:"]),
+    "untied_input": (untied_input, ["FAIL spares/ties:"]),
+    "clocked_spare_flop": (clocked_spare_flop, ["FAIL scan/flops:", "FAIL spares/isolation:"]),
+    "plain_flop": (plain_flop, ["FAIL scan/flops:"]),
+    "crowded_tie": (crowded_tie, ["FAIL spares/fanout:"]),
+    "spare_under_macro": (spare_under_macro, ["FAIL spares/keepout:"]),
 }
 
 # CHECK RUNS
