@@ -217,8 +217,9 @@ def spare_under_macro(text):
 
 
 # Each fault is caught when the check fails with every line named.
-# On a routed layout an outline 3% too small reads inside the routed band, so
-# there the frozen outline alone must catch it.
+# On a routed layout an outline 3% too small reads at the top of the routed
+# band, inside it on release 1.3 (51.1%), so there only the frozen outline is
+# sure to catch it.
 ROUTED = os.environ.get("FLOORPLAN_STAGE") == "routed"
 
 FAULTS = {
