@@ -18,6 +18,7 @@ WITHDRAWN_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist
 MACRO_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C
 IMAGE := doc/images/placed.png
 ROUTED_IMAGE := doc/images/routed.png
+SPARES_IMAGE := doc/images/spares.png
 
 export DESIGN BUILD THREADS FUNC_SDC ECO_EDITS ECO_SPEF
 
@@ -34,7 +35,7 @@ FLOW_COMMON = flow/setup.tcl flow/report.tcl flow/settings.tcl@DESIGN flow/setti
     check-floorplan test-check-floorplan check-views test-check-views scan-shift fourstate hd elaboration candidates \
     bench-built test-bench-built resolver test-resolver model-check feed-points ci signoff \
     equivalence-routed equivalence-placed test-equivalence-routed test-chain-order check-floorplan-routed \
-    test-check-floorplan-routed limit-mutants power-check test-power-check clean FORCE
+    test-check-floorplan-routed limit-mutants power-check test-power-check check-constraints test-check-constraints spare-distances clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -114,8 +115,8 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.stamp
 place: $(BUILD)/place.odb $(IMAGE)
 
 $(BUILD)/place.stamp: FORCE $(BUILD)/pdn.odb
-	@$(STAMP) $@ $(FLOW_COMMON) $(BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl \
-	    flow/settings.tcl@SCAN flow/settings.tcl@PLACEMENT
+	@$(STAMP) $@ $(FLOW_COMMON) $(BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
+	    flow/settings.tcl@SCAN flow/settings.tcl@PLACEMENT flow/settings.tcl@SPARES
 
 $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(call layout,place)
@@ -210,6 +211,11 @@ $(ROUTED_IMAGE): $(BUILD)/final.odb flow/image.tcl
 	DEF=$(BUILD)/final.def IMAGE=$@ $(PICTURE) flow/image.tcl > $(BUILD)/logs/image_routed.log 2>&1
 	@test -s $@
 
+# The routed layout with its spare cells marked.
+$(SPARES_IMAGE): $(BUILD)/final.odb flow/spares_image.tcl
+	@mkdir -p $(dir $@)
+	DEF=$(BUILD)/final.def IMAGE=$@ $(PICTURE_GUI) flow/spares_image.tcl > $(BUILD)/logs/image_spares.log 2>&1
+	@test -s $@
 
 # SIMULATION AND EQUIVALENCE
 # The released bench refuses cases made for another value than its own
@@ -275,6 +281,34 @@ check-floorplan-routed: $(BUILD)/final.odb
 test-check-floorplan-routed: $(BUILD)/final.odb
 	FLOORPLAN_STAGE=routed python3 tests/check_floorplan/faults.py --def $(BUILD)/final.def
 
+# Distance from each likely fix's logic to the nearest spare of each kind.
+spare-distances: $(BUILD)/final.odb
+	DEF=$(BUILD)/final.def openroad -no_init -exit scripts/spare_distances.tcl 2>&1 | tee $(BUILD)/reports/spare_distances.txt \
+	    | sed -n '/^region/,$$p'
+
+# The timer's setup check in both modes, with the spare flops' tied clocks as
+# the only registers without a clock (sign-off's constraint check lists them).
+CHECK_STAGE ?= final
+check-constraints: $(BUILD)/$(CHECK_STAGE).odb
+	@for mode in func shift; do \
+	    CHECK_STAGE=$(CHECK_STAGE) CHECK_MODE=$$mode $(LAYOUT_SESSION) flow/check_constraints.tcl \
+	        > $(BUILD)/logs/check_constraints_$(CHECK_STAGE)_$$mode.log 2>&1 \
+	        || { grep "check constraints" $(BUILD)/logs/check_constraints_$(CHECK_STAGE)_$$mode.log; exit 1; }; \
+	    grep "check constraints: PASS" $(BUILD)/logs/check_constraints_$(CHECK_STAGE)_$$mode.log; \
+	done
+
+test-check-constraints: $(BUILD)/final.odb
+	@status=0; for fault in open_clock spare_clock_floating spare_reset_free; do \
+	    log=$(BUILD)/logs/check_constraints_fault_$$fault.log; \
+	    if CHECK_MODE=func CHECK_FAULT=$$fault $(LAYOUT_SESSION) flow/check_constraints.tcl > $$log 2>&1; then \
+	        echo "constraint check fault $$fault: MISSED"; status=1; \
+	    elif grep -q "check constraints: FAIL" $$log; then \
+	        echo "constraint check fault $$fault: caught ($$(grep -m1 'check constraints: FAIL' $$log))"; \
+	    else \
+	        echo "constraint check fault $$fault: the check did not run ($$log)"; status=1; \
+	    fi; \
+	done; exit $$status
+
 check-views: views
 	python3 tests/views/check_views.py --build $(BUILD) --work $(BUILD)/views_check
 
@@ -321,16 +355,17 @@ feed-points: $(BUILD)/final.odb
 
 ci: model-check elaboration candidates resolver bench-built power-check function place equivalence equivalence-placed early \
     check-floorplan test-check-floorplan fourstate
+	$(MAKE) --no-print-directory check-constraints CHECK_STAGE=place
 
 # The own checks run whatever the command's verdict, and make fails if any
 # of them or the command fails. SIGNOFF_FLAGS=--record renews the figures in
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-OWN_CHECKS := model-check scan-shift fourstate hd check-floorplan check-floorplan-routed check-views elaboration candidates \
+OWN_CHECKS := model-check scan-shift fourstate hd check-floorplan check-floorplan-routed check-constraints check-views elaboration candidates \
     bench-built limit-mutants power-check equivalence-routed
 
-signoff: finish views $(IMAGE) $(ROUTED_IMAGE)
+signoff: finish views $(IMAGE) $(ROUTED_IMAGE) $(SPARES_IMAGE)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \

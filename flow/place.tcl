@@ -58,6 +58,29 @@ if {[string trim $findings] ne ""} {
 buffer_ports
 repair_tie_fanout -separation $tie_separation
 
+# SPARES
+source flow/spares.tcl
+
+# A spare flop's clock pin is tied low, so the timer lists it as unclocked.
+# Any other finding stops the stage.
+with_output_to_variable findings {check_setup -verbose}
+set open_items {}
+set unclocked_spares 0
+foreach line [split $findings "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $line]} continue
+    if {[regexp {^spare_\S+_dfrbp_1_\d+/CLK$} $line]} {
+        incr unclocked_spares
+        continue
+    }
+    lappend open_items $line
+}
+if {[llength $open_items]} {
+    puts $findings
+    error "place: the spare cells leave endpoints or clocks open"
+}
+puts "place: $unclocked_spares spare flops have their clock tied low"
+
 # REPAIR
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

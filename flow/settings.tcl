@@ -77,6 +77,31 @@ set setup_margin 0.0
 set slew_margin 15
 set cap_margin 15
 
+# SPARES
+# Groups of spare cells on a grid over the core and beside the logic that
+# likely fixes touch (plan, Spare cells and ECOs).
+set spare_grid {5 4}
+set spare_row_cells 6
+set spare_tie_fanout 8
+set spare_mix {
+    grid {inv_1 1 buf_1 1 buf_4 1 nand2_1 1 nor2_1 1 and2_1 1 or2_1 1 xor2_1 1 xnor2_1 1 a21oi_1 1 o21ai_1 1
+        mux2_1 1 dfrbp_1 1}
+    unit {inv_1 2 buf_1 2 buf_4 2 nand2_1 2 nor2_1 2 and2_1 2 or2_1 2 xor2_1 2 xnor2_1 2 a21oi_1 2 o21ai_1 2
+        mux2_1 2 dfrbp_1 2}
+    output {inv_1 2 buf_1 1 buf_4 2 nand2_1 3 nor2_1 3 and2_1 2 or2_1 6 xor2_1 1 xnor2_1 1 a21oi_1 1 o21ai_1 1
+        mux2_1 1 dfrbp_1 1}
+}
+# Each region is found by a regular expression on register names. The first
+# output group stands at the cost bits, the second at the whole register.
+set spare_regions {
+    apb unit {^u_apb_registers\.}
+    sequencer unit {^u_level_sequencer\.}
+    select unit {^u_resolver\.sum|^u_row_fetch\.result_data}
+    address unit {^u_row_fetch\.[a-z_]*address}
+    output_0 output {^u_output_stream\.out_data\\\[([0-9]|10)\\\]}
+    output_1 output {^u_output_stream\.out_data\\\[}
+}
+
 # CLOCK TREE
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
