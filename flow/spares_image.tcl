@@ -15,4 +15,6 @@ read_def $::env(DEF)
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false
 select -type Inst -name "spare_*" -highlight 0
-save_image -width 900 $::env(IMAGE)
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDefUnits]
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 900 $::env(IMAGE)

@@ -37,3 +37,4 @@ power-1.3a,2026-12-21,f134ed7,signoff,0.828,0.000,0.103,0,0,1283616,35056
 power-1.3,2026-12-21,df75b90,signoff,0.911,0.000,0.068,0,0,1280251,34891
 release-1.3-first,2026-12-21,67e316f,signoff,0.965,0.000,0.089,0,0,1282095,35239
 release-1.3,2026-12-21,24e695c,signoff,0.965,0.000,0.089,0,0,1282095,35239
+spares-1.4,2026-12-21,f8517db,signoff,0.897,0.000,0.087,0,0,1290933,35512
