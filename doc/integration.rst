@@ -6,12 +6,54 @@ with ten SRAM macros inside, a core clock ``clk`` at 118.8 MHz and an APB clock 
 asynchronous to it. Its ports and registers are specified in the Edelweiss-MVP interface notes, and its function
 in the Edelweiss-MVP plan.
 
-The outline, pin, power grid, keep-out, macro and scan chain figures below, the timing model's clock latencies, and
-the timing, power and views figures are those of release 1.3. They come from its release run ``release-1.3``, in
+The outline, pin, power grid, keep-out, macro and scan chain figures below are those of releases 1.3, 1.4 and
+1.4.1, which share them, and the timing model's clock latencies are those of releases 1.4 and 1.4.1. The sections
+Release 1.4.1 and Release 1.4 give what those releases change for the chip, with their figures from runs
+``spares-1.4`` and ``eco-1.4.1`` and the release records of 1.4 and 1.4.1. The other timing, power and views figures
+below, the port budgets' margins among them, are those of release 1.3, from its release run ``release-1.3``, in
 which ``make signoff`` built the release's sources in a fresh clone from RTL to the GDS and the hand-off views and
-ran the whole sign-off and the project's own checks on them (release record of 1.3). Release 1.2's figures stand
-beside them where the chip sees a change. The outline is the one refrozen for the folded resolver (RTL freeze
-record, section Refreeze for the folded resolver). Positions are in um from the block's lower-left corner.
+ran the whole sign-off and the project's own checks on them (release record of 1.3). They were not measured again
+for 1.4. Release 1.2's figures stand beside them where the chip sees a change. The outline is the one refrozen for
+the folded resolver (RTL freeze record, section Refreeze for the folded resolver). Positions are in um from the block's lower-left corner.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 sends ``cost`` on ``out_data`` limited to 1023 (interface notes, Output stream), so bit 10 is always
+0. It is a metal-only ECO on the routed layout of release 1.4 that connects twelve of its spare cells, ten OR gates
+and two buffers, and ties bit 10 of the output register low (ECO record of 1.4.1). For the chip it changes:
+
+- The masks of Metal1 to Metal5 and Via1 to Via4, and only those. Every cell, fill included, keeps its master,
+  place and orientation, so the base masks of release 1.4 stay. TopVia1, TopMetal1, the power grid, the pins and
+  the outline are unchanged.
+- The LEF obstructions on Metal1 to Metal5 near the output register, about (1,540 to 1,625, 905 to 955) um.
+- The timing model: the paths into the output register's cost bits are longer, and the worst setup slack inside
+  the block at the slow corner falls from +0.897 to +0.748 ns. The clock tree, its latencies and the port timing
+  are those of release 1.4.
+- Nothing else: the scan chains, the test patterns of release 1.4, power (28.34 mW) and the views' ports stay.
+
+The hand-off views of release 1.4.1 are those that ``make eco-views`` writes under ``build/edelweiss_eco/views``
+from its release run. Release 1.4 is rebuilt from its own commit (README, Status).
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with 562 spare cells in its base layers, in groups on a 5 x 4 grid over the core and
+beside the logic that a fix most likely touches (plan, section Spare cells and ECOs). A later fix can then be made
+by a change of the metal and via masks alone. The function, ports, pin positions, outline, macros and power grid of
+release 1.3 stay. Release 1.4 is a new layout from the same RTL, so for the chip it changes:
+
+- The GDS, every mask below TopVia1 included. The spares and the placement around them are new.
+- The LEF obstructions on Metal1 to Metal5 (10,072 rectangles, 9,980 in release 1.3). The TopMetal1 obstruction,
+  the supply pins and every signal pin are unchanged.
+- The clock tree and the timing model. Sign-off's ``clk`` insertion delay at the slow corner is 1.620 ns (1.519 ns
+  in release 1.3), and the model's ``minimum_period`` on ``clk`` at the slow corner is 7.874 ns (7.669 ns). The
+  model's clock latencies are in the table under Timing model notes.
+- The scan chains keep the flops and the order of release 1.3 on the same eight chains (3,645 scan flops; the
+  chain order script compared the two routed netlists). The 30 spare flops are plain flops on no chain, with
+  clock, reset and data tied low. Patterns of release 1.3 need new timing, since the tree is new.
+- Power: 28.34 mW at the typical corner on the sustained workload (27.91 mW in release 1.3). The spares leak
+  0.08 uW and do not switch; the rest comes from the new tree and repair.
 
 Release 1.3
 -----------
@@ -670,18 +712,18 @@ tree latency of the capturing clock, times the late derate. That latency is the 
      - ``clk`` latency
      - ``pclk`` latency
    * - slow
-     - 1.900 ns
-     - 1.357 ns
+     - 2.041 ns
+     - 1.189 ns
    * - typical
-     - 1.250 ns
-     - 0.910 ns
+     - 1.324 ns
+     - 0.802 ns
    * - fast
-     - 0.861 ns
-     - 0.636 ns
+     - 0.901 ns
+     - 0.561 ns
 
-These are the latencies of release 1.3. The shorter tree took them down from 3.000, 1.920 and 1.310 ns for
-``clk`` and 1.403, 0.939 and 0.656 ns for ``pclk`` in release 1.2. A top that keeps the bounds of release 1.2
-stays on the safe side, but reads less slack than the block has.
+These are the latencies of releases 1.4 and 1.4.1, whose clock tree is the same. Release 1.3 had 1.900, 1.250 and
+0.861 ns for ``clk`` and 1.357, 0.910 and 0.636 ns for ``pclk``, and release 1.2 3.000, 1.920 and 1.310 ns and
+1.403, 0.939 and 0.656 ns. A top must take the bounds with the latencies of the release that it integrates.
 
 .. code-block:: tcl
 

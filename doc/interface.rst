@@ -226,22 +226,27 @@ From release 1.2 each block's vector is limited as the block is loaded into the 
 
    * - Field
      - Resolved range
-     - Sent on ``out_data`` from release 1.2
+     - Sent on ``out_data``
    * - ``mvx`` (31:21)
      - -1024 to 1023
-     - -512 to 511
+     - -512 to 511 from release 1.2
    * - ``mvy`` (20:11)
      - -512 to 511
-     - -256 to 255
+     - -256 to 255 from release 1.2
+   * - ``cost`` (10:0)
+     - 0 to 2047
+     - 0 to 1023 from release 1.4.1, so bit 10 is always 0
 
-A component past a limit is sent as that limit, and each component is limited on its own. ``cost`` (10:0) and
-``out_row_start`` are sent unchanged. Release 1.1 sends the resolved entry unchanged, with the full range. Only the
-sent copy is limited, so the candidates of later blocks and the L8 and L16 results are the same in both releases,
-and so are the stream timing, the rate and the reset behavior. Blocks waiting in the output FIFO hold their full
-range until they are loaded into the output register.
+A component past a limit is sent as that limit, and each component is limited on its own. A cost above 1023 is
+sent as 1023. ``out_row_start`` is sent unchanged. Release 1.1 sends the resolved entry unchanged, with the full
+range, and releases 1.2 to 1.4 send the full cost. Only the sent copy is limited, so the candidates of later blocks
+and the L8 and L16 results are the same in every release, and so are the stream timing, the rate and the reset
+behavior. Blocks waiting in the output FIFO hold their full range and cost until they are loaded into the output
+register.
 
 The limits are fixed values. No register sets them, because a register would add flops to the frozen layout of
-release 1.1, to its clock tree and to its scan chains.
+release 1.1, to its clock tree and to its scan chains. The cost limit of release 1.4.1 is a metal-only change of
+release 1.4, made with its spare cells.
 
 Figures
 -------

@@ -39,8 +39,11 @@ interpolator fetches within a bounded window:
 
 - ``mvx`` is held to -512 to 511 quarter-pel (128 pixels each way).
 - ``mvy`` is held to -256 to 255 quarter-pel (64 pixels each way).
-- Each component saturates on its own, so a value past a limit becomes that limit. ``cost`` and ``out_row_start``
-  pass unchanged.
+- Each component saturates on its own, so a value past a limit becomes that limit. ``out_row_start`` passes
+  unchanged, and so does ``cost`` up to release 1.4.
+
+From release 1.4.1 the block also limits the sent ``cost`` to 0 to 1023: a cost above 1023 is sent as 1023, so bit
+10 of ``out_data`` is always 0 (section Spare cells and ECOs).
 
 The limit acts only as a block is loaded into the output register. The resolved rows in the row stores, the
 candidates of later blocks and the L8 and L16 results keep the full range of the table above. Release 1.1 sends

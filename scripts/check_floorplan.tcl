@@ -713,6 +713,23 @@ proc check {} {
         [llength $blockages] [some $intruders]]
 
     # Ties and open outputs
+    # On an ECO's layout the cells that the ECO connected are listed in
+    # FLOORPLAN_ECO_CELLS: the spares that it uses, and the cells whose pins
+    # it put on a spare tie net. Every other spare must stay free.
+    set eco_cells {}
+    if {[info exists ::env(FLOORPLAN_ECO_CELLS)] && $::env(FLOORPLAN_ECO_CELLS) ne ""} {
+        set list_file [open $::env(FLOORPLAN_ECO_CELLS)]
+        foreach line [split [read $list_file] "\n"] {
+            if {[string trim $line] ne ""} {
+                dict set eco_cells [string trim $line] 1
+            }
+        }
+        close $list_file
+        if {![dict size $eco_cells]} {
+            error "floorplan check: $::env(FLOORPLAN_ECO_CELLS) lists no cell"
+        }
+    }
+    set in_use 0
     set astray {}
     set untied {}
     set mistied {}
@@ -720,6 +737,10 @@ proc check {} {
     set tie_loads {}
     foreach inst $spares {
         set name [$inst getName]
+        if {[dict exists $eco_cells $name]} {
+            incr in_use
+            continue
+        }
         set group [expr {[dict exists $group_of $name] ? [dict get $group_of $name] : ""}]
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] in {POWER GROUND}} continue
@@ -752,7 +773,9 @@ proc check {} {
         if {![regexp {^spare_\w+_tie_\d+$} [$net getName]]} continue
         incr tie_nets
         foreach iterm [$net getITerms] {
-            if {![dict exists $group_of [[$iterm getInst] getName]]} {
+            set owner [[$iterm getInst] getName]
+            if {[dict exists $eco_cells $owner]} continue
+            if {![dict exists $group_of $owner]} {
                 lappend strangers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName]"
             }
         }
@@ -762,7 +785,8 @@ proc check {} {
     }
     verdict [expr {![llength $astray] && ![llength $strangers]}] spares/isolation \
         "[llength $astray] spare pins on nets other than their group's tie nets[some $astray],\
-        [llength $strangers] other pins on $tie_nets spare tie nets[some $strangers]"
+        [llength $strangers] other pins on $tie_nets spare tie nets[some $strangers],\
+        $in_use spares in use by the ECO and [expr {[dict size $eco_cells] - $in_use}] other cells listed by it"
     verdict [expr {![llength $untied] && ![llength $mistied]}] spares/ties \
         "[expr {$inputs - [llength $untied] - [llength $mistied]}] of $inputs spare inputs (clock pins included)\
         on [dict size $tie_loads] tie nets driven by a tielo of their group, [llength $untied] open[some $untied],\
