@@ -292,7 +292,7 @@ spare-distances: $(BUILD)/final.odb
 	    | sed -n '/^region/,$$p'
 
 # The timer's setup check in both modes, with the spare flops' tied clocks as
-# the only registers without a clock (sign-off's constraint check lists them).
+# the only registers without a clock (the layout program's timer lists them).
 CHECK_STAGE ?= final
 check-constraints: $(BUILD)/$(CHECK_STAGE).odb
 	@for mode in func shift; do \

@@ -373,12 +373,13 @@ of the ECO's script and patch of release 1.2 (commit accf853).
        plan gives the real estimate (about +0.4 ns left).
      - run ``eco-1.4.1`` with sign-off's slack at both corners and the slack through each new gate
    * - K2
-     - A spare flop whose clock pin is tied is listed by the timer as unclocked, and neither case analysis nor a
-       disabled arc clears it, so sign-off's constraint check fails on all 30.
+     - A spare flop whose clock pin is tied is listed by the layout program's timer as unclocked, and neither case
+       analysis nor a disabled arc clears it, so sign-off's constraint check might fail on all 30.
      - serious
-     - Kept as the change request asks (clock, reset and data tied). The three items of sign-off's constraint
-       check stand in the pending list with a 'tool:' reason; the own constraint check passes only where the
-       unclocked pins are exactly the tied spare flops.
+     - Kept as the change request asks (clock, reset and data tied). Sign-off's constraint check passes tied
+       clock pins, in the early and the full runs. (Its early run failed once, on a first layout whose spare
+       script had left the clock pins open; the pending rows added then were removed.) The placement stage and
+       the own constraint check pass only where the unclocked pins are exactly the tied spare flops.
      - ``make check-constraints`` on the placed and routed layout, its fault test (a real flop without clock, a
        spare flop's clock open, a spare flop's reset untied); sign-off run ``spares-1.4``
    * - K3
@@ -424,4 +425,8 @@ the RTL, and it passes since the input drops unmarked entries while a new field 
 checks in ``make signoff`` ran on the ECO's layout and the patched copy of the sources (run ``eco-1.2``). The
 reviewer also found the arithmetic right for every mvx and mvy value, the clock gate and the scan mux untouched,
 no internal reader of the output register, and hold on the new paths 0.26 to 0.32 ns at the fast corner before the
-edit, which the new gates can only lengthen.
+edit, which the new gates can only lengthen. For K1 to K7, sign-off passed the layout with spares (run
+``spares-1.4``) and the ECO (run ``eco-1.4.1``, +0.748 ns through the new gates, 0 cells added, removed, moved or
+resized, 31 nets rerouted, fanout within the limit on every net), the constraint check and the floorplan check
+passed on both layouts and failed on each of their planted faults, and the edit script without its edits left
+release 1.4's DEF and netlist byte-identical.

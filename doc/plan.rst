@@ -1026,11 +1026,11 @@ Placement and ties
   ``dfrbp_1``, not scan flops, so they are in no chain. A fix that uses a spare flop connects its clock to a leaf
   net of the tree in metal, so that ECO's frozen clock tree lists that flop as an exception with its reason, and
   the flop stays out of the chains.
-- The timer lists a register whose clock pin is tied as one with no clock, and sign-off's constraint check fails
-  on the 30 spare flops (clock and register items in both modes). It has no entry for spare cells, so those three
-  items stand as open, with a reason that starts with 'tool:', in the pending list. Our own constraint check runs
-  the timer's setup check in both modes on the placed and the routed layout and fails on any register clock pin
-  without a clock that is not a tied spare flop's.
+- The layout program's timer lists a register whose clock pin is tied as one with no clock. Sign-off's
+  constraint check takes the tied clock pins as constant and passes them, in its early run on the placed layout
+  and in its full runs. The placement stage accepts exactly the tied spare flops in its own setup check, and our
+  constraint check (``make check-constraints``) runs the timer's setup check in both modes on the placed and the
+  routed layout and fails on any register clock pin without a clock that is not a tied spare flop's.
 - The floorplan check counts the groups by window and region (kinds and counts of the tables), and fails on a
   spare under a macro or in a keep-out, a spare in a scan chain, a spare flop on the clock, or an input that is
   not tied. Its full-scan item takes the spare flops, and only those, as plain flops.

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 
 # CONSTRAINT CHECK OF THE SPARE FLOPS
-# Sign-off's constraint check lists the spare flops' tied clock pins as
+# The layout program's timer lists the spare flops' tied clock pins as
 # registers with no clock. This check runs the timer's own setup check in
 # each mode, as sign-off sets it, and passes only where every register clock
 # pin without a clock belongs to a spare flop whose clock, reset and data sit

@@ -42,8 +42,10 @@ power goal of 34.2 mW, and then the project's own scripts, which all passed:
    power check: PASS, 89 items
    PASS: all 5585 points proven, none undecided
 
-The three pending rows of sign-off's constraint check, kept with 'tool:' reasons for the early run, match nothing
-in these full runs, and sign-off notes so for each; the verdict is SIGNOFF PASS in both steps. The build's
+The three pending rows of sign-off's constraint check in this commit match nothing in these full runs, and
+sign-off notes so for each; the verdict is SIGNOFF PASS in both steps. The rows came from a wrong diagnosis of an
+early run on a first layout with open spare clock pins (spare record of 1.4, What failed on the way), and are
+removed in the record commit of release 1.4.1. The build's
 ``synth.v``, ``place.def``, ``final.def``, ``final.v`` and ``final.spef`` have the same SHA-256 as those of run
 ``spares-1.4`` (first 12 digits: ``synth.v`` e24a7c6fa977, ``final.def`` 263382379af6, ``final.v`` 213391fbfcc2,
 ``final.spef`` 2cad1cde8928), so the figures are that run's, and the pictures came out byte-identical to the
@@ -138,7 +140,7 @@ What changed
   repair, inputs tied low, outputs open (spare record of 1.4). The function, ports, pins, outline, macros, grid,
   scan chains and their order are those of release 1.3.
 - The floorplan check holds the spares to the plan and the outline to the frozen core and die; the constraint
-  check stands in for sign-off's early run on the tied spare flops.
+  check holds the spare flops' clock pins to their tie nets.
 - The pictures: ``doc/images/spares.png`` marks the spare groups on the routed layout.
 
 What was not run
@@ -150,3 +152,12 @@ What was not run
 - A trial fix on the spares other than the ECO of release 1.4.1.
 
 What stays open is listed in the README's status.
+
+CI of the record commit
+-----------------------
+
+The README's test command ran through ``.ci/run`` in a fresh clone of commit 164a832, the commit of this record,
+with an empty HOME and a bare environment (``env -i`` with PATH alone, and ``THREADS=6``, since the release run of
+1.4.1 used eight of the machine's cores at the same time). It passed in 11 minutes 1 second (661 s), with the
+placed layout's floorplan fault test at 15 of 15, the early sign-off's constraint check passing on the placed
+layout with spares, and the constraint check of the placed layout.

@@ -40,3 +40,4 @@ release-1.3,2026-12-21,24e695c,signoff,0.965,0.000,0.089,0,0,1282095,35239
 spares-1.4,2026-12-21,f8517db,signoff,0.897,0.000,0.087,0,0,1290933,35512
 eco-1.4.1,2026-12-21,0be67db,signoff,0.748,0.000,0.087,0,0,1290933,35512
 release-1.4,2026-12-21,5be6fde,signoff,0.897,0.000,0.087,0,0,1290933,35512
+release-1.4.1,2026-12-21,0be67db,signoff,0.748,0.000,0.087,0,0,1290933,35512

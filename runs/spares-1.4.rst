@@ -130,9 +130,13 @@ What failed on the way
   layout was kept.
 - The first layout had the spare flops' clock pins open: the script took only pins of signal use as inputs, and
   a clock pin has clock use. The floorplan check's count (560 against 562) showed it. Clock pins are tied since.
-- Sign-off's early run on the placed layout failed its constraint check on the 30 tied spare flop clocks (clock
-  items of both modes and the register item), while the full run on the routed layout passed them. The three items
-  stand in the pending list with 'tool:' reasons for the early run, and ``make check-constraints`` stands in.
+- Sign-off's early run on the first placed layout failed its constraint check on the 30 spare flops (clock items
+  of both modes and the register item). That layout had the spare flops' clock pins open (above), and the failure
+  was right. It was taken at the time for a fault of the command on tied clocks, and three 'tool:' rows went into
+  the pending list (commit f8517db). Every sign-off run on the layout with tied clock pins, this one, CI's early
+  run of commit 164a832 and the release runs, passed those items, and the full runs noted that nothing failed
+  under the rows. The rows are removed in the record commit of release 1.4.1. ``make check-constraints`` stays as
+  the own check of the tied clocks in the layout program's timing, whose setup check lists them as unclocked.
 - The whole sign-off of the first layout with spares failed only ``record``: the cell area was 2.0% over the
   figure of run ``power-1.3``. This run's ``--record`` renewed the figures.
 - The spare picture stayed empty until the image was given the die as its area.
