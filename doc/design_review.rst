@@ -376,7 +376,7 @@ of the ECO's script and patch of release 1.2 (commit accf853).
      - A spare flop whose clock pin is tied is listed by the layout program's timer as unclocked, and neither case
        analysis nor a disabled arc clears it, so sign-off's constraint check might fail on all 30.
      - serious
-     - Kept as the change request asks (clock, reset and data tied). Sign-off's constraint check passes tied
+     - Kept as the plan asks (clock, reset and data tied). Sign-off's constraint check passes tied
        clock pins, in the early and the full runs. (Its early run failed once, on a first layout whose spare
        script had left the clock pins open; the pending rows added then were removed.) The placement stage and
        the own constraint check pass only where the unclocked pins are exactly the tied spare flops.

@@ -152,3 +152,12 @@ What was not run
 - Power at the slow and fast corners, with glitches, with stalls or idle time, or at other geometries.
 
 What stays open is listed in the README's status.
+
+CI of the record commit
+-----------------------
+
+The README's test command ran through ``.ci/run`` in a fresh clone of commit d00bb53, the commit of this record,
+with an empty HOME and a bare environment (``env -i`` with PATH alone). It passed in 8 minutes 4 seconds (484 s),
+with the placed layout's floorplan fault test at 15 of 15, the early sign-off of the placed layout, the
+constraint check of the placed layout, the ECO's patched model checks and its configuration's lock, design and
+bench checks.
