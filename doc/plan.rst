@@ -43,7 +43,9 @@ interpolator fetches within a bounded window:
   unchanged, and so does ``cost`` up to release 1.4.
 
 From release 1.4.1 the block also limits the sent ``cost`` to 0 to 1023: a cost above 1023 is sent as 1023, so bit
-10 of ``out_data`` is always 0 (section Spare cells and ECOs).
+10 of ``out_data`` is always 0 (section Spare cells and ECOs). Release 1.4.1 was made as a metal-only ECO on the
+routed layout of release 1.4. From release 2.0 the cost limit is part of the RTL of both levels, and ``edelweiss``
+is laid out again from it.
 
 The limit acts only as a block is loaded into the output register. The resolved rows in the row stores, the
 candidates of later blocks and the L8 and L16 results keep the full range of the table above. Release 1.1 sends
@@ -1050,6 +1052,9 @@ ECO of release 1.4.1: the cost limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.4.1 sends ``cost`` (10:0) limited to 1023, as the interface notes give it; bit 10 is then always 0.
+This section records the ECO as it was made. From release 2.0 the limit is in the RTL, at the output register's D
+input, and the ECO's patch, edit script and configuration are no longer part of the main branch (commit 0be67db
+rebuilds release 1.4.1).
 Only the copy loaded into the output register is limited. The netlist of release 1.4 gives each output register
 bit's D pin from the next entry's bit; the change is
 
@@ -1085,3 +1090,222 @@ sustained workload run measures ``field_cycles`` and gives the activity for powe
 
 The model's own arithmetic checks (``python3 model/test_model.py``) and the comparison of the committed cases with
 a fresh generation (``python3 model/generate_cases.py --check``) have been run and pass.
+
+UHD derivative
+--------------
+
+The UHD chip needs the same block for 3840x2160 fields (2160p) from sources of up to 30 frames a second. The
+derivative is a second level, ``edelweiss_uhd``, built from the RTL of ``edelweiss`` with its own top parameters,
+macro wrappers, clock, outline, floorplan and sign-off configuration (``signoff/edelweiss_uhd.toml``, which
+includes the locked ``signoff/edelweiss_uhd.limits.toml``). Its function is that of release 1.4.1 at any geometry
+that both levels accept: the vector limits of release 1.2 and the cost limit of release 1.4.1 are part of the RTL
+from release 2.0 for both levels (section Data). The derivative's power goal is at most 34.2 mW on the sustained
+workload at the typical corner, the same goal as ``edelweiss``.
+
+Rate and clock
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Blocks a row at 2160p
+     - Rows at 2160p
+   * - L16
+     - 240
+     - 135
+   * - L8
+     - 480
+     - 270
+   * - L4
+     - 960
+     - 540
+
+A 2160p field has 32,400 + 129,600 + 518,400 = 680,400 blocks, 1,360,800 cycles at one block every two. Its bound
+is 1,440,000 cycles, four times the 1080p bound, which leaves 79,200 cycles, about 84 for each of the 945 row
+changes. At 640x360 the derivative keeps the bound of 40,000 cycles (``FIGURE field_cycles``), and a 1080p field
+must end within 360,000 cycles as on ``edelweiss``. The estimator sends two fields for each input frame, so a 30 Hz
+source needs two fields within 33.33 ms. At the bound two fields take 29.1 ms.
+
+``clk`` runs at 99 MHz (10.101 ns), a third of the 297 MHz pixel clock of 2160p30. The memories set the clock. At
+the slow corner the 1024-word macros have a clock-to-output of 7.25 to 7.55 ns (1P) and 7.41 to 7.71 ns (2P) in
+the kit's Liberty, 7.61 to 8.10 ns with the 5% late derate. 118.8 MHz leaves 8.17 ns after uncertainty, which is
+not enough. At 99 MHz a 1024-word read leaves 10.101 - 0.25 - 8.10 = 1.75 ns for the wire to its pin register and
+that register's setup, so each pin register sits within about 150 um of its macro's pins. A 1080p field at 99 MHz
+takes 3.5 ms, so the derivative also serves 1080p60.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in func
+     - Period in shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - 10.101 ns
+     - 50 ns
+     - 250 ps
+     - 50 ps
+   * - ``pclk``
+     - 20 ns
+     - 50 ns
+     - 600 ps
+     - 50 ps
+
+Port budgets keep the base block's shares of the core cycle. Inputs are driven by ``sg13g2_buf_2`` and outputs see
+20 fF. Every other corner, OCV and electrical rule is that of ``edelweiss``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - External delay
+     - Left inside
+   * - estimator input, in and out
+     - 65%, 6.566 ns
+     - 3.285 ns
+   * - output stream
+     - 45%, 4.545 ns
+     - 5.306 ns
+   * - field strobes
+     - 40%, 4.040 ns
+     - 5.811 ns
+   * - APB
+     - 8 ns
+     - 11.4 ns
+   * - scan
+     - 50% in func (5.051 ns), 40% in shift (20 ns)
+     -
+
+Geometry and parameters
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative accepts fields of 16 to 1,024 4x4 blocks a row (64 to 4,096 pixels) and 8 to 1,024 rows. Out of
+reset WIDTH is 960 and HEIGHT 540 (2160p). A write of WIDTH or HEIGHT outside its range ends with ``pslverr`` and
+has no effect, as on ``edelweiss``. The register map, stream order and protocol are those of ``edelweiss``. Only the
+geometry fields (WIDTH and HEIGHT [10:0]), the row and column counters and the store addresses grow by one bit.
+
+``edelweiss`` takes three more top parameters, and ``edelweiss_uhd`` is a top of its own that sets them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - ``edelweiss``
+     - ``edelweiss_uhd``
+   * - ``CANDIDATES``
+     - 7
+     - 7 (trial below)
+   * - ``MAX_BLOCKS``, the widest and tallest legal field in 4x4 blocks
+     - 512
+     - 1,024
+   * - ``RESET_WIDTH``, ``RESET_HEIGHT``
+     - 480, 270
+     - 960, 540
+
+The geometry fields are log2(``MAX_BLOCKS``) + 1 bits wide. Every store holds the same rows as before, so its
+depth follows ``MAX_BLOCKS``: ``MAX_BLOCKS`` words for the L8 and L4 stores, half of that for the L16 stores.
+``edelweiss`` picks each store's macro wrapper from its depth, and ``edelweiss_uhd`` is an instance of it with
+the values above. The derivative's cells therefore carry the prefix of that instance (``u_edelweiss``), and its
+scripts and sign-off configuration name them with it.
+
+Memories of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every store keeps its banking and doubles its depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - ``edelweiss``
+     - ``edelweiss_uhd``
+     - Size of the derivative's macro (um)
+   * - ``est16_even``, ``est16_odd``, ``res16_even``, ``res16_odd``
+     - 1P 256x32
+     - 1P 512x32
+     - 416.64 x 191.34
+   * - ``est8``, ``res8_even``, ``res8_odd``, ``est4_0``, ``est4_1``
+     - 1P 512x32
+     - 1P 1024x32
+     - 416.64 x 336.46
+   * - ``res4_above``
+     - 2P 512x32
+     - 2P 1024x32
+     - 685.49 x 385.37
+
+Four 1P 512x32 (79,719.90 um2 each), five 1P 1024x32 (140,182.69 um2 each) and one 2P 1024x32 (264,167.28 um2)
+come to 1,283,960 um2, which the locked macro area goal holds. The new wrappers ``sram_1p_1024x32`` and
+``sram_2p_1024x32`` follow the existing ones. The 512x64 shape stays out of the flow's macro list.
+
+Size
+~~~~
+
+The derivative is synthesized at full size from its first run. Trial synthesis at ``CANDIDATES`` 7 and 8 decides
+the value as for ``edelweiss``, nearest the estimate of 31,000 cells. We expect a few hundred cells more than
+``edelweiss`` at each value (wider counters, addresses and geometry compares), so 7 should stay the built value.
+The limits hold the cells to 62,000.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core is 1.6:1 at 50% utilization of macros and cells. ``edelweiss`` has about 550,000 um2 of cells after
+routing, so we plan 560,000 um2 for the derivative. The core area is then (1,283,960 + 560,000) / 0.50 =
+3,687,920 um2, or 2,429.1 x 1,518.2 um, and the flow starts from a core of 2,430 x 1,520 um. The outline is
+fixed at the derivative's RTL freeze as (macro area + standard-cell area of the first routed run) / 0.50.
+
+The placement follows ``edelweiss``, because the data flow is the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Macros, west to east or south to north
+     - Pins face
+   * - north row, flush with the top edge, 336.46 um deep
+     - ``est4_0``, ``est4_1``, ``res8_even``, ``res8_odd``
+     - south
+   * - south row, flush with the bottom edge, 191.34 um deep
+     - ``est16_even``, ``est16_odd`` at the west end, ``res16_even``, ``res16_odd`` toward the east
+     - north
+   * - west edge, between the rows, rotated
+     - ``est8`` (416.64 um tall, 336.46 um deep), beside ``input_stream``
+     - east
+   * - east edge, between the rows, rotated
+     - ``res4_above`` (685.49 um tall, 385.37 um deep), beside ``output_stream``
+     - west
+
+- Each row holds 4 x 416.64 = 1,666.56 um of macro, which leaves about 760 um of the 2,430 um for the keep-outs
+  and the span between the south row's pairs, where the APB, strobe, clock, reset and test pins lie.
+- Between the rows lie 1,520 - 336.46 - 191.34 = 992.2 um, 952.2 um inside the 20 um keep-outs along the rows'
+  pin edges. ``res4_above`` stands 685.49 um tall there and leaves about 227 um above it for the cells at the
+  north row's pins, with the same lift above the south row as on ``edelweiss``.
+- Keep-outs are those of ``edelweiss``: 20 um along each pin edge, 10 um around the rest of each macro.
+- Pins keep their edges: ``in_*`` west beside ``est8``, ``out_*`` east beside ``res4_above``, the rest south.
+  The derivative has its own pin table, written from the floorplan's rule, since no chip wiring to it exists yet.
+- The floorplan script finds the macros by instance name and places them from the core size.
+
+The power grid, the macro grids of the two rotated macros, the clock gating, scan (eight chains, the ``pclk`` flops
+in chain 7) and the spare cells (1 to 2% of the synthesized cells, by the plan of section Spare cells and ECOs)
+follow ``edelweiss``. Signals route on Metal1 to Metal5, TopMetal2 is left to the chip, and static IR drop stays
+within 3% a rail.
+
+Verification of both levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench runs at both levels. A define of the bench (``UHD``) selects the derivative's top, geometry widths,
+reset geometry and limits, since sign-off's bench overrides no parameter. Each level has its own cases: the
+derivative adds its widest field (1,024 blocks a row), its reset geometry and its geometry limits (one past each).
+Both levels run the APB cases of a commit while COMMIT_BUSY is high and a commit while ``rst_n`` is held low. The
+project's own runs of a 2160p field (within 1,440,000 cycles) and of a 1080p field (within 360,000) at the
+derivative's build are compared bit for bit with the model, from inputs that a script generates at run time.
+
+Releases
+~~~~~~~~
+
+Release 1.4.1 stays signed off at commit 0be67db, which rebuilds it with its ECO. From release 2.0 both levels
+build from the main branch and ``make signoff`` signs off both. The re-spun ``edelweiss`` keeps its frozen outline,
+pins, macros and spare plan, and must give output identical to release 1.4.1's model on every case. Until the
+derivative passes, the README gives each level's stage and run apart. Release 2.0 is the first commit at which both
+levels give SIGNOFF PASS in one run from a clean checkout.
