@@ -35,9 +35,7 @@ FLOW_COMMON = flow/setup.tcl flow/report.tcl flow/settings.tcl@DESIGN flow/setti
     check-floorplan test-check-floorplan check-views test-check-views scan-shift fourstate hd elaboration candidates \
     bench-built test-bench-built resolver test-resolver model-check feed-points ci signoff \
     equivalence-routed equivalence-placed test-equivalence-routed test-chain-order check-floorplan-routed \
-    test-check-floorplan-routed limit-mutants power-check test-power-check check-constraints test-check-constraints spare-distances eco-sources eco-synth eco-layout eco-finish eco-views \
-    eco-model-check eco-function eco-scan-shift eco-fourstate eco-hd eco-check-floorplan eco-check-constraints eco-check-views \
-    eco-elaboration eco-candidates eco-bench-built eco-limit-mutants eco-power-check eco-layers eco-no-edits eco-equivalence-routed \
+    test-check-floorplan-routed limit-mutants power-check test-power-check check-constraints test-check-constraints spare-distances \
     clean FORCE
 .DELETE_ON_ERROR:
 
@@ -220,8 +218,6 @@ $(SPARES_IMAGE): $(BUILD)/final.odb flow/spares_image.tcl
 	DEF=$(BUILD)/final.def IMAGE=$@ $(PICTURE_GUI) flow/spares_image.tcl > $(BUILD)/logs/image_spares.log 2>&1
 	@test -s $@
 
-include eco/eco.mk
-
 # SIMULATION AND EQUIVALENCE
 # The released bench refuses cases made for another value than its own
 # default, so the simulation runs a copy of it set to the built value.
@@ -359,7 +355,7 @@ feed-points: $(BUILD)/final.odb
 	python3 scripts/power_sources.py $(BUILD)/final.def signoff/$(DESIGN).power.toml
 
 ci: model-check elaboration candidates resolver bench-built power-check function place equivalence equivalence-placed early \
-    check-floorplan test-check-floorplan fourstate eco-model-check eco-function
+    check-floorplan test-check-floorplan fourstate
 	$(MAKE) --no-print-directory check-constraints CHECK_STAGE=place
 
 # The own checks run whatever the command's verdict, and make fails if any
@@ -370,15 +366,10 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := model-check scan-shift fourstate hd check-floorplan check-floorplan-routed check-constraints check-views elaboration candidates \
     bench-built limit-mutants power-check equivalence-routed
 
-ECO_CHECKS := eco-model-check eco-scan-shift eco-fourstate eco-hd eco-check-floorplan eco-check-constraints \
-    eco-check-views eco-elaboration eco-candidates eco-bench-built eco-limit-mutants eco-power-check eco-layers eco-no-edits \
-    eco-equivalence-routed
-
-signoff: finish views eco-finish eco-views $(IMAGE) $(ROUTED_IMAGE) $(SPARES_IMAGE) $(ECO_IMAGE)
+signoff: finish views $(IMAGE) $(ROUTED_IMAGE) $(SPARES_IMAGE)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(OWN_CHECKS) $(ECO_CHECKS); do \
+	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

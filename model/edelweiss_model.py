@@ -11,6 +11,7 @@ MEDIAN_SLOTS = 9
 SUM_WIDTH = 21
 MVX_LIMITS = (-512, 511)
 MVY_LIMITS = (-256, 255)
+COST_LIMIT = 1023
 
 StreamEntry = namedtuple("StreamEntry", "field_start level row_start data")
 OutputEntry = namedtuple("OutputEntry", "row_start data")
@@ -36,9 +37,10 @@ def unpack_entry(entry):
 
 
 def limit_entry(entry):
-    """The entry as it leaves the block: mvx and mvy each saturated to its own limits, the cost unchanged."""
+    """The entry as it leaves the block: mvx and mvy each saturated to its own limits, and the cost to
+    COST_LIMIT, so that its bit 10 is 0."""
     mvx, mvy, cost = unpack_entry(entry)
-    return pack_entry(clamp(mvx, *MVX_LIMITS), clamp(mvy, *MVY_LIMITS), cost)
+    return pack_entry(clamp(mvx, *MVX_LIMITS), clamp(mvy, *MVY_LIMITS), min(cost, COST_LIMIT))
 
 
 # GEOMETRY
@@ -204,11 +206,13 @@ class OrderError(Exception):
     pass
 
 
-def resolve_levels(field, weights=DEFAULT_WEIGHTS, candidates=BUILT_CANDIDATES):
+def resolve_levels(field, weights=DEFAULT_WEIGHTS, candidates=BUILT_CANDIDATES, stored=None):
     """Resolved fields of all three levels, computed row by row in the resolver's step order.
 
     Reading an estimate row that the stream has not yet sent, or a resolved row that the schedule has not yet
-    resolved, raises OrderError.
+    resolved, raises OrderError. stored(level, entry), where given, is what a resolved row returns to later blocks
+    in place of the entry; the design returns it unchanged, and the case generator uses other copies to show what
+    its cases catch.
     """
     if candidates not in CANDIDATE_COUNTS:
         raise ValueError(f"candidates {candidates} not supported")
@@ -226,7 +230,8 @@ def resolve_levels(field, weights=DEFAULT_WEIGHTS, candidates=BUILT_CANDIDATES):
     def result(level, row, column):
         if resolved[level][row] is None:
             raise OrderError(f"level {level} row {row} used before it was resolved")
-        return resolved[level][row][column]
+        entry = resolved[level][row][column]
+        return entry if stored is None else stored(level, entry)
 
     for _, sent, resolving in step_rows(field.width, field.height):
         sent_rows.update(sent)
@@ -262,7 +267,7 @@ def resolve_field(field, weights=DEFAULT_WEIGHTS, candidates=BUILT_CANDIDATES):
 
 
 def output_entries(field, weights=DEFAULT_WEIGHTS, candidates=BUILT_CANDIDATES):
-    """Output blocks of one field in transfer order, with their vectors limited."""
+    """Output blocks of one field in transfer order, with their vectors and costs limited."""
     return [OutputEntry(column == 0, limit_entry(data))
             for row in resolve_field(field, weights, candidates)
             for column, data in enumerate(row)]

@@ -374,6 +374,12 @@ def on_limits(entry):
     return mvx in model.MVX_LIMITS or mvy in model.MVY_LIMITS
 
 
+def limit_vector(entry):
+    """The entry with its vector limited and its full cost, as the vector limits alone would store it."""
+    mvx, mvy, cost = model.unpack_entry(entry)
+    return model.pack_entry(*model.unpack_entry(model.limit_entry(entry))[:2], cost)
+
+
 def past_vector(source):
     """A vector past a limit in mvx, in mvy or in both, with any sign."""
     kind = source.integer(0, 2)
@@ -446,7 +452,7 @@ def limits_demonstration(field):
                 chosen.append(field.estimates[model.LEVEL_L4][slot[1]][slot[2]])
             else:
                 entry = resolved[model.LEVEL_L8 if slot[0] == "parent" else model.LEVEL_L4][slot[1]][slot[2]]
-                chosen.append(model.limit_entry(entry) if slot[0] in limited_stores else entry)
+                chosen.append(limit_vector(entry) if slot[0] in limited_stores else entry)
         return chosen
 
     full = entries(())
@@ -461,6 +467,133 @@ def limits_demonstration(field):
             f"limited {' and '.join(limited_stores)} rows must change the block's output"
     print(f"limits: L4 block {LIMITS_BLOCK} takes lane {lane}, {model.unpack_entry(full[lane])[:2]} from the row "
           f"above, and would take {model.unpack_entry(other)[:2]} if the resolved rows were stored limited")
+
+
+# COST LIMIT CASE
+
+# Only bin 8 (costs 1024 to 1151) weighs anything. Every other cost, and a cost of 1024 to 1151 held to 1023
+# (bin 7), weighs nothing, so a block takes its own estimate unless a candidate has a cost in bin 8. Such a
+# candidate then has the only zero sum besides its equals and wins.
+COST_WEIGHTS = (0,) * 8 + (63,) + (0,) * 7
+COST_BIN = 128
+COST_FREE_BINS = (1, 2, 3, 4, 5, 6, 7, 9, 10, 11, 12, 13, 14, 15)
+COST_HIGH_BINS = (9, 10, 11, 12, 13, 14, 15)
+
+# L4 estimates in row 0, whose blocks take their own estimates, with costs that are sent as given or held to
+# 1023. 1024 weighs 63, so the blocks below it take it too.
+COST_EXACT = {(0, 0): 1024, (0, 1): 1022, (0, 2): 1023, (0, 3): 2047, (0, 4): 1152, (0, 5): 1536, (0, 6): 0}
+
+# Bin 8 costs in the rows that later blocks read. The L4 block below each one, and the L4 children of the L8
+# block, take its entry from the resolved rows. Held to 1023 in the stores, they would take their own estimates.
+COST_ABOVE = (3, 6)
+COST_ABOVE_COST = 1100
+COST_PARENT = (1, 6)
+COST_PARENT_COST = 1060
+
+# An L16 estimate in bin 8 that is its own median, because the four L16 blocks around it share its vector. The L8
+# blocks below it take it as their parent.
+COST_MEDIAN = (1, 0)
+COST_MEDIAN_COST = 1090
+COST_MEDIAN_AREA = ((0, 0), (0, 1), (1, 0), (1, 1))
+
+
+def cost_field():
+    """L4 row 1 has costs above 1023 only, so that the bench stalls on a run of them, and the other rows costs in
+    every free bin. COST_EXACT, COST_ABOVE, COST_PARENT and COST_MEDIAN are set on top."""
+    source = Source(23)
+    anywhere = lambda bins: model.pack_entry(source.integer(-1024, 1023), source.integer(-512, 511),
+                                             bins[source.integer(0, len(bins) - 1)] * COST_BIN
+                                             + source.integer(0, COST_BIN - 1))
+    estimates = [[[anywhere(COST_FREE_BINS) for _ in range(width)] for _ in range(height)]
+                 for width, height in model.level_sizes(16, 8)]
+    l4 = estimates[model.LEVEL_L4]
+    l4[1] = [anywhere(COST_HIGH_BINS) for _ in range(16)]
+    for (row, column), cost in COST_EXACT.items():
+        mvx, mvy, _ = model.unpack_entry(l4[row][column])
+        l4[row][column] = model.pack_entry(mvx, mvy, cost)
+    l16 = estimates[model.LEVEL_L16]
+    mvx, mvy, _ = model.unpack_entry(l16[COST_MEDIAN[0]][COST_MEDIAN[1]])
+    for row, column in COST_MEDIAN_AREA:
+        l16[row][column] = model.pack_entry(mvx, mvy, model.unpack_entry(l16[row][column])[2])
+    for level, (row, column), cost in ((model.LEVEL_L4, COST_ABOVE, COST_ABOVE_COST),
+                                       (model.LEVEL_L8, COST_PARENT, COST_PARENT_COST),
+                                       (model.LEVEL_L16, COST_MEDIAN, COST_MEDIAN_COST)):
+        mvx, mvy, _ = model.unpack_entry(estimates[level][row][column])
+        estimates[level][row][column] = model.pack_entry(mvx, mvy, cost)
+    return model.Field(16, 8, estimates)
+
+
+def store_cost_limited(entry):
+    mvx, mvy, cost = model.unpack_entry(entry)
+    return model.pack_entry(mvx, mvy, min(cost, model.COST_LIMIT))
+
+
+def cost_demonstration(field):
+    """Many blocks leave with a resolved cost above 1023, the costs of COST_EXACT leave as given or as 1023, and
+    two blocks show that the resolved rows keep the full cost."""
+    resolved = model.resolve_levels(field, COST_WEIGHTS, BUILT)
+    l4 = resolved[model.LEVEL_L4]
+    width = field.width
+    costs = [model.unpack_entry(entry)[2] for row in l4 for entry in row]
+    outputs = [entry.data for entry in model.output_entries(field, COST_WEIGHTS, BUILT)]
+    sent = [model.unpack_entry(entry)[2] for entry in outputs]
+    missing = [value for value in (1022, 1023, 1024, 2047) if value not in costs]
+    assert not missing, f"the cost case lacks resolved costs {missing}"
+    for (row, column), cost in COST_EXACT.items():
+        assert costs[row * width + column] == cost and sent[row * width + column] == min(cost, 1023), \
+            f"L4 block {(row, column)} must leave with its own cost {cost}"
+    high = sum(cost > 1023 for cost in costs)
+    assert high >= len(costs) // 2, "the cost case needs more resolved costs above 1023"
+    assert all(cost > 1023 for cost in costs[width:2 * width]), "L4 row 1 must resolve to costs above 1023 only"
+    assert max(sent) == 1023
+    bits = [bit for bit in range(10) if any(cost > 1023 and not cost >> bit & 1 for cost in costs)]
+    assert bits == list(range(10)), "every bit of 9:0 must be 0 in some cost above 1023"
+    print(f"cost: {len(costs)} blocks, {high} with a resolved cost above 1023, {sent.count(1023)} leave at 1023, "
+          f"resolved costs {sorted(set(costs) & {1022, 1023, 1024, 2047})} are present")
+
+    # Each block takes a bin 8 entry from the resolved rows. Held to 1023 there, it would take another.
+    sizes = model.level_sizes(field.width, field.height)
+    for (row, column), store in (((COST_ABOVE[0] + 1, COST_ABOVE[1]), "above"),
+                                 ((2 * COST_PARENT[0], 2 * COST_PARENT[1]), "parent")):
+        window = model.fine_window(row, column, sizes[model.LEVEL_L4], sizes[model.LEVEL_L8], BUILT)
+        present = [slot is not None for slot in window]
+
+        def entries(limited):
+            chosen = []
+            for slot in window:
+                if slot is None:
+                    chosen.append(0)
+                elif slot[0] == "own":
+                    chosen.append(field.estimates[model.LEVEL_L4][slot[1]][slot[2]])
+                else:
+                    entry = resolved[model.LEVEL_L8 if slot[0] == "parent" else model.LEVEL_L4][slot[1]][slot[2]]
+                    chosen.append(store_cost_limited(entry) if limited else entry)
+            return chosen
+
+        full = entries(False)
+        lane = model.pick(full, present, COST_WEIGHTS)
+        assert window[lane][0] == store and model.unpack_entry(full[lane])[2] >> 7 == 8, \
+            f"L4 block {(row, column)} must take a bin 8 entry from the {store} row"
+        assert l4[row][column] == full[lane]
+        stored_limited = entries(True)
+        other = stored_limited[model.pick(stored_limited, present, COST_WEIGHTS)]
+        assert model.limit_entry(other) != outputs[row * width + column], \
+            f"a cost held to 1023 in the {store} row must change the output of L4 block {(row, column)}"
+        print(f"cost: L4 block {(row, column)} takes lane {lane} from the {store} row at cost "
+              f"{model.unpack_entry(full[lane])[2]}, and would take {model.unpack_entry(other)} with the stored "
+              f"cost held to 1023")
+
+    # The whole field with the costs held to 1023 in the rows of one level, or of every level, as they are read
+    assert model.unpack_entry(resolved[model.LEVEL_L16][COST_MEDIAN[0]][COST_MEDIAN[1]])[2] == COST_MEDIAN_COST
+    names = {model.LEVEL_L16: "L16", model.LEVEL_L8: "L8", model.LEVEL_L4: "L4"}
+    for levels in ((model.LEVEL_L16,), (model.LEVEL_L8,), (model.LEVEL_L4,), tuple(names)):
+        stored = lambda level, entry: store_cost_limited(entry) if level in levels else entry
+        changed = model.resolve_levels(field, COST_WEIGHTS, BUILT, stored)[model.LEVEL_L4]
+        differ = sum(model.limit_entry(entry) != outputs[index]
+                     for index, entry in enumerate(entry for row in changed for entry in row))
+        label = names[levels[0]] if len(levels) == 1 else "every level"
+        assert differ, f"a cost held to 1023 in the rows of {label} must change the output"
+        print(f"cost: with the cost held to 1023 in the rows of {label}, {differ} blocks would leave differently")
 
 
 # CASES
@@ -530,6 +663,12 @@ def limits_case():
     return field, LIMITS_WEIGHTS, BUILT
 
 
+def cost_case():
+    field = cost_field()
+    cost_demonstration(field)
+    return field, COST_WEIGHTS, BUILT
+
+
 CASES = {
     "workload": workload_case,
     "min": min_case,
@@ -543,6 +682,7 @@ CASES = {
     "widest": widest_case,
     "equal": equal_case,
     "limits": limits_case,
+    "cost": cost_case,
 }
 
 # The edge field at every other legal value, for the short runs of each build.

@@ -22,7 +22,7 @@ expect("unpack extremes", model.unpack_entry(0x800FFFFF), (-1024, 511, 2047))
 expect("unpack positive", model.unpack_entry(0x7FE00000 | (0x1FF << 11) | 5), (1023, 511, 5))
 
 # OUTPUT LIMITS
-# Each component saturates on its own, and the cost passes unchanged.
+# Each component saturates on its own, and the cost is held to 1023.
 
 LIMITED = [
     ((511, 0), (511, 0)), ((512, 0), (511, 0)), ((1023, 0), (511, 0)),
@@ -42,7 +42,8 @@ def check_limits():
     before = len(failures)
     for index, (vector, limited) in enumerate(LIMITED):
         cost = (0x7FF, 0x2A5, 0)[index % 3]
-        expect(f"limit {vector}", model.unpack_entry(model.limit_entry(pack_entry(*vector, cost))), (*limited, cost))
+        expect(f"limit {vector}", model.unpack_entry(model.limit_entry(pack_entry(*vector, cost))),
+               (*limited, min(cost, 1023)))
     return failures[before:]
 
 
@@ -58,6 +59,36 @@ for name, limits in (("MVX_LIMITS", (-512, 512)), ("MVX_LIMITS", (-511, 511)),
     setattr(model, name, saved)
     failures[:] = saved_failures
     expect(f"planted {name} {limits} is caught", bool(planted), True)
+
+# COST LIMIT
+# The sent cost saturates at 1023, whatever the vector, so bit 10 is never set.
+
+COSTS = [(0, 0), (1, 1), (512, 512), (1022, 1022), (1023, 1023), (1024, 1023), (1025, 1023), (1152, 1023),
+         (1536, 1023), (2046, 1023), (2047, 1023)]
+
+
+def check_costs():
+    """Return the names of the failed cost limit checks."""
+    before = len(failures)
+    for index, (cost, sent) in enumerate(COSTS):
+        vector, limited = LIMITED[index % len(LIMITED)]
+        entry = model.limit_entry(pack_entry(*vector, cost))
+        expect(f"cost {cost}", model.unpack_entry(entry), (*limited, sent))
+        expect(f"cost {cost} bit 10", (entry >> 10) & 1, 0)
+    return failures[before:]
+
+
+check_costs()
+
+saved_failures = list(failures)
+for limit in (1022, 1024, 2047, 0):
+    saved = model.COST_LIMIT
+    model.COST_LIMIT = limit
+    print(f"planted: COST_LIMIT {limit}")
+    planted = check_costs()
+    model.COST_LIMIT = saved
+    failures[:] = saved_failures
+    expect(f"planted COST_LIMIT {limit} is caught", bool(planted), True)
 
 # GEOMETRY
 
@@ -242,8 +273,30 @@ above = pack_entry(800, 0, 14 * 128)
 window = [pack_entry(1000, 200, 14 * 128), light, light, light, above, pack_entry(400, 100, 15 * 128), light]
 expect("above sums", model.candidate_sums(window, [True] * 7, weights)[4:6], [32000, 36000])
 expect("full-range block above wins", model.pick(window, [True] * 7, weights), 4)
-window[4] = model.limit_entry(above)
+mvx, mvy, cost = model.unpack_entry(model.limit_entry(above))
+window[4] = pack_entry(mvx, mvy, model.unpack_entry(above)[2])
 expect("limited block above loses", model.pick(window, [True] * 7, weights), 5)
+
+# The resolved levels keep costs above 1023, and only the output is held to 1023.
+costly = pack_entry(20, -8, 2000)
+field = model.Field(16, 8, [[[costly] * w for _ in range(h)] for w, h in model.level_sizes(16, 8)])
+resolved = model.resolve_levels(field)
+expect("resolved levels keep cost 2000", {entry for level in resolved for row in level for entry in row}, {costly})
+expect("L4 field keeps cost 2000", {entry for row in model.resolve_field(field) for entry in row}, {costly})
+expect("output cost is 1023", {entry.data for entry in model.output_entries(field)}, {pack_entry(20, -8, 1023)})
+
+# The block above at cost 1100 (bin 8, weight 63) pulls the pick to the horizontal neighbor. At 1023 (bin 7,
+# weight 0) it would weigh nothing, the sums would tie and own would win.
+weights = (10,) + (0,) * 7 + (63,) + (0,) * 7
+near = pack_entry(0, 0, 0)
+right = pack_entry(100, 0, 0)
+above = pack_entry(100, 0, 1100)
+window = [near, near, near, right, above, right, right]
+expect("full cost sums", model.candidate_sums(window, [True] * 7, weights), [9300] * 3 + [3000] * 4)
+expect("full cost of the block above decides", model.pick(window, [True] * 7, weights), 3)
+window[4] = pack_entry(100, 0, 1023)
+expect("cost 1023 sums", model.candidate_sums(window, [True] * 7, weights), [3000] * 7)
+expect("cost 1023 above would let own win", model.pick(window, [True] * 7, weights), 0)
 
 if failures:
     print(f"{len(failures)} check(s) failed")

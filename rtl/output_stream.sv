@@ -124,6 +124,15 @@ module output_stream (
     end
   end
 
+  // OUTPUT COST LIMIT
+  // From release 1.4.1 the sent cost is limited to 10 bits. The FIFO and the
+  // resolved rows keep the full cost.
+  localparam logic [10:0] COST_MAX = 11'd1023;
+
+  logic [10:0] limited_cost;
+
+  assign limited_cost = next_entry[10] ? COST_MAX : next_entry[10:0];
+
   // OUTPUT REGISTER
   logic output_clock;
 
@@ -140,7 +149,7 @@ module output_stream (
       out_row_start <= 1'b0;
     end else begin
       out_row_start <= next_entry[32];
-      out_data <= {limited_mvx, limited_mvy, next_entry[10:0]};
+      out_data <= {limited_mvx, limited_mvy, limited_cost};
     end
   end
 

@@ -25,6 +25,9 @@ module edelweiss_tb #(
   localparam int MVY_MIN = -256;
   localparam int MVY_MAX = 255;
 
+  // OUTPUT COST LIMIT
+  localparam int COST_MAX = 1023;
+
   localparam int OUTPUT_SLOTS = 9;           // the output FIFO (8) and the output register
   localparam int HOLD_CYCLES = 64;
 
@@ -245,6 +248,20 @@ module edelweiss_tb #(
     return mvx == MVX_MIN || mvx == MVX_MAX || mvy == MVY_MIN || mvy == MVY_MAX;
   endfunction
 
+  // A resolved entry as it leaves on out_data, with its vector and its cost limited.
+  function automatic logic [31:0] sent_entry(input logic [31:0] data);
+    int mvx;
+    int mvy;
+    int cost;
+    mvx = int'($signed(data[31:21]));
+    mvy = int'($signed(data[20:11]));
+    cost = int'(data[10:0]);
+    mvx = (mvx > MVX_MAX) ? MVX_MAX : (mvx < MVX_MIN) ? MVX_MIN : mvx;
+    mvy = (mvy > MVY_MAX) ? MVY_MAX : (mvy < MVY_MIN) ? MVY_MIN : mvy;
+    cost = (cost > COST_MAX) ? COST_MAX : cost;
+    return {11'(mvx), 10'(mvy), 11'(cost)};
+  endfunction
+
   // CLOCK GENERATORS
   task automatic core_clock();
     clk = 1'b0;
@@ -345,6 +362,9 @@ module edelweiss_tb #(
         if (!within_limits(out_data)) begin
           fail($sformatf("block %09h leaves with mvx %0d and mvy %0d, outside %0d..%0d and %0d..%0d", {out_row_start, out_data},
                          $signed(out_data[31:21]), $signed(out_data[20:11]), MVX_MIN, MVX_MAX, MVY_MIN, MVY_MAX));
+        end
+        if (out_data[10] !== 1'b0) begin
+          fail($sformatf("block %09h leaves with cost %0d, above %0d", {out_row_start, out_data}, out_data[10:0], COST_MAX));
         end
         if (expected_fields.size() == 0) begin
           fail($sformatf("output %09h with no field expected", {out_row_start, out_data}));
@@ -743,7 +763,7 @@ module edelweiss_tb #(
       case_input[input_base[slot] + i] = {entry[35:32], data};
     end
     for (int i = 0; i < output_count[slot]; i++) begin
-      case_output[output_base[slot] + i] = {3'b000, i % case_width(pattern) == 0, data};
+      case_output[output_base[slot] + i] = {3'b000, i % case_width(pattern) == 0, sent_entry(data)};
     end
     case_name[slot] = {case_name[pattern], "_uniform"};
   endtask
@@ -1563,9 +1583,13 @@ module edelweiss_tb #(
   // leave, until the output register and the FIFO are full. The block must then wait in the
   // output register with its limited vector.
   task automatic hold_output_at(input int slot, input int index);
+    if (!on_limit(case_output[output_base[slot] + index][31:0])) fail($sformatf("block %0d of %s is not on a limit", index, case_name[slot]));
+    hold_output(slot, index);
+  endtask
+
+  task automatic hold_output(input int slot, input int index);
     logic [32:0] expected;
     expected = case_output[output_base[slot] + index][32:0];
-    if (!on_limit(expected[31:0])) fail($sformatf("block %0d of %s is not on a limit", index, case_name[slot]));
     wait_output(index);
     sink_hold = 1'b1;
     out_ready = 1'b0;
@@ -1641,6 +1665,55 @@ module edelweiss_tb #(
     // The field again in full, with random stalls
     sink_mode = SINK_RANDOM;
     run_field(0, 1);
+  endtask
+
+  // TEST: COST
+  // The first L4 row of the case whose blocks all leave at the cost limit.
+  function automatic int first_cost_row(input int slot);
+    bit limited;
+    for (int row = 0; row < case_height(slot); row++) begin
+      limited = 1'b1;
+      for (int column = 0; column < case_width(slot); column++) begin
+        if (int'(case_output[output_base[slot] + row * case_width(slot) + column][10:0]) != COST_MAX) limited = 1'b0;
+      end
+      if (limited) return row;
+    end
+    return -1;
+  endfunction
+
+  // The limits run follows its own case with this one, in the case's slot and
+  // with the field count where the limits case left it.
+  task automatic test_cost(input int slot, input int count);
+    int first;
+    int run;
+    int done;
+    sink_mode = SINK_READY;
+    source_mode = SOURCE_STREAM;
+    configure(slot);
+    if (first_cost_row(slot) < 0 || case_width(slot) < OUTPUT_SLOTS) begin
+      fail($sformatf("%s has no row at the cost limit", case_name[slot]));
+    end
+    first = first_cost_row(slot) * case_width(slot);
+
+    // Straight through, with out_ready high
+    run_field(slot, count + 1);
+
+    // Blocks at the cost limit in the output register and the FIFO
+    done = fields_done;
+    offer_field(slot);
+    expect_field(slot);
+    strobe_field_start();
+    hold_output(slot, first);
+    release_output(run);
+    $display("%0d blocks left back to back after the stall at block %0d", run, first);
+    if (run < OUTPUT_SLOTS) fail($sformatf("only %0d blocks left back to back after the stall, expected %0d", run, OUTPUT_SLOTS));
+    wait_fields_done(done + 1);
+    expect_ended(1'b0, 1'b0, count + 2);
+
+    // Random stalls and input gaps
+    sink_mode = SINK_RANDOM;
+    source_mode = SOURCE_RANDOM;
+    run_field(slot, count + 3);
   endtask
 
   // RUN
@@ -1744,7 +1817,8 @@ module edelweiss_tb #(
       "geometry": names = '{"geo_a", "geo_b", "odd"};
       "review": names = '{"r1", "v3", "edge"};
       "min": names = '{min_case, "", ""};
-      "limits": names = '{"limits", "", ""};
+      "limits": names = '{"limits", "cost", ""};
+      "cost": names = '{"cost", "", ""};
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     foreach (names[slot]) begin
@@ -1839,6 +1913,15 @@ module edelweiss_tb #(
     @(test_start);
     if (test_name == "limits") begin
       test_limits();
+      test_cost(1, 1);
+      pass();
+    end
+  end
+
+  initial begin : cost_run
+    @(test_start);
+    if (test_name == "cost") begin
+      test_cost(0, 0);
       pass();
     end
   end

@@ -12,7 +12,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 SOURCES = ROOT
 CLOCK_GATE_MODEL = ROOT / "tests" / "hd" / "sg13g2_slgcp_1.sv"
-RUNS = ["+test=limits +seed=12", "+test=stalls +seed=1"]
+RUNS = ["+test=limits +seed=12", "+test=stalls +seed=1", "+test=cost +seed=13"]
 BUILD_LIMIT_S = 900
 RUN_LIMIT_S = 120
 
@@ -37,11 +37,14 @@ def swap(text, old, new):
 
 # MUTANTS
 # Each mutant names the RTL file that it changes and its edits, either (old, new) pairs that must match exactly once
-# or a function of the file's text.
+# or a function of the file's text. A mutant of several files names no file and maps each file to its edits.
 
 LIMITS_BLOCK = "  // OUTPUT VECTOR LIMITS\n"
 REGISTER_BLOCK = "  // OUTPUT REGISTER\n"
-LIMITED_LOAD = "      out_data <= {limited_mvx, limited_mvy, next_entry[10:0]};"
+LIMITED_LOAD = "      out_data <= {limited_mvx, limited_mvy, limited_cost};"
+COST_LIMIT = "  assign limited_cost = next_entry[10] ? COST_MAX : next_entry[10:0];"
+COST_MAX = "localparam logic [10:0] COST_MAX = 11'd1023;"
+COST_BLOCK = "  // OUTPUT COST LIMIT\n"
 MVX_UPPER = ("    if (next_mvx > MVX_MAX) begin\n      limited_mvx = MVX_MAX;\n"
              "    end else if (next_mvx < MVX_MIN) begin")
 MVX_LOWER = "    end else if (next_mvx < MVX_MIN) begin\n      limited_mvx = MVX_MIN;\n    end\n"
@@ -63,20 +66,45 @@ def limit_expression(data):
             f"({mvy} > 10'sd255) ? 10'h0FF : ({mvy} < -10'sd256) ? 10'h300 : {data}[20:11], {data}[10:0]}}")
 
 
+def cost_limit_expression(data):
+    """A copy of an entry with its cost held to 1023, written inline for the mutants outside output_stream."""
+    return f"{{{data}[31:11], {data}[10] ? 11'd1023 : {data}[10:0]}}"
+
+
 def limit_at_fifo_input(text):
-    """The limits sit on the FIFO's write, and the output register loads the FIFO or the bypass as before."""
+    """The vector limits sit on the FIFO's write, and the output register loads the FIFO or the bypass as before,
+    with the cost limit in place."""
     start = text.index(LIMITS_BLOCK)
-    end = text.index(REGISTER_BLOCK)
+    end = text.index(COST_BLOCK)
     limits = text[start:end]
     text = text[:start] + text[end:]
     limits = swap(limits, "assign next_entry = fifo_empty ? {pick_row_start, pick_entry} : fifo_entry[fifo_read];",
-                  "assign next_entry = {pick_row_start, pick_entry};")
+                  "assign pick_next = {pick_row_start, pick_entry};")
+    limits = swap(limits, "  logic [32:0]        next_entry;\n", "  logic [32:0]        pick_next;\n")
+    limits = swap(limits, "  assign next_mvx = next_entry[31:21];\n  assign next_mvy = next_entry[20:11];\n",
+                  "  assign next_mvx = pick_next[31:21];\n  assign next_mvy = pick_next[20:11];\n")
     text = swap(text, "  // FIFO\n", limits + "  // FIFO\n")
     text = swap(text, "      entry <= {pick_row_start, pick_entry};",
                 "      entry <= {pick_row_start, limited_mvx, limited_mvy, pick_entry[10:0]};")
-    text = swap(text, "      out_row_start <= next_entry[32];\n" + LIMITED_LOAD,
-                "      {out_row_start, out_data} <= fifo_empty ? {pick_row_start, pick_entry} : fifo_entry[fifo_read];")
+    text = swap(text, COST_BLOCK, "  logic [32:0] next_entry;\n\n"
+                "  assign next_entry = fifo_empty ? {pick_row_start, pick_entry} : fifo_entry[fifo_read];\n\n"
+                + COST_BLOCK)
+    text = swap(text, LIMITED_LOAD, "      out_data <= {next_entry[31:11], limited_cost};")
     return text
+
+
+def cost_limit_at_fifo_input(text):
+    """The cost limit sits on the FIFO's write, so a block that takes the bypass leaves with its full cost."""
+    text = swap(text, "      entry <= {pick_row_start, pick_entry};",
+                "      entry <= {pick_row_start, pick_entry[31:11], pick_entry[10] ? 11'd1023 : pick_entry[10:0]};")
+    text = swap(text, LIMITED_LOAD, "      out_data <= {limited_mvx, limited_mvy, next_entry[10:0]};")
+    return text
+
+
+def or_without(bit):
+    """The limit as the ten OR gates of the metal fix, with the gate of one bit missing."""
+    mask = 0x3FF & ~(1 << bit)
+    return [(COST_LIMIT, f"  assign limited_cost = {{1'b0, next_entry[9:0] | ({{10{{next_entry[10]}}}} & 10'h{mask:03X})}};")]
 
 
 MUTANTS = []
@@ -96,22 +124,63 @@ MUTANTS += [
     ("mvy upper limit dropped", "output_stream.sv", [(MVY_UPPER, "    if (next_mvy < MVY_MIN) begin")]),
     ("mvy lower limit dropped", "output_stream.sv", [(MVY_LOWER, "    end\n")]),
     ("mvx not limited", "output_stream.sv",
-     [(LIMITED_LOAD, "      out_data <= {next_mvx, limited_mvy, next_entry[10:0]};")]),
+     [(LIMITED_LOAD, "      out_data <= {next_mvx, limited_mvy, limited_cost};")]),
     ("mvy not limited", "output_stream.sv",
-     [(LIMITED_LOAD, "      out_data <= {limited_mvx, next_mvy, next_entry[10:0]};")]),
+     [(LIMITED_LOAD, "      out_data <= {limited_mvx, next_mvy, limited_cost};")]),
     ("mvx and mvy limits swapped", "output_stream.sv",
      [("limited_mvx = MVX_MAX;", "limited_mvx = MVY_MAX;"), ("limited_mvx = MVX_MIN;", "limited_mvx = MVY_MIN;"),
       ("if (next_mvx > MVX_MAX)", "if (next_mvx > MVY_MAX)"), ("if (next_mvx < MVX_MIN)", "if (next_mvx < MVY_MIN)"),
       ("limited_mvy = MVY_MAX;", "limited_mvy = MVX_MAX;"), ("limited_mvy = MVY_MIN;", "limited_mvy = MVX_MIN;"),
       ("if (next_mvy > MVY_MAX)", "if (next_mvy > MVX_MAX)"), ("if (next_mvy < MVY_MIN)", "if (next_mvy < MVX_MIN)")]),
     ("mvx and mvy fields swapped", "output_stream.sv",
-     [(LIMITED_LOAD, "      out_data <= {limited_mvy, limited_mvx, next_entry[10:0]};")]),
+     [(LIMITED_LOAD, "      out_data <= {limited_mvy, limited_mvx, limited_cost};")]),
     ("limits on the FIFO input instead of the output register", "output_stream.sv", limit_at_fifo_input),
     ("bypass left unlimited", "output_stream.sv",
-     [(LIMITED_LOAD, "      out_data <= fifo_empty ? pick_entry : {limited_mvx, limited_mvy, next_entry[10:0]};")]),
+     [(LIMITED_LOAD,
+       "      out_data <= fifo_empty ? {pick_entry[31:11], limited_cost} : {limited_mvx, limited_mvy, limited_cost};")]),
     ("FIFO output left unlimited", "output_stream.sv",
      [(LIMITED_LOAD,
-       "      out_data <= fifo_empty ? {limited_mvx, limited_mvy, next_entry[10:0]} : next_entry[31:0];")]),
+       "      out_data <= fifo_empty ? {limited_mvx, limited_mvy, limited_cost} : {next_entry[31:11], limited_cost};")]),
+    ("cost limit 1022", "output_stream.sv", [(COST_MAX, "localparam logic [10:0] COST_MAX = 11'd1022;")]),
+    ("cost limit 1024", "output_stream.sv", [(COST_MAX, "localparam logic [10:0] COST_MAX = 11'd1024;")]),
+    ("cost compared above 1022, held to 1022", "output_stream.sv",
+     [(COST_LIMIT, "  assign limited_cost = (next_entry[10:0] > 11'd1022) ? 11'd1022 : next_entry[10:0];")]),
+    ("cost compared above 1024, held to 1023", "output_stream.sv",
+     [(COST_LIMIT, "  assign limited_cost = (next_entry[10:0] > 11'd1024) ? 11'd1023 : next_entry[10:0];")]),
+    ("cost bit 10 passed through", "output_stream.sv",
+     [(COST_LIMIT, "  assign limited_cost = {next_entry[10], next_entry[10] ? 10'h3FF : next_entry[9:0]};")]),
+    ("cost bit 10 dropped, bits 9:0 not saturated", "output_stream.sv",
+     [(COST_LIMIT, "  assign limited_cost = {1'b0, next_entry[9:0]};")]),
+    ("cost not limited", "output_stream.sv",
+     [(LIMITED_LOAD, "      out_data <= {limited_mvx, limited_mvy, next_entry[10:0]};")]),
+    ("cost saturates to 0", "output_stream.sv",
+     [(COST_LIMIT, "  assign limited_cost = next_entry[10] ? 11'd0 : next_entry[10:0];")]),
+    ("cost overflow taken from bit 9", "output_stream.sv",
+     [(COST_LIMIT, "  assign limited_cost = next_entry[9] ? COST_MAX : next_entry[10:0];")]),
+    ("cost overflow taken from mvy bit 0", "output_stream.sv",
+     [(COST_LIMIT, "  assign limited_cost = next_entry[11] ? COST_MAX : next_entry[10:0];")]),
+    ("cost limit on the mvy bits, bit 10 tied low", "output_stream.sv",
+     [(LIMITED_LOAD,
+       "      out_data <= {limited_mvx, limited_mvy | {10{next_entry[10]}}, 1'b0, next_entry[9:0]};")]),
+]
+MUTANTS += [(f"cost OR of bit {bit} missing", "output_stream.sv", or_without(bit)) for bit in range(10)]
+MUTANTS += [
+    ("cost limit on the FIFO input instead of the output register", "output_stream.sv", cost_limit_at_fifo_input),
+    ("cost bypass left unlimited", "output_stream.sv",
+     [(LIMITED_LOAD, "      out_data <= {limited_mvx, limited_mvy, fifo_empty ? pick_entry[10:0] : limited_cost};")]),
+    ("cost FIFO output left unlimited", "output_stream.sv",
+     [(LIMITED_LOAD, "      out_data <= {limited_mvx, limited_mvy, fifo_empty ? limited_cost : next_entry[10:0]};")]),
+    ("resolved rows stored cost limited instead of the sent copy", None,
+     {"row_fetch.sv": [("      result_data <= pick_entry;", f"      result_data <= {cost_limit_expression('pick_entry')};")],
+      "output_stream.sv": [(LIMITED_LOAD, "      out_data <= {limited_mvx, limited_mvy, next_entry[10:0]};")]}),
+    ("every resolved row stored cost limited", "row_fetch.sv",
+     [("      result_data <= pick_entry;", f"      result_data <= {cost_limit_expression('pick_entry')};")]),
+    ("res4_above row stored cost limited", "row_fetch.sv",
+     [("assign above_write_data = result_data;", f"assign above_write_data = {cost_limit_expression('result_data')};")]),
+    ("res8 rows stored cost limited", "row_fetch.sv",
+     [("RES8_ODD)) ? result_data : store_data;", f"RES8_ODD)) ? {cost_limit_expression('result_data')} : store_data;")]),
+    ("res16 rows stored cost limited", "row_fetch.sv",
+     [("(i < 2) ? store_data : result_data;", f"(i < 2) ? store_data : {cost_limit_expression('result_data')};")]),
     ("res4_above row stored limited", "row_fetch.sv",
      [("assign above_write_data = result_data;", f"assign above_write_data = {limit_expression('result_data')};")]),
     ("every resolved row stored limited", "row_fetch.sv",
@@ -120,6 +189,10 @@ MUTANTS += [
 
 
 def plant(rtl, file_name, edits):
+    if file_name is None:
+        for name, file_edits in edits.items():
+            plant(rtl, name, file_edits)
+        return
     path = rtl / file_name
     text = path.read_text()
     if callable(edits):
@@ -194,7 +267,7 @@ def prepare(work, number, label):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Plant mutants of the output vector limits and run the bench on each.")
+    parser = argparse.ArgumentParser(description="Plant mutants of the output limits and run the bench on each.")
     parser.add_argument("--sources", default=str(ROOT), help="the project root or a copy of it")
     parser.add_argument("--work", default=str(ROOT / "build" / "limit_mutants"))
     parser.add_argument("--threads", type=int, default=4)
@@ -246,7 +319,7 @@ def main():
         try:
             plant(folder / "rtl", file_name, edits)
         except PlantError as error:
-            return label, f"not planted in {file_name}: {error}", []
+            return label, f"not planted in {file_name or ', '.join(edits)}: {error}", []
         return (label,) + build_and_run(folder, design, sources, period)
 
     with ThreadPoolExecutor(max_workers=arguments.threads) as pool:
