@@ -6,7 +6,10 @@ another, and is set up through APB registers. Field timing comes from two strobe
 every port and register, fully enough to verify the block from them. The data format, the stream order and the
 candidate rules are in the Edelweiss-MVP plan, sections Data, Stream order and Candidates.
 
-The top module ``edelweiss`` has one parameter, ``CANDIDATES`` (default 7). The values 7 to 11 are
+The block comes in two levels with the same ports and registers. ``edelweiss`` serves fields up to 512 4x4 blocks
+wide and high at 118.8 MHz. The UHD derivative ``edelweiss_uhd`` serves fields up to 1,024 blocks wide and high
+(2160p) at 99 MHz. Where the levels differ, these notes give both values, and section UHD derivative lists every
+difference. Each top has one parameter meant for users, ``CANDIDATES`` (default 7). The values 7 to 11 are
 legal, and elaboration fails for any other value. The parameter changes which candidates an L8 or L4 block weighs,
 and so the output field, but nothing else that is seen at the ports and registers.
 
@@ -25,7 +28,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 118.8 MHz
+     - core clock, 118.8 MHz (``edelweiss_uhd``: 99 MHz)
    * - ``rst_n``
      - in
      - 1
@@ -261,7 +264,14 @@ Figures
      - ``clk`` edges from the edge that samples ``fld_start`` high to the edge that samples ``fld_done`` high, for
        the 640x360 field with the core already holding its configuration, ``in_valid`` high with the field's
        entries from the strobe on, and ``out_ready`` always high
-     - at most 40,000
+     - at most 40,000, at both levels
+   * - 2160p field (``edelweiss_uhd``)
+     - the same for a 960 x 540 field of 4x4 blocks (680,400 blocks in all levels), measured by the project's
+       own run
+     - at most 1,440,000
+   * - 1080p field
+     - the same for a 480 x 270 field (170,160 blocks), measured by the project's own run at each level
+     - at most 360,000
 
 Within the block, an RTL assertion holds every L4 block issued while ``out_ready`` is high to the 7-cycle bound of
 the Edelweiss-MVP plan, section Pipeline.
@@ -303,13 +313,13 @@ ignored, except that the range checks of WIDTH and HEIGHT use the whole of ``pwd
    * - 0x010
      - WIDTH
      - RW
-     - 480
-     - [9:0] 4x4 blocks a row, 16 to 512
+     - 480 (960)
+     - [9:0] 4x4 blocks a row, 16 to 512 (``edelweiss_uhd``: [10:0], 16 to 1,024)
    * - 0x014
      - HEIGHT
      - RW
-     - 270
-     - [9:0] 4x4 rows, 8 to 512
+     - 270 (540)
+     - [9:0] 4x4 rows, 8 to 512 (``edelweiss_uhd``: [10:0], 8 to 1,024)
    * - 0x040 + 4k
      - WEIGHT[k], k = 0 to 15
      - RW
@@ -319,7 +329,8 @@ ignored, except that the range checks of WIDTH and HEIGHT use the whole of ``pwd
 WIDTH, HEIGHT and WEIGHT are staging registers, and reads return the staged value, not the core's copy. Every other
 address is unmapped. These accesses end with ``pslverr`` high and have no effect:
 
-- a write to WIDTH whose whole ``pwdata`` lies outside 16 to 512, or to HEIGHT outside 8 to 512,
+- a write to WIDTH whose whole ``pwdata`` lies outside 16 to 512, or to HEIGHT outside 8 to 512 (16 to 1,024 and
+  8 to 1,024 in ``edelweiss_uhd``),
 - a write to STATUS or FIELD_COUNT,
 - any access to an unmapped address, which also reads 0,
 - a write of 1 to CTRL while COMMIT_BUSY is high.
@@ -404,6 +415,10 @@ Requests that meet
      - Order error. The entry is held as the first entry of the next field.
    * - A commit while COMMIT_BUSY is high
      - ``pslverr``. The staging registers, held set and handshake are unchanged.
+   * - A commit while ``rst_n`` is low
+     - Completes at once, with no wait state, and raises COMMIT_BUSY. The core loads the committed set after its
+       reset is released, and COMMIT_BUSY falls a few cycles after the load. A further commit before then ends
+       with ``pslverr``.
    * - A commit while a field runs
      - Completes at once. The core loads the set after the field's ``fld_done``.
    * - A waiting configuration and a pending ``fld_start`` at the end of a field
@@ -422,3 +437,39 @@ Requests that meet
        release.
    * - ``out_ready`` low while ``out_valid`` is high
      - The block holds. The pipeline stops issuing when the FIFO has no room, and then the input stalls.
+
+UHD derivative
+--------------
+
+``edelweiss_uhd`` is an instance of ``edelweiss`` with wider fields, deeper stores and a slower clock. Ports,
+register addresses, field positions, the stream order and the protocol are those above. Software written for
+``edelweiss`` runs on it unchanged at any geometry that ``edelweiss`` accepts, and the output field is the same,
+bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``edelweiss``
+     - ``edelweiss_uhd``
+   * - ``clk``
+     - 118.8 MHz (8.4175 ns)
+     - 99 MHz (10.101 ns)
+   * - WIDTH
+     - [9:0], 16 to 512, reset 480
+     - [10:0], 16 to 1,024, reset 960
+   * - HEIGHT
+     - [9:0], 8 to 512, reset 270
+     - [10:0], 8 to 1,024, reset 540
+   * - estimator input budget, in and out
+     - 5.47 ns (65%)
+     - 6.566 ns (65%)
+   * - output stream budget
+     - 3.8 ns
+     - 4.545 ns (45%)
+   * - field strobe budget
+     - 3.4 ns
+     - 4.040 ns (40%)
+   * - a field within
+     - 360,000 cycles at 1080p
+     - 1,440,000 cycles at 2160p, 360,000 at 1080p
