@@ -167,3 +167,61 @@ on port B, both on ``clk``.
 The read timing at the slow corner and the placement of the pin registers are derived in the Edelweiss-MVP plan,
 section Timing budget inside, and the macro arrangement in its section Floorplan. The macro positions on the
 outline of releases 1.1 and 1.2 (core 2,034.24 x 1,270.08 um) are listed in the Edelweiss-MVP integration notes, section Macros.
+
+UHD derivative
+--------------
+
+``edelweiss_uhd`` serves fields up to 1,024 4x4 blocks wide, twice the widest field of ``edelweiss``. Every store
+keeps its rows and its banking and doubles its depth, so at the widest field every store is again exactly full.
+The 512x64 shape stays out of the flow's macro list at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Banks
+     - ``edelweiss``
+     - ``edelweiss_uhd``
+   * - est16, res16
+     - ``est16_even``, ``est16_odd``, ``res16_even``, ``res16_odd``
+     - 1P 256x32
+     - 1P 512x32
+   * - est8, res8, est4
+     - ``est8``, ``res8_even``, ``res8_odd``, ``est4_0``, ``est4_1``
+     - 1P 512x32
+     - 1P 1024x32
+   * - res4
+     - ``res4_above``
+     - 2P 512x32
+     - 2P 1024x32
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Area each (um2)
+     - ``edelweiss_uhd``
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - 79,719.90
+     - 4, 318,879.58 um2
+   * - ``RM_IHPSG13_1P_1024x32_c2_bm_bist``
+     - 416.64 x 336.46
+     - 140,182.69
+     - 5, 700,913.47 um2
+   * - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - 685.49 x 385.37
+     - 264,167.28
+     - 1, 264,167.28 um2
+   * - Total
+     -
+     -
+     - 1,283,960 um2
+
+The derivative's macros are 536,756 um2 (72%) larger than those of ``edelweiss``. Sign-off holds them to the
+specification's range of 1,283,800 to 1,284,100 um2. The new wrappers ``sram_1p_1024x32`` and
+``sram_2p_1024x32`` are written like those above, and ``edelweiss`` picks each store's wrapper from its depth. In
+the derivative every macro path carries the prefix ``u_edelweiss``. The slow corner's clock-to-output of the
+1024-word macros (7.25 to 7.71 ns in the kit's Liberty) sets the derivative's clock, as the Edelweiss-MVP plan
+derives in section UHD derivative.
