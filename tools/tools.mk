@@ -27,10 +27,6 @@ export LAYOUT_SESSION
 TIMING_MODEL_HOOK := tools/timing_model_hook.tcl
 export TIMING_MODEL_HOOK
 
-# The ECO of release 1.4.1 adds no cell, so its detailed route cures antennas
-# with metal bridges alone.
-ECO_ROUTE_OPTIONS := -bridge_antennas
-export ECO_ROUTE_OPTIONS
 
 # SIMULATION
 SIM_TOP ?= edelweiss_tb
