@@ -430,3 +430,124 @@ edit, which the new gates can only lengthen. For K1 to K7, sign-off passed the l
 resized, 31 nets rerouted, fanout within the limit on every net), the constraint check and the floorplan check
 passed on both layouts and failed on each of their planted faults, and the edit script without its edits left
 release 1.4's DEF and netlist byte-identical.
+
+UHD derivative
+--------------
+
+The derivative ``edelweiss_uhd`` and the re-spin that folds the cost limit into the RTL were reviewed twice before
+the RTL changed. U1 to U4 come from the review of the derivative's first plan. W1 to W8 and the slips S5 and S6
+come from a second reviewer with no part in the plan, who got the requirements, the derivative's requirements and
+the whole plan, read the interface and memories notes and the kit's SRAM LEF and Liberty views, recomputed the
+figures from them, and ran nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - With the limits in the RTL, ``make signoff`` would rebuild ``edelweiss`` with them and then apply the ECO's
+       patch to a copy that already holds every hunk, so the ECO level could never pass. Keeping the patch without
+       the frozen sources leaves an edit script for a database that make no longer builds.
+     - serious
+     - The folding is a re-spin. The ECO's patch, edit script, rules and configuration leave the main branch,
+       commit 0be67db rebuilds release 1.4.1, and the re-spun ``edelweiss`` is signed off again on its frozen
+       outline, pins and macros.
+     - the bench at ``edelweiss`` with the 1.4.1 cases; ``make signoff`` at both levels
+   * - U2
+     - The first plan said that a second commit waits with ``pready`` low until the core acknowledges, which is
+       only between fields: 13.8 ms of wait states at 2160p, and no end while ``rst_n`` is held low.
+     - minor
+     - None in the design, which ends such a commit with ``pslverr`` and no effect. The plan and the interface
+       notes say so, and give the outcome of a commit while ``rst_n`` is low.
+     - the bench's APB cases at both levels: a commit while COMMIT_BUSY is high and a commit while ``rst_n`` is
+       held low
+   * - U3
+     - With a second level, one ``make signoff`` fails while the derivative misses, and a README with one status
+       line would call the released block unsigned.
+     - minor
+     - The README gives each level's stage and run apart. Release 1.4.1 stays signed off at its commit, and
+       release 2.0 is the first commit at which both levels pass in one run.
+     - the README's status at every landing
+   * - U4
+     - The frame time of a 30 Hz source was given as 33.37 ms, which is that of 29.97 Hz.
+     - minor
+     - 33.33 ms. Two fields at the bound (29.1 ms) fit either way.
+     - none needed
+   * - W1
+     - Seven was nearer the 31,000-cell estimate than eight by only 368 cells on ``edelweiss``. At 10.101 ns both
+       counts may shrink, and 1.6% less at each would make eight the nearer value. The plan had no path for that:
+       at eight the candidates, the cases, the read counts and the power measures differ.
+     - serious
+     - Trial synthesis at 7 and 8 with the derivative's own constraints comes first. The function is that of
+       release 1.4.1 at the level's own ``CANDIDATES``, and cases, read counts and power are taken at the built
+       value.
+     - the trial's record with both counts at 10.101 ns; the bench and the power check at the built value
+   * - W2
+     - No planned case reaches the top bits of the widened row arithmetic. The step index reaches 258 only near
+       1,024 rows, and the L16 row compare at 256 likewise, so a counter one bit too narrow wraps unseen. The same
+       gap stands at 512 rows on ``edelweiss``.
+     - serious
+     - Each level gets its tallest narrow field (16 x 1,024 and 16 x 512) and its widest short field (1,024 x 8
+       and 512 x 8).
+     - the bench at both levels on RTL and netlists; sign-off's mutants
+   * - W3
+     - The re-spun ``edelweiss`` is shown equal to release 1.4.1 only on cases. A width written from
+       ``MAX_BLOCKS`` one bit too narrow would wrap only at 512.
+     - minor
+     - W2's cases at 512, and the register-point proof of the re-spun netlist against its own RTL.
+     - the bench at ``edelweiss``; the register-point proof
+   * - W4
+     - With the limit in the RTL, ``out_data[10]`` has a constant 0 at its D and as its reset value, so synthesis
+       drops its flop and a tie cell drives the port. The notes said every ``out_data`` bit comes from a flop, and
+       the timing model and the scan chains change against release 1.4.1.
+     - minor
+     - The interface and integration notes say that ``out_data[10]`` is a constant 0 from 2.0 on. Sign-off's
+       structure check lists it as a constant output, with the reason.
+     - the bench's bit-10 check in every run at both levels; sign-off's structure and sdc checks
+   * - W5
+     - The 562 spares of ``edelweiss`` exceed 2% of a derivative that synthesizes under 28,100 cells.
+     - minor
+     - The derivative's spares are sized from its own synthesized count.
+     - the floorplan check's spare share, 1 to 2% of the level's count
+   * - W6
+     - The new top parameters had no elaboration check: a ``MAX_BLOCKS`` of 768 or 2,048 has no wrapper, and a
+       reset geometry outside the legal range would be accepted.
+     - minor
+     - Elaboration refuses ``MAX_BLOCKS`` other than 512 and 1,024 and a reset geometry outside the legal range.
+     - the elaboration check, seen to refuse the bad values
+   * - W7
+     - The interface notes described ``edelweiss`` alone, so a bench written from them would expect ``pslverr``
+       on a WIDTH of 1,000, which the derivative accepts.
+     - minor
+     - The interface notes give each level's clock, field widths, ranges, reset values and rate figures.
+     - the derivative's APB cases, written from the notes
+   * - W8
+     - A bench case at the reset geometry of 960 x 540 would take 1,360,800 cycles, 35 times the largest case, on
+       RTL, netlists and every mutant. The 2160p and 1080p runs had no stated measurement, and nothing said that
+       ``make signoff`` runs them.
+     - minor
+     - The bench checks the reset geometry by reading it back. The 2160p and 1080p fields are measured by the
+       project's rate script like ``field_cycles``, failing on 1,440,000 and 360,000, and ``make signoff`` runs it.
+     - the rate script, seen to fail once on a lowered bound
+   * - S5
+     - The slow-corner clock-to-output of the 1024-word macros was quoted from the rising arcs only. The falling
+       arcs start at 7.14 ns (1P) and 7.30 ns (2P).
+     - minor
+     - Corrected in the plan. The maxima (7.55 and 7.71 ns, 8.10 ns derated) and the 1.75 ns budget stand.
+     - none needed
+   * - S6
+     - The room above ``res4_above`` was given without the macro's own 10 um keep-out: 216 um of rows remain, not
+       227 um.
+     - minor
+     - Corrected in the plan.
+     - the floorplan check on the derivative's placed layout
+
+The reviewer found these parts to hold: the macro sizes and areas against the LEF views, the store depths and
+address widths, the 1024-word read budget at 99 MHz, the five port budgets, the rate at 2160p (79,200 spare cycles
+against at most about 9,000 for drains and start-up), the rows' and rotated macros' fit, the pin counts on each
+edge, the crossings at 99 MHz, and the plausibility of the power goal.

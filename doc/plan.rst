@@ -1128,8 +1128,8 @@ must end within 360,000 cycles as on ``edelweiss``. The estimator sends two fiel
 source needs two fields within 33.33 ms. At the bound two fields take 29.1 ms.
 
 ``clk`` runs at 99 MHz (10.101 ns), a third of the 297 MHz pixel clock of 2160p30. The memories set the clock. At
-the slow corner the 1024-word macros have a clock-to-output of 7.25 to 7.55 ns (1P) and 7.41 to 7.71 ns (2P) in
-the kit's Liberty, 7.61 to 8.10 ns with the 5% late derate. 118.8 MHz leaves 8.17 ns after uncertainty, which is
+the slow corner the 1024-word macros have a clock-to-output of 7.14 to 7.55 ns (1P) and 7.30 to 7.71 ns (2P) in
+the kit's Liberty, up to 8.10 ns with the 5% late derate. 118.8 MHz leaves 8.17 ns after uncertainty, which is
 not enough. At 99 MHz a 1024-word read leaves 10.101 - 0.25 - 8.10 = 1.75 ns for the wire to its pin register and
 that register's setup, so each pin register sits within about 150 um of its macro's pins. A 1080p field at 99 MHz
 takes 3.5 ms, so the derivative also serves 1080p60.
@@ -1242,10 +1242,18 @@ come to 1,283,960 um2, which the locked macro area goal holds. The new wrappers 
 Size
 ~~~~
 
-The derivative is synthesized at full size from its first run. Trial synthesis at ``CANDIDATES`` 7 and 8 decides
-the value as for ``edelweiss``, nearest the estimate of 31,000 cells. We expect a few hundred cells more than
-``edelweiss`` at each value (wider counters, addresses and geometry compares), so 7 should stay the built value.
-The limits hold the cells to 62,000.
+The derivative is synthesized at full size from its first run. Trial synthesis at ``CANDIDATES`` 7 and 8, with
+the derivative's own constraints at 10.101 ns, decides the value as for ``edelweiss``, nearest the estimate of
+31,000 cells, before its cases and power figures are taken. We expect a few hundred cells more than ``edelweiss``
+at each value (wider counters, addresses and geometry compares), so 7 should stay the built value. Should 8 come
+nearer, the derivative is built at 8: its cases are generated at 8, measure M3 no longer applies (res16 and res8
+read all three rows), M7 gates only lane 8, and the power check's read counts and the power figure are taken at
+8. Its function is then that of release 1.4.1 built at 8 candidates. The limits hold the cells to 62,000. The
+spare cells are sized from the derivative's own synthesized count, 1 to 2% of it.
+
+From release 2.0 ``out_data[10]`` is a constant 0. The limit sits at the output register's D, and a flop with a
+constant D and the same reset value has no function, so synthesis drives the port from a tie cell at both
+levels.
 
 Floorplan of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1279,8 +1287,9 @@ The placement follows ``edelweiss``, because the data flow is the same:
 - Each row holds 4 x 416.64 = 1,666.56 um of macro, which leaves about 760 um of the 2,430 um for the keep-outs
   and the span between the south row's pairs, where the APB, strobe, clock, reset and test pins lie.
 - Between the rows lie 1,520 - 336.46 - 191.34 = 992.2 um, 952.2 um inside the 20 um keep-outs along the rows'
-  pin edges. ``res4_above`` stands 685.49 um tall there and leaves about 227 um above it for the cells at the
-  north row's pins, with the same lift above the south row as on ``edelweiss``.
+  pin edges. ``res4_above`` stands 685.49 um tall there, with the same lift of 40.32 um above the south row's
+  keep-out as on ``edelweiss``, and leaves 952.2 - 40.32 - 685.49 - 10 = 216.4 um of rows above its own keep-out
+  for the cells at the north row's pins.
 - Keep-outs are those of ``edelweiss``: 20 um along each pin edge, 10 um around the rest of each macro.
 - Pins keep their edges: ``in_*`` west beside ``est8``, ``out_*`` east beside ``res4_above``, the rest south.
   The derivative has its own pin table, written from the floorplan's rule, since no chip wiring to it exists yet.
