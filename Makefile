@@ -5,22 +5,29 @@ ifeq ($(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl),)
 $(error FLOW_HOME must name the OpenROAD flow folder, whose IHP wire values the layout reads)
 endif
 
+# LEVELS
+# The base level edelweiss is built by default. The UHD derivative is built with
+# DESIGN=edelweiss_uhd, into its own folder, with its own constraints, settings
+# (flow/levels/), pictures and sign-off configuration.
 DESIGN := edelweiss
 BUILD := build/$(DESIGN)
 THREADS ?= 8
 RTL ?= $(sort $(wildcard rtl/*.sv))
 SYNTH_PARAMETERS ?=
-FUNC_SDC ?= constraints/edelweiss_func.sdc
+FUNC_SDC ?= constraints/$(DESIGN)_func.sdc
+SHIFT_SDC ?= constraints/$(DESIGN)_shift.sdc
+LEVEL_SETTINGS := flow/levels/$(DESIGN).tcl
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 KIT := $(PDK_ROOT)/ihp-sg13g2
 KIT_SRAM := $(KIT)/libs.ref/sg13g2_sram
 WITHDRAWN_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist
 MACRO_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C
-IMAGE := doc/images/placed.png
-ROUTED_IMAGE := doc/images/routed.png
-SPARES_IMAGE := doc/images/spares.png
+IMAGE_PREFIX := $(if $(filter edelweiss_uhd,$(DESIGN)),uhd_)
+IMAGE := doc/images/$(IMAGE_PREFIX)placed.png
+ROUTED_IMAGE := doc/images/$(IMAGE_PREFIX)routed.png
+SPARES_IMAGE := doc/images/$(IMAGE_PREFIX)spares.png
 
-export DESIGN BUILD THREADS FUNC_SDC ECO_EDITS ECO_SPEF
+export DESIGN BUILD THREADS FUNC_SDC SHIFT_SDC ECO_EDITS ECO_SPEF
 
 include tools/tools.mk
 
@@ -33,7 +40,7 @@ FLOW_COMMON = flow/setup.tcl flow/report.tcl flow/settings.tcl@DESIGN flow/setti
 
 .PHONY: all setup synth trial floorplan pdn place cts groute route finish views eco sim equivalence function early \
     check-floorplan test-check-floorplan check-views test-check-views scan-shift fourstate hd elaboration candidates \
-    bench-built test-bench-built resolver test-resolver model-check feed-points ci signoff \
+    bench-built test-bench-built resolver test-resolver model-check feed-points ci ci-level signoff \
     equivalence-routed equivalence-placed test-equivalence-routed test-chain-order check-floorplan-routed \
     test-check-floorplan-routed limit-mutants power-check test-power-check check-constraints test-check-constraints spare-distances \
     clean FORCE
@@ -79,26 +86,28 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	$(synthesize)
 
 # TRIAL SYNTHESIS
-# The whole design and the resolver alone, synthesized by the flow's script
-# at each value of CANDIDATES that the trial compares. The counts go to
-# runs/cell-count.rst by hand, with the commit.
-TRIAL_VALUES ?= 7 8 9
+# The level and the resolver alone, synthesized by the flow's script at each
+# value of CANDIDATES that the trial compares, the resolver at the level's
+# core clock. The counts go to runs/cell-count.rst by hand, with the commit.
+TRIAL_VALUES ?= $(if $(filter edelweiss_uhd,$(DESIGN)),7 8,7 8 9)
+RESOLVER_TRIAL_SDC := constraints/$(if $(filter edelweiss_uhd,$(DESIGN)),edelweiss_uhd_)resolver_trial.sdc
 TRIAL := $(BUILD)/trial
 
 trial:
 	@for value in $(TRIAL_VALUES); do \
-	    $(MAKE) --no-print-directory synth BUILD=$(TRIAL)/edelweiss_$$value SYNTH_PARAMETERS=CANDIDATES=$$value || exit 1; \
+	    $(MAKE) --no-print-directory synth DESIGN=$(DESIGN) BUILD=$(TRIAL)/$(DESIGN)_$$value \
+	        SYNTH_PARAMETERS=CANDIDATES=$$value || exit 1; \
 	    $(MAKE) --no-print-directory synth BUILD=$(TRIAL)/resolver_$$value DESIGN=resolver \
-	        FUNC_SDC=constraints/resolver_trial.sdc SYNTH_PARAMETERS=CANDIDATES=$$value || exit 1; \
+	        FUNC_SDC=$(RESOLVER_TRIAL_SDC) SYNTH_PARAMETERS=CANDIDATES=$$value || exit 1; \
 	done
-	python3 scripts/trial_counts.py $(TRIAL) $(TRIAL_VALUES)
+	python3 scripts/trial_counts.py $(TRIAL) $(DESIGN) $(TRIAL_VALUES)
 
 # FLOORPLAN
 floorplan: $(BUILD)/floorplan.odb
 
 $(BUILD)/floorplan.stamp: FORCE $(BUILD)/synth.v
 	@$(STAMP) $@ $(FLOW_COMMON) $(BUILD)/synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/pin_positions.tcl \
-	    flow/settings.tcl@FLOORPLAN flow/settings.tcl@SCAN
+	    flow/pin_rule.tcl flow/settings.tcl@FLOORPLAN $(LEVEL_SETTINGS)@FLOORPLAN flow/settings.tcl@SCAN
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	$(call layout,floorplan)
@@ -117,7 +126,7 @@ place: $(BUILD)/place.odb $(IMAGE)
 
 $(BUILD)/place.stamp: FORCE $(BUILD)/pdn.odb
 	@$(STAMP) $@ $(FLOW_COMMON) $(BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
-	    flow/settings.tcl@SCAN flow/settings.tcl@PLACEMENT flow/settings.tcl@SPARES
+	    flow/settings.tcl@SCAN flow/settings.tcl@PLACEMENT flow/settings.tcl@SPARES $(LEVEL_SETTINGS)@SPARES
 
 $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(call layout,place)
@@ -356,6 +365,14 @@ feed-points: $(BUILD)/final.odb
 
 ci: model-check elaboration candidates resolver bench-built power-check function place equivalence equivalence-placed early \
     check-floorplan test-check-floorplan fourstate
+	$(MAKE) --no-print-directory check-constraints CHECK_STAGE=place
+
+# The layout part of CI for one level (make ci-level DESIGN=...): the flow
+# through global placement, which stops on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an open supply pin;
+# equivalence of the placed netlist; sign-off's early run; the floorplan and
+# scan check with its fault test; and the constraint check of the spare flops.
+ci-level: place equivalence equivalence-placed early check-floorplan test-check-floorplan
 	$(MAKE) --no-print-directory check-constraints CHECK_STAGE=place
 
 # The own checks run whatever the command's verdict, and make fails if any

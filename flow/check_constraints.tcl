@@ -8,7 +8,7 @@ source flow/setup.tcl
 # on a tie net of its group driven by a tie-low cell. Any other finding fails.
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "final"}]
 set mode $::env(CHECK_MODE)
-set mode_sdc [dict get [dict create func $func_sdc shift constraints/edelweiss_shift.sdc] $mode]
+set mode_sdc [dict get [dict create func $func_sdc shift $::env(SHIFT_SDC)] $mode]
 read_db $build/$stage.odb
 set block [ord::get_db_block]
 
@@ -17,7 +17,7 @@ if {[info exists ::env(CHECK_FAULT)]} {
     switch $::env(CHECK_FAULT) {
         open_clock {
             foreach inst [$block getInsts] {
-                if {[string match u_output_stream.out_data* [$inst getName]]} {
+                if {[string match ${instance_prefix}u_output_stream.out_data* [$inst getName]]} {
                     [$inst findITerm CLK] disconnect
                     break
                 }

@@ -41,12 +41,22 @@ make_tracks TopMetal1
 make_tracks TopMetal2
 
 # MACROS
+# Each store's macro is the one block instance named STORE.u_macro under the
+# level's instance prefix, whatever hierarchy synthesis kept between them.
 proc macro_of {store} {
-    set inst [[ord::get_db_block] findInst $store.u_macro]
-    if {$inst eq "NULL"} {
-        error "no macro instance $store.u_macro in the netlist"
+    global instance_prefix
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [string map {\\ {}} [$inst getName]]
+        if {[string match $instance_prefix* $name] && [regexp "(^|\\.)$store\\.u_macro\$" $name]} {
+            lappend found $inst
+        }
     }
-    return $inst
+    if {[llength $found] != 1} {
+        error "[llength $found] macro instances of $store under \"$instance_prefix\" in the netlist, not one"
+    }
+    return [lindex $found 0]
 }
 
 proc macro_size {store} {
@@ -177,9 +187,13 @@ foreach bterm [$block getBTerms] {
         lappend south_pins $name
     }
 }
-# The pins keep the positions of release 1.2, so that the chip's wiring to the
-# block stays as it is. Each must lie in the span of its edge.
-source flow/pin_positions.tcl
+# A level with a pin table keeps its positions; another gets them from the
+# pin rule. Each must lie in the span of its edge.
+if {$pin_table ne ""} {
+    source $pin_table
+} else {
+    source flow/pin_rule.tcl
+}
 set placed_pins {}
 foreach entry $pin_positions {
     lassign $entry name layer x y width height

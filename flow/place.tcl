@@ -10,7 +10,10 @@ set placed_macros {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [$inst getName]
-    set store [lindex [split $name .] 0]
+    set store ""
+    if {[string match $instance_prefix* $name]} {
+        regexp {([^.\\]+)\\?\.u_macro$} $name -> store
+    }
     if {![dict exists $macro_orientations $store]} {
         lappend macro_faults "$name is no store of the floorplan"
     } elseif {[$inst getOrient] ne [dict get $macro_orientations $store]} {

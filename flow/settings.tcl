@@ -4,6 +4,9 @@ set build $::env(BUILD)
 set threads $::env(THREADS)
 set func_sdc $::env(FUNC_SDC)
 
+# Each level's own outline, names and pins, by stage, in flow/levels/
+source flow/levels/$design.tcl
+
 # KIT
 set kit $::env(PDK_ROOT)/ihp-sg13g2
 set tech_lef $kit/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -22,13 +25,6 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # FLOORPLAN
 set site CoreSite
-# The outline is frozen at RTL freeze: (macro area + routed cell area) / 0.50
-# at 1.6:1. The cell area is that of every standard cell but the fill cells in
-# the routed layout of the last run before the freeze (folded products, seven
-# candidates), (747,204 + 545,851) um2 / 0.50 = 2,586,110 um2, rounded to
-# whole sites and rows.
-set core_width 2034.24
-set core_height 1270.08
 set core_margin 20
 set macro_halo 10
 set pin_edge_keepout 20
@@ -90,16 +86,6 @@ set spare_mix {
         mux2_1 2 dfrbp_1 2}
     output {inv_1 2 buf_1 1 buf_4 2 nand2_1 3 nor2_1 3 and2_1 2 or2_1 6 xor2_1 1 xnor2_1 1 a21oi_1 1 o21ai_1 1
         mux2_1 1 dfrbp_1 1}
-}
-# Each region is found by a regular expression on register names. The first
-# output group stands at the cost bits, the second at the whole register.
-set spare_regions {
-    apb unit {^u_apb_registers\.}
-    sequencer unit {^u_level_sequencer\.}
-    select unit {^u_resolver\.sum|^u_row_fetch\.result_data}
-    address unit {^u_row_fetch\.[a-z_]*address}
-    output_0 output {^u_output_stream\.out_data\\\[([0-9]|10)\\\]}
-    output_1 output {^u_output_stream\.out_data\\\[}
 }
 
 # CLOCK TREE

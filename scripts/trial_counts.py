@@ -28,9 +28,10 @@ def counts(report):
 
 def main():
     trial = Path(sys.argv[1])
+    design = sys.argv[2]
     print(f"{'CANDIDATES':>10}  {'cells':>7}  {'registers':>9}  {'resolver cells':>14}")
-    for value in sys.argv[2:]:
-        cells, registers, macros = counts(trial / f"edelweiss_{value}" / "reports" / "synth_cells.rpt")
+    for value in sys.argv[3:]:
+        cells, registers, macros = counts(trial / f"{design}_{value}" / "reports" / "synth_cells.rpt")
         resolver, _, _ = counts(trial / f"resolver_{value}" / "reports" / "synth_cells.rpt")
         if macros != 10:
             sys.exit(f"trial: {macros} macros at CANDIDATES {value}, not 10")
