@@ -506,9 +506,10 @@ figures from them, and ran nothing else.
        drops its flop and a tie cell drives the port. The notes said every ``out_data`` bit comes from a flop, and
        the timing model and the scan chains change against release 1.4.1.
      - minor
-     - The interface and integration notes say that ``out_data[10]`` is a constant 0 from 2.0 on. Sign-off's
-       structure check lists it as a constant output, with the reason.
-     - the bench's bit-10 check in every run at both levels; sign-off's structure and sdc checks
+     - None needed in the design. Synthesis keeps every register of the RTL, so the flop stays with its D tied
+       low, the port comes from a flop, and its arc and scan place stay. The plan says so.
+     - the bench's bit-10 check in every run at both levels; the flop in the synthesized netlist of run
+       ``respin-2.0``
    * - W5
      - The 562 spares of ``edelweiss`` exceed 2% of a derivative that synthesizes under 28,100 cells.
      - minor

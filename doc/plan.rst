@@ -1251,9 +1251,9 @@ read all three rows), M7 gates only lane 8, and the power check's read counts an
 8. Its function is then that of release 1.4.1 built at 8 candidates. The limits hold the cells to 62,000. The
 spare cells are sized from the derivative's own synthesized count, 1 to 2% of it.
 
-From release 2.0 ``out_data[10]`` is a constant 0. The limit sits at the output register's D, and a flop with a
-constant D and the same reset value has no function, so synthesis drives the port from a tie cell at both
-levels.
+From release 2.0 ``out_data[10]`` is always 0, because the limit sits at the output register's D. Synthesis keeps
+every register of the RTL, so the port still comes from a flop (with its D tied low), as in release 1.4.1, and
+its clock arc in the timing model and its place in the scan chains stay.
 
 Floorplan of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
