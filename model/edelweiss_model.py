@@ -13,6 +13,9 @@ MVX_LIMITS = (-512, 511)
 MVY_LIMITS = (-256, 255)
 COST_LIMIT = 1023
 
+# Widest and tallest legal field of each level, in 4x4 blocks
+MAX_BLOCKS = {"edelweiss": 512, "edelweiss_uhd": 1024}
+
 StreamEntry = namedtuple("StreamEntry", "field_start level row_start data")
 OutputEntry = namedtuple("OutputEntry", "row_start data")
 
@@ -54,9 +57,10 @@ def level_sizes(width, height):
     return ((width16, height16), (width8, height8), (width, height))
 
 
-def check_geometry(width, height):
-    if not (16 <= width <= 512 and 8 <= height <= 512):
-        raise ValueError(f"geometry {width} x {height} outside 16..512 x 8..512")
+def check_geometry(width, height, top="edelweiss"):
+    largest = MAX_BLOCKS[top]
+    if not (16 <= width <= largest and 8 <= height <= largest):
+        raise ValueError(f"geometry {width} x {height} outside 16..{largest} x 8..{largest} of {top}")
 
 
 def clamp(value, low, high):
@@ -66,8 +70,8 @@ def clamp(value, low, high):
 class Field:
     """The estimator's three vector fields, each a list of rows of 32-bit entries."""
 
-    def __init__(self, width, height, estimates):
-        check_geometry(width, height)
+    def __init__(self, width, height, estimates, top="edelweiss"):
+        check_geometry(width, height, top)
         self.width = width
         self.height = height
         self.estimates = estimates
@@ -79,11 +83,12 @@ class Field:
 
 # STREAM ORDER
 
-def step_rows(width, height):
-    """Yield (step, sent, resolved) where sent and resolved are lists of (level, row) in order."""
+def step_rows(width, height, steps=None):
+    """Yield (step, sent, resolved) where sent and resolved are lists of (level, row) in order, for the first
+    steps steps or for all of them."""
     heights = [size[1] for size in level_sizes(width, height)]
     step = 0
-    while 4 * step - 10 <= height - 1:
+    while 4 * step - 10 <= height - 1 and (steps is None or step < steps):
         sent = [(LEVEL_L16, step), (LEVEL_L8, 2 * step - 4), (LEVEL_L8, 2 * step - 3)]
         sent += [(LEVEL_L4, 4 * step - 10 + k) for k in range(4)]
         resolved = [(LEVEL_L16, step - 1)] + sent[1:]
@@ -93,10 +98,10 @@ def step_rows(width, height):
         step += 1
 
 
-def stream_entries(field):
-    """Input entries of one field in the order the estimator sends them."""
+def stream_entries(field, steps=None):
+    """Input entries of one field in the order the estimator sends them, or of its first steps."""
     entries = []
-    for _, sent, _ in step_rows(field.width, field.height):
+    for _, sent, _ in step_rows(field.width, field.height, steps):
         for level, row in sent:
             for column, data in enumerate(field.estimates[level][row]):
                 entries.append(StreamEntry(not entries, level, column == 0, data))
@@ -206,8 +211,9 @@ class OrderError(Exception):
     pass
 
 
-def resolve_levels(field, weights=DEFAULT_WEIGHTS, candidates=BUILT_CANDIDATES, stored=None):
-    """Resolved fields of all three levels, computed row by row in the resolver's step order.
+def resolve_levels(field, weights=DEFAULT_WEIGHTS, candidates=BUILT_CANDIDATES, stored=None, steps=None):
+    """Resolved fields of all three levels, computed row by row in the resolver's step order. With steps, only the
+    rows of the first steps steps are resolved, and the others are None.
 
     Reading an estimate row that the stream has not yet sent, or a resolved row that the schedule has not yet
     resolved, raises OrderError. stored(level, entry), where given, is what a resolved row returns to later blocks
@@ -233,7 +239,7 @@ def resolve_levels(field, weights=DEFAULT_WEIGHTS, candidates=BUILT_CANDIDATES, 
         entry = resolved[level][row][column]
         return entry if stored is None else stored(level, entry)
 
-    for _, sent, resolving in step_rows(field.width, field.height):
+    for _, sent, resolving in step_rows(field.width, field.height, steps):
         sent_rows.update(sent)
         for level, row in resolving:
             width = sizes[level][0]
@@ -261,15 +267,18 @@ def resolve_levels(field, weights=DEFAULT_WEIGHTS, candidates=BUILT_CANDIDATES, 
     return resolved
 
 
-def resolve_field(field, weights=DEFAULT_WEIGHTS, candidates=BUILT_CANDIDATES):
-    """The resolved L4 field as a list of rows of 32-bit entries, at the full range of the entry format."""
-    return resolve_levels(field, weights, candidates)[LEVEL_L4]
+def resolve_field(field, weights=DEFAULT_WEIGHTS, candidates=BUILT_CANDIDATES, steps=None):
+    """The resolved L4 field as a list of rows of 32-bit entries, at the full range of the entry format. With
+    steps, only the rows that the first steps steps resolve."""
+    rows = resolve_levels(field, weights, candidates, steps=steps)[LEVEL_L4]
+    return [row for row in rows if row is not None]
 
 
-def output_entries(field, weights=DEFAULT_WEIGHTS, candidates=BUILT_CANDIDATES):
-    """Output blocks of one field in transfer order, with their vectors and costs limited."""
+def output_entries(field, weights=DEFAULT_WEIGHTS, candidates=BUILT_CANDIDATES, steps=None):
+    """Output blocks of one field in transfer order, with their vectors and costs limited. With steps, the blocks
+    that the first steps steps of the stream give, which are the first rows of the field's output."""
     return [OutputEntry(column == 0, limit_entry(data))
-            for row in resolve_field(field, weights, candidates)
+            for row in resolve_field(field, weights, candidates, steps)
             for column, data in enumerate(row)]
 
 

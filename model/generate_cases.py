@@ -45,7 +45,7 @@ def true_motion(x, y, width, height):
     return mvx, mvy
 
 
-def synthetic_field(width, height, seed):
+def synthetic_field(width, height, seed, top="edelweiss"):
     source = Source(seed)
     pixel_width = 4 * width
     pixel_height = 4 * height
@@ -77,7 +77,7 @@ def synthetic_field(width, height, seed):
                 entries.append(model.pack_entry(mvx, mvy, cost))
             rows.append(entries)
         estimates.append(rows)
-    return model.Field(width, height, estimates)
+    return model.Field(width, height, estimates, top)
 
 
 def random_weights(seed):
@@ -645,6 +645,31 @@ def hd_case():
     return synthetic_field(480, 270, 1080), WORKLOAD_WEIGHTS, BUILT
 
 
+# GEOMETRY OF EACH LEVEL
+
+# Widest field of a level, a few rows high, so that every counter and store address reaches its top column.
+WIDE_HEIGHT = 12
+
+# A field at the reset geometry is far too long for the bench, so its case holds the first steps of the stream
+# and the L4 rows that they resolve (rows 0 to 5). The bench closes the field short after them.
+RESET_STEPS = 4
+RESET_GEOMETRY = {"edelweiss": (480, 270), "edelweiss_uhd": (960, 540)}
+
+
+def wide_case(top):
+    width = model.MAX_BLOCKS[top]
+    return synthetic_field(width, WIDE_HEIGHT, width, top), random_weights(width), BUILT
+
+
+def reset_case(top):
+    width, height = RESET_GEOMETRY[top]
+    return synthetic_field(width, height, width + height, top), model.DEFAULT_WEIGHTS, BUILT, RESET_STEPS
+
+
+def uhd_2160p_case():
+    return synthetic_field(960, 540, 2160, "edelweiss_uhd"), WORKLOAD_WEIGHTS, BUILT
+
+
 def widest_case():
     field = widest_field()
     widest_demonstration(field)
@@ -683,6 +708,10 @@ CASES = {
     "equal": equal_case,
     "limits": limits_case,
     "cost": cost_case,
+    "wide": lambda: wide_case("edelweiss"),
+    "reset": lambda: reset_case("edelweiss"),
+    "uhd_wide": lambda: wide_case("edelweiss_uhd"),
+    "uhd_reset": lambda: reset_case("edelweiss_uhd"),
 }
 
 # The edge field at every other legal value, for the short runs of each build.
@@ -691,10 +720,17 @@ for other in model.CANDIDATE_COUNTS:
         CASES[f"edge_{other}"] = lambda candidates=other: edge_case(candidates)
 
 
+# Written only on request, into a build folder, and never committed: the derivative's 2160p field for its own run.
+RUN_TIME_CASES = {
+    "uhd_2160p": uhd_2160p_case,
+}
+
+
 def write_case(folder, name):
-    field, weights, candidates = CASES[name]()
-    inputs = model.stream_entries(field)
-    outputs = model.output_entries(field, weights, candidates)
+    field, weights, candidates, *steps = {**CASES, **RUN_TIME_CASES}[name]()
+    steps = steps[0] if steps else None
+    inputs = model.stream_entries(field, steps)
+    outputs = model.output_entries(field, weights, candidates, steps)
     config = [field.width, field.height, *weights, len(inputs), len(outputs), candidates]
     with open(os.path.join(folder, name + ".cfg"), "w") as handle:
         handle.writelines(f"{value:08x}\n" for value in config)
@@ -702,7 +738,8 @@ def write_case(folder, name):
         handle.writelines(f"{model.input_word(entry):09x}\n" for entry in inputs)
     with open(os.path.join(folder, name + ".out.hex"), "w") as handle:
         handle.writelines(f"{model.output_word(entry):09x}\n" for entry in outputs)
-    print(f"{name}: {field.width} x {field.height}, CANDIDATES {candidates}, {len(inputs)} input and "
+    part = f", first {steps} steps" if steps else ""
+    print(f"{name}: {field.width} x {field.height}{part}, CANDIDATES {candidates}, {len(inputs)} input and "
           f"{len(outputs)} output entries")
 
 
@@ -730,7 +767,8 @@ def check(names):
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases of the reference model.")
     parser.add_argument("--out", default=CASE_FOLDER, help="folder to write into")
-    parser.add_argument("--case", action="append", choices=sorted(CASES), help="case to write (repeatable)")
+    parser.add_argument("--case", action="append", choices=sorted({**CASES, **RUN_TIME_CASES}),
+                        help="case to write (repeatable)")
     parser.add_argument("--check", action="store_true", help="regenerate every case and compare with tests/cases")
     arguments = parser.parse_args()
 

@@ -121,6 +121,35 @@ outputs = model.output_entries(field)
 expect("uniform field passes through", {entry.data for entry in outputs}, {uniform})
 expect("output length and row starts", (len(outputs), sum(entry.row_start for entry in outputs)), (128, 8))
 
+# GEOMETRY OF EACH LEVEL
+
+
+def legal(width, height, top):
+    try:
+        model.check_geometry(width, height, top)
+    except ValueError:
+        return False
+    return True
+
+
+expect("edelweiss accepts 16..512 x 8..512",
+       [legal(w, h, "edelweiss") for w, h in ((16, 8), (512, 512), (15, 8), (16, 7), (513, 8), (16, 513))],
+       [True, True, False, False, False, False])
+expect("edelweiss_uhd accepts 16..1024 x 8..1024",
+       [legal(w, h, "edelweiss_uhd") for w, h in ((16, 8), (1024, 1024), (15, 8), (16, 7), (1025, 8), (16, 1025))],
+       [True, True, False, False, False, False])
+expect("sizes 2160p", model.level_sizes(960, 540), ((240, 135), (480, 270), (960, 540)))
+
+# PREFIX OF A FIELD
+# The first steps of the stream give the first L4 rows, as the whole field does.
+
+prefix_field = model.Field(16, 8, [[[pack_entry(c - 8 * r, r, 64 * c) for c in range(w)] for r in range(h)]
+                                   for w, h in model.level_sizes(16, 8)])
+expect("entries of the first three steps", len(model.stream_entries(prefix_field, 3)), 2 * 4 + 2 * 8 + 2 * 16)
+expect("rows of the first three steps", len(model.output_entries(prefix_field, steps=3)), 2 * 16)
+expect("prefix equals the whole field's first rows", model.output_entries(prefix_field, steps=4),
+       model.output_entries(prefix_field)[:6 * 16])
+
 # TIE TO THE LOWER INDEX
 
 near = [pack_entry(0, 0, 1), pack_entry(20, 0, 2), pack_entry(10, 0, 3), pack_entry(10, 0, 4)]
