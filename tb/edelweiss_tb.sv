@@ -17,7 +17,9 @@ module edelweiss_tb #(
   localparam int POLL_LIMIT = 64;
   localparam longint WATCHDOG_CYCLES = 250000;
   localparam longint HD_WATCHDOG_CYCLES = 500000;
+  localparam longint UHD_WATCHDOG_CYCLES = 2000000;
   localparam longint HD_FIELD_LIMIT = 360000;     // 1080p at one block every two cycles
+  localparam longint UHD_FIELD_LIMIT = 1440000;   // 2160p, four times the 1080p bound
 
   // OUTPUT VECTOR LIMITS
   localparam int MVX_MIN = -512;
@@ -37,9 +39,10 @@ module edelweiss_tb #(
   localparam int SHORT_CLOSE_TAIL = 16;
 
   // CASE STORAGE
-  // The cases of a run share one store, which holds the 1080p case (170,160 entries).
-  localparam int SLOTS = 3;
-  localparam int CAPACITY = 262144;
+  // The cases of a run share one store, which holds the level's largest field: 1080p (170,160 entries),
+  // or 2160p (680,400) on the derivative.
+  localparam int SLOTS = 5;
+  localparam int CAPACITY = (MAX_BLOCKS > 512) ? 1048576 : 262144;
   localparam logic [35:0] EMPTY_ENTRY = '1;
 
   // RUN SETTINGS
@@ -79,7 +82,11 @@ module edelweiss_tb #(
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
+`ifdef UHD
+  edelweiss_uhd dut (
+`else
   edelweiss dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .in_data        (in_data),
@@ -200,6 +207,8 @@ module edelweiss_tb #(
   apb_request_t apb_requests [$];
   logic [31:0]  apb_read_data [$];
   bit           apb_errors [$];
+  int           apb_wait_counts [$];
+  int           apb_last_waits;   // wait states of the transfer that apb_result returned last
   int           apb_submitted;
   int           apb_completed;
   event         apb_transfer_done;
@@ -293,7 +302,9 @@ module edelweiss_tb #(
   endtask
 
   task automatic watchdog();
-    #(period_ns * real'(test_name == "hd" ? HD_WATCHDOG_CYCLES : WATCHDOG_CYCLES));
+    longint cycles;
+    cycles = (test_name == "uhd") ? UHD_WATCHDOG_CYCLES : (test_name == "hd") ? HD_WATCHDOG_CYCLES : WATCHDOG_CYCLES;
+    #(period_ns * real'(cycles));
     fail("watchdog expired");
   endtask
 
@@ -548,6 +559,7 @@ module edelweiss_tb #(
       if (!request.write && $isunknown(prdata)) fail($sformatf("prdata unknown at %03h", request.address));
       apb_read_data.push_back(prdata);
       apb_errors.push_back(pslverr);
+      apb_wait_counts.push_back(waits);
       apb_completed++;
       -> apb_transfer_done;
     end
@@ -563,6 +575,7 @@ module edelweiss_tb #(
     while (apb_completed < apb_submitted) @(apb_transfer_done);
     data = apb_read_data.pop_front();
     error = apb_errors.pop_front();
+    apb_last_waits = apb_wait_counts.pop_front();
   endtask
 
   task automatic register_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 1'b0);
@@ -632,7 +645,8 @@ module edelweiss_tb #(
     if (count < CAPACITY && file_buffer[count] !== EMPTY_ENTRY) fail($sformatf("%s has more than %0d lines", path, count));
   endtask
 
-  task automatic load_case(input int slot, input string name);
+  // A partial case holds the first steps of a field's stream and the L4 rows that they resolve.
+  task automatic load_case(input int slot, input string name, input bit partial = 1'b0);
     string path;
     int    width;
     int    height;
@@ -653,12 +667,21 @@ module edelweiss_tb #(
     // Geometry and counts must agree with the stream order.
     width = int'(config_buffer[CFG_WIDTH]);
     height = int'(config_buffer[CFG_HEIGHT]);
-    if (width < 16 || width > 512 || height < 8 || height > 512) fail($sformatf("%s has an illegal geometry", path));
+    if (width < MIN_WIDTH || width > MAX_BLOCKS || height < MIN_HEIGHT || height > MAX_BLOCKS) begin
+      fail($sformatf("%s has a geometry that this level refuses", path));
+    end
     blocks = 0;
     for (int level = 0; level < 3; level++) blocks += level_size(width, level) * level_size(height, level);
     input_count[slot] = int'(config_buffer[CFG_INPUT_COUNT]);
     output_count[slot] = int'(config_buffer[CFG_OUTPUT_COUNT]);
-    if (input_count[slot] != blocks || output_count[slot] != width * height) fail($sformatf("%s counts disagree with its geometry", path));
+    if (partial) begin
+      if (input_count[slot] <= 0 || input_count[slot] >= blocks || output_count[slot] <= 0 || output_count[slot] % width != 0
+          || output_count[slot] >= width * height) begin
+        fail($sformatf("%s counts are not those of the first rows of a field", path));
+      end
+    end else if (input_count[slot] != blocks || output_count[slot] != width * height) begin
+      fail($sformatf("%s counts disagree with its geometry", path));
+    end
     if (inputs_stored + input_count[slot] > CAPACITY || outputs_stored + output_count[slot] > CAPACITY) begin
       fail($sformatf("%s does not fit beside the run's other cases", path));
     end
@@ -903,10 +926,11 @@ module edelweiss_tb #(
     expect_ended(1'b0, 1'b0, 1);
   endtask
 
-  // TEST: HD
-  // The 1080p field under the same conditions as the workload. It takes about 340,000 cycles,
-  // so it is run on its own rather than with the sign-off runs.
-  task automatic test_hd();
+  // TEST: HD AND UHD
+  // The 1080p field, and the derivative's 2160p field, under the same conditions as the workload.
+  // They take about 340,000 and 1,360,000 cycles, so they run on their own rather than with the
+  // sign-off runs.
+  task automatic test_full_field(input string figure, input string what, input longint limit);
     longint cycles;
     configure(0);
     offer_field(0);
@@ -914,8 +938,8 @@ module edelweiss_tb #(
     strobe_field_start();
     wait_fields_done(1);
     cycles = field_done_cycle - field_start_cycle;
-    $display("FIGURE hd_field_cycles %0d", cycles);
-    if (cycles > HD_FIELD_LIMIT) fail($sformatf("the 1080p field took %0d cycles, more than %0d", cycles, HD_FIELD_LIMIT));
+    $display("FIGURE %s %0d", figure, cycles);
+    if (cycles > limit) fail($sformatf("the %s field took %0d cycles, more than %0d", what, cycles, limit));
     expect_ended(1'b0, 1'b0, 1);
   endtask
 
@@ -1172,11 +1196,52 @@ module edelweiss_tb #(
     // Read and write back every register
     register_tests();
 
-    // Two commits back to back: the second finds the first open
+    // Two commits back to back: the second finds the first open. The writes one past each limit
+    // before them must leave the committed set as staged.
     write_staging(1);
+    register_write(ADDR_WIDTH, 32'(MIN_WIDTH - 1), 1'b1);
+    register_write(ADDR_WIDTH, 32'(MAX_BLOCKS + 1), 1'b1);
+    register_write(ADDR_HEIGHT, 32'(MIN_HEIGHT - 1), 1'b1);
+    register_write(ADDR_HEIGHT, 32'(MAX_BLOCKS + 1), 1'b1);
     apb_commit_pair();
     wait_configured();
     run_field(1, 4);
+
+    commit_in_core_reset(0, 1);
+  endtask
+
+  // A commit while rst_n is held low completes at once, with no wait state, and its handshake stays
+  // open until the core is released, so a further commit ends with pslverr. The core then loads the
+  // committed set, not the staging registers written after the commit, nor its set from before.
+  task automatic commit_in_core_reset(input int slot, input int other);
+    logic [31:0] status;
+    logic [31:0] unused;
+    bit error;
+    if (case_width(slot) == case_width(other) || case_width(slot) == 100) fail("the commit in core reset needs other widths");
+    configure(other);
+    assert_core_reset();
+    wait_status(CONFIGURED | FIELD_OPEN, 32'h0, "CONFIGURED to fall in core reset");
+    write_staging(slot);
+    read_status(status);
+    apb_submit(1'b1, ADDR_CTRL, 32'h1);
+    apb_result(unused, error);
+    if (error) fail($sformatf("a commit while rst_n is held low ends with pslverr, STATUS read %08h before it", status));
+    if (apb_last_waits != 0) fail($sformatf("the commit in core reset waited %0d cycles", apb_last_waits));
+    read_status(status);
+    if ((status & COMMIT_BUSY) == 0) fail("COMMIT_BUSY is low after a commit in core reset");
+    commit(1'b1);
+    if (apb_last_waits != 0) fail($sformatf("the second commit in core reset waited %0d cycles", apb_last_waits));
+    register_write(ADDR_WIDTH, 32'd100);
+    wait_cycles(200);
+    read_status(status);
+    if (status != COMMIT_BUSY) fail($sformatf("STATUS reads %08h while rst_n is held low after a commit", status));
+    commit(1'b1);
+    wait_cycles(3);
+    @(clk_drive);
+    rst_n = 1'b1;
+    wait_configured();
+    register_expect(ADDR_WIDTH, 32'd100);
+    run_field(slot, 1);
   endtask
 
   task automatic apb_storm_around_core_reset(input int slot);
@@ -1191,7 +1256,7 @@ module edelweiss_tb #(
     for (int k = 0; k < 16; k++) writes.push_back('{weight_address(k), case_weight(slot, k) | 32'hFFFF_FFC0, 1'b0});
     release_at = writes.size() + 6;
     for (int round = 0; round < 6; round++) begin
-      writes.push_back('{ADDR_WIDTH, 32'h0000_03FF, 1'b1});
+      writes.push_back('{ADDR_WIDTH, 32'(2 * MAX_BLOCKS - 1), 1'b1});
       writes.push_back('{ADDR_HEIGHT, 32'h0000_0007, 1'b1});
       writes.push_back('{ADDR_WIDTH, 32'h8000_0000 | 32'(case_width(slot)), 1'b1});
       writes.push_back('{ADDR_HEIGHT, 32'h0000_0000, 1'b1});
@@ -1200,7 +1265,7 @@ module edelweiss_tb #(
       writes.push_back('{ADDR_WIDTH, 32'(case_width(slot)), 1'b0});
       writes.push_back('{ADDR_HEIGHT, 32'(case_height(slot)), 1'b0});
       writes.push_back('{weight_address(round), case_weight(slot, round), 1'b0});
-      writes.push_back('{ADDR_HEIGHT, 32'h0000_0201, 1'b1});
+      writes.push_back('{ADDR_HEIGHT, 32'(MAX_BLOCKS + 1), 1'b1});
     end
 
     foreach (writes[i]) apb_submit(1'b1, writes[i].address, writes[i].data);
@@ -1231,8 +1296,8 @@ module edelweiss_tb #(
     logic [31:0] data;
     logic [31:0] status;
     logic [31:0] count;
-    int widths [4] = '{16, 512, 341, 170};
-    int heights [4] = '{8, 512, 341, 170};
+    int widths [5] = '{MIN_WIDTH, MAX_BLOCKS, MAX_BLOCKS - 1, 341, 170};
+    int heights [5] = '{MIN_HEIGHT, MAX_BLOCKS, MAX_BLOCKS - 1, 341, 170};
 
     // Geometry registers, legal values and boundaries
     foreach (widths[i]) begin
@@ -1242,15 +1307,16 @@ module edelweiss_tb #(
       register_expect(ADDR_HEIGHT, 32'(heights[i]));
     end
 
-    // Out of range: pslverr, register unchanged
-    register_write(ADDR_WIDTH, 32'd15, 1'b1);
-    register_write(ADDR_WIDTH, 32'd513, 1'b1);
+    // One past each limit, and values whose field bits alone would be legal: pslverr, register unchanged
+    register_write(ADDR_WIDTH, 32'(MIN_WIDTH - 1), 1'b1);
+    register_write(ADDR_WIDTH, 32'(MAX_BLOCKS + 1), 1'b1);
     register_write(ADDR_WIDTH, 32'd0, 1'b1);
-    register_write(ADDR_WIDTH, 32'h0000_0420, 1'b1);
+    register_write(ADDR_WIDTH, 32'(2 * MAX_BLOCKS + 32), 1'b1);
     register_write(ADDR_WIDTH, 32'h1000_0020, 1'b1);
     register_expect(ADDR_WIDTH, 32'd170);
-    register_write(ADDR_HEIGHT, 32'd7, 1'b1);
-    register_write(ADDR_HEIGHT, 32'd513, 1'b1);
+    register_write(ADDR_HEIGHT, 32'(MIN_HEIGHT - 1), 1'b1);
+    register_write(ADDR_HEIGHT, 32'(MAX_BLOCKS + 1), 1'b1);
+    register_write(ADDR_HEIGHT, 32'(2 * MAX_BLOCKS + 8), 1'b1);
     register_write(ADDR_HEIGHT, 32'h0001_0010, 1'b1);
     register_expect(ADDR_HEIGHT, 32'd170);
 
@@ -1471,6 +1537,45 @@ module edelweiss_tb #(
     run_field(2, 3);
     configure(0);
     run_field(0, 4);
+
+    // The level's widest field
+    configure(3);
+    run_field(3, 5);
+
+    reset_geometry(4);
+  endtask
+
+  // An APB reset returns the staging registers to the reset geometry, and a core reset, with no commit
+  // open, loads them. A field at that geometry is far too long for the bench, so its first rows are
+  // checked and the field is then closed short.
+  task automatic reset_geometry(input int slot);
+    bit reset_weights;
+    reset_weights = 1'b1;
+    for (int k = 0; k < 16; k++) if (int'(case_weight(slot, k)) != weight_reset(k)) reset_weights = 1'b0;
+    if (case_width(slot) != WIDTH_RESET || case_height(slot) != HEIGHT_RESET || !reset_weights) begin
+      fail($sformatf("%s is not made for the reset configuration", case_name[slot]));
+    end
+
+    assert_apb_reset();
+    repeat (3) @(pclk_drive);
+    presetn = 1'b1;
+    expect_staging_reset();
+    assert_core_reset();
+    wait_cycles(4);
+    @(clk_drive);
+    rst_n = 1'b1;
+    wait_configured();
+
+    offer_field(slot);
+    expect_field(slot, FIELD_SHORT);
+    strobe_field_start();
+    wait_output(output_count[slot]);
+    wait_cycles(200);
+    if (output_index != output_count[slot]) fail("blocks left past the first rows of the field at the reset geometry");
+    wait_status(FIELD_OPEN, FIELD_OPEN, "the field at the reset geometry to stay open");
+    strobe_field_start();
+    wait_fields_done(fields_done + 1);
+    expect_ended(1'b0, 1'b1, 1);
   endtask
 
   // TEST: REVIEW CASES
@@ -1719,11 +1824,11 @@ module edelweiss_tb #(
   // RUN
   initial begin : run
     string names [SLOTS];
-    string min_case;
+    string named_case;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("case=%s", min_case)) min_case = "min";
+    if (!$value$plusargs("case=%s", named_case)) named_case = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.4175;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = CLK_PERIOD_NS;
     known_controls = $test$plusargs("known_controls");
     if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases/";
     if (case_folder.len() == 0 || case_folder.substr(case_folder.len() - 1, case_folder.len() - 1) != "/") begin
@@ -1748,6 +1853,7 @@ module edelweiss_tb #(
     field_done_cycle = 0;
     apb_submitted = 0;
     apb_completed = 0;
+    apb_last_waits = 0;
     source_mode = SOURCE_STREAM;
     source_cadence = 1;
     source_gap = 0;
@@ -1808,21 +1914,22 @@ module edelweiss_tb #(
 
     // Each test names its cases here, so the loader is built once.
     case (test_name)
-      "workload": names = '{"workload", "", ""};
-      "hd": names = '{"hd", "", ""};
-      "stalls", "abort_recovery": names = '{"odd", "", ""};
-      "resets": names = '{"odd", "min", ""};
-      "apb": names = '{"odd", "min", ""};
-      "fields": names = '{"min", "odd", ""};
-      "geometry": names = '{"geo_a", "geo_b", "odd"};
-      "review": names = '{"r1", "v3", "edge"};
-      "min": names = '{min_case, "", ""};
-      "limits": names = '{"limits", "cost", ""};
-      "cost": names = '{"cost", "", ""};
+      "workload": names = '{"workload", "", "", "", ""};
+      "hd": names = '{named_case == "" ? "hd" : named_case, "", "", "", ""};
+      "uhd": names = '{named_case == "" ? "uhd_2160p" : named_case, "", "", "", ""};
+      "stalls", "abort_recovery": names = '{"odd", "", "", "", ""};
+      "resets": names = '{"odd", "min", "", "", ""};
+      "apb": names = '{"odd", "min", "", "", ""};
+      "fields": names = '{"min", "odd", "", "", ""};
+      "geometry": names = '{"geo_a", "geo_b", "odd", WIDE_CASE, RESET_CASE};
+      "review": names = '{"r1", "v3", "edge", "", ""};
+      "min": names = '{named_case == "" ? "min" : named_case, "", "", "", ""};
+      "limits": names = '{"limits", "cost", "", "", ""};
+      "cost": names = '{"cost", "", "", "", ""};
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     foreach (names[slot]) begin
-      if (names[slot] != "") load_case(slot, names[slot]);
+      if (names[slot] != "") load_case(slot, names[slot], names[slot] == RESET_CASE);
     end
     start_up(test_name != "apb");
     -> test_start;
@@ -1840,7 +1947,15 @@ module edelweiss_tb #(
   initial begin : hd_run
     @(test_start);
     if (test_name == "hd") begin
-      test_hd();
+      test_full_field("hd_field_cycles", "1080p", HD_FIELD_LIMIT);
+      pass();
+    end
+  end
+
+  initial begin : uhd_run
+    @(test_start);
+    if (test_name == "uhd") begin
+      test_full_field("uhd_field_cycles", "2160p", UHD_FIELD_LIMIT);
       pass();
     end
   end

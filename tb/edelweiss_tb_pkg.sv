@@ -10,8 +10,25 @@ package edelweiss_tb_pkg;
   localparam logic [11:0] ADDR_HEIGHT = 12'h014;
   localparam logic [11:0] ADDR_WEIGHT = 12'h040;
 
+  // GEOMETRY OF THE LEVEL
+  // The define UHD selects the derivative, since the bench overrides no parameter of the design.
+`ifdef UHD
+  localparam int MAX_BLOCKS = 1024;
+  localparam int WIDTH_RESET = 960;
+  localparam int HEIGHT_RESET = 540;
+  localparam real CLK_PERIOD_NS = 10.101;
+  localparam string WIDE_CASE = "uhd_wide";
+  localparam string RESET_CASE = "uhd_reset";
+`else
+  localparam int MAX_BLOCKS = 512;
   localparam int WIDTH_RESET = 480;
   localparam int HEIGHT_RESET = 270;
+  localparam real CLK_PERIOD_NS = 8.4175;
+  localparam string WIDE_CASE = "wide";
+  localparam string RESET_CASE = "reset";
+`endif
+  localparam int MIN_WIDTH = 16;
+  localparam int MIN_HEIGHT = 8;
 
   // STATUS BITS
   localparam logic [31:0] COMMIT_BUSY = 32'h01;
