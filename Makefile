@@ -116,7 +116,8 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 pdn: $(BUILD)/pdn.odb
 
 $(BUILD)/pdn.stamp: FORCE $(BUILD)/floorplan.odb
-	@$(STAMP) $@ $(FLOW_COMMON) $(BUILD)/floorplan.odb flow/pdn.tcl flow/settings.tcl@POWER_GRID
+	@$(STAMP) $@ $(FLOW_COMMON) $(BUILD)/floorplan.odb flow/pdn.tcl flow/settings.tcl@POWER_GRID \
+	    $(LEVEL_SETTINGS)@POWER_GRID
 
 $(BUILD)/pdn.odb: $(BUILD)/pdn.stamp
 	$(call layout,pdn)

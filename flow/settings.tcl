@@ -58,10 +58,8 @@ set ring_spacing 2.0
 set ring_offset 4.5
 set metal5_strap_width 1.2
 set metal5_strap_pitch_rows 14
-set metal5_strap_offset_rows 3
 set top_strap_width 4.0
 set top_strap_pitch 50.4
-set top_strap_offset 12.6
 
 # PLACEMENT
 set place_density 0.60
@@ -75,8 +73,8 @@ set cap_margin 15
 
 # SPARES
 # Groups of spare cells on a grid over the core and beside the logic that
-# likely fixes touch (plan, Spare cells and ECOs).
-set spare_grid {5 4}
+# likely fixes touch (plan, Spare cells and ECOs). The grid and the regions
+# are the level's.
 set spare_row_cells 6
 set spare_tie_fanout 8
 set spare_mix {

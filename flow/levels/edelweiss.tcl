@@ -11,7 +11,12 @@ set instance_prefix ""
 # block stays as it is.
 set pin_table flow/pin_positions.tcl
 
+# POWER GRID
+set metal5_strap_offset_rows 3
+set top_strap_offset 12.6
+
 # SPARES
+set spare_grid {5 4}
 # Each region is found by a regular expression on register names. The first
 # output group stands at the cost bits, the second at the whole register.
 set spare_regions {

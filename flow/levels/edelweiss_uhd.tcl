@@ -11,7 +11,21 @@ set instance_prefix u_edelweiss.
 # rule in flow/pin_rule.tcl, which writes the table to the build.
 set pin_table ""
 
+# POWER GRID
+# Most VDD! stripes of the 1P macros run only over the 38.83 um band at their
+# pin edge (47.05 um on the 2P), so a strap pitch of 52.92 um (Metal5) or
+# 50.4 um (TopMetal1) can pass a band by. These offsets put a Metal5 strap of
+# each net across the bands of both rows, and a TopMetal1 VDD strap across
+# the bands of both rotated macros (x = 335.16 and 2,099.16 um).
+set metal5_strap_offset_rows 6
+set top_strap_offset 37.8
+
 # SPARES
+# The north row stands 336.46 um deep, so windows of a quarter of the core
+# height along it would keep only 23 um under its keep-out, too little for a
+# group. Windows of a third (486 x 506.5 um) keep 150 um there and free rows in
+# every window: 15 grid groups, 472 spares with the unit and output groups.
+set spare_grid {5 3}
 set spare_regions {
     apb unit {^u_edelweiss\.u_apb_registers\.}
     sequencer unit {^u_edelweiss\.u_level_sequencer\.}
