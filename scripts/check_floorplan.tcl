@@ -7,45 +7,79 @@ set settings_file flow/settings.tcl
 if {[info exists ::env(FLOW_SETTINGS)]} {
     set settings_file $::env(FLOW_SETTINGS)
 }
-
-# PLAN
-set aspect_ratio 1.6
-# Frozen at RTL freeze, to the grid of sites and rows
-set frozen_core {2034.24 1270.08}
-set frozen_die {2074.56 1315.44}
-# The outline is frozen so that the routed layout fills 50%. A placed layout
-# lacks the clock tree and the repairs after it, 1.2 to 1.3 points, so the
-# band ends at 50% and reaches 2 points below it. A routed layout, which is
-# what an ECO changes, is held to the same band raised by 1.2 points.
-set utilization_range {0.480 0.500}
+set level edelweiss
+if {[info exists ::env(DESIGN)] && $::env(DESIGN) ne ""} {
+    set level $::env(DESIGN)
+}
 set stage placed
 if {[info exists ::env(FLOORPLAN_STAGE)]} {
     set stage $::env(FLOORPLAN_STAGE)
 }
-switch -- $stage {
-    placed {}
-    routed {set utilization_range {0.492 0.512}}
-    default {error "FLOORPLAN_STAGE is $stage, not placed or routed"}
-}
+
+# PLAN
+set aspect_ratio 1.6
 set macro_keepout 10.0
 set pin_edge_keepout 20.0
 set signal_layer_range {Metal1 Metal5}
-set macro_plan {
-    est4_0     {RM_IHPSG13_1P_512x32_c2_bm_bist north south}
-    est4_1     {RM_IHPSG13_1P_512x32_c2_bm_bist north south}
-    res8_even  {RM_IHPSG13_1P_512x32_c2_bm_bist north south}
-    res8_odd   {RM_IHPSG13_1P_512x32_c2_bm_bist north south}
-    est16_even {RM_IHPSG13_1P_256x32_c2_bm_bist south north}
-    est16_odd  {RM_IHPSG13_1P_256x32_c2_bm_bist south north}
-    res16_even {RM_IHPSG13_1P_256x32_c2_bm_bist south north}
-    res16_odd  {RM_IHPSG13_1P_256x32_c2_bm_bist south north}
-    est8       {RM_IHPSG13_1P_512x32_c2_bm_bist west east}
-    res4_above {RM_IHPSG13_2P_512x32_c2_bm_bist east west}
+switch -- $level {
+    edelweiss {
+        # Frozen at RTL freeze, to the grid of sites and rows
+        set outline_item outline/frozen
+        set outline_state frozen
+        set planned_core {2034.24 1270.08}
+        set planned_die {2074.56 1315.44}
+        # The outline is frozen so that the routed layout fills 50%. A placed layout
+        # lacks the clock tree and the repairs after it, 1.2 to 1.3 points, so the
+        # band ends at 50% and reaches 2 points below it. A routed layout, which is
+        # what an ECO changes, is held to the same band raised by 1.2 points.
+        set utilization_ranges {placed {0.480 0.500} routed {0.492 0.512}}
+        set instance_prefix ""
+        set north_master RM_IHPSG13_1P_512x32_c2_bm_bist
+        set south_master RM_IHPSG13_1P_256x32_c2_bm_bist
+        set east_master RM_IHPSG13_2P_512x32_c2_bm_bist
+        set spare_grid {5 4}
+        set spare_totals {logic 414 tie 148}
+    }
+    edelweiss_uhd {
+        # Provisional until the derivative's RTL freeze: 2,430 x 1,520 um on the
+        # grid of sites and rows, 20.16 and 22.68 um of margin
+        set outline_item outline/provisional
+        set outline_state provisional
+        set planned_core {2430.24 1519.56}
+        set planned_die {2470.56 1564.92}
+        # The provisional outline is sized from the plan's cell estimate so that
+        # the routed layout fills 50%, as the base level's is from its measured
+        # cells, and the band is derived the same way, from the base level's
+        # 1.2 to 1.4 points between placement and routing.
+        set utilization_ranges {placed {0.480 0.500} routed {0.492 0.512}}
+        set instance_prefix u_edelweiss.
+        set north_master RM_IHPSG13_1P_1024x32_c2_bm_bist
+        set south_master RM_IHPSG13_1P_512x32_c2_bm_bist
+        set east_master RM_IHPSG13_2P_1024x32_c2_bm_bist
+        # The north row is too deep for a fourth row of windows.
+        set spare_grid {5 3}
+        set spare_totals {logic 349 tie 123}
+    }
+    default {error "DESIGN is $level, not a level of the plan"}
 }
+if {![dict exists $utilization_ranges $stage]} {
+    error "FLOORPLAN_STAGE is $stage, not placed or routed"
+}
+set utilization_range [dict get $utilization_ranges $stage]
+set macro_plan [list \
+    est4_0     [list $north_master north south] \
+    est4_1     [list $north_master north south] \
+    res8_even  [list $north_master north south] \
+    res8_odd   [list $north_master north south] \
+    est16_even [list $south_master south north] \
+    est16_odd  [list $south_master south north] \
+    res16_even [list $south_master south north] \
+    res16_odd  [list $south_master south north] \
+    est8       [list $north_master west east] \
+    res4_above [list $east_master east west]]
 set chain_clocks {clk clk clk clk clk clk clk pclk}
 
-# Spare groups, one in each window of the grid and six beside the likely fixes
-set spare_grid {5 4}
+# Spare groups, one in each window of the level's grid and six beside the likely fixes
 set spare_mix {
     grid {inv_1 1 buf_1 1 buf_4 1 nand2_1 1 nor2_1 1 and2_1 1 or2_1 1 xor2_1 1 xnor2_1 1 a21oi_1 1 o21ai_1 1
         mux2_1 1 dfrbp_1 1 tielo 4 tiehi 1}
@@ -55,7 +89,6 @@ set spare_mix {
         mux2_1 1 dfrbp_1 1 tielo 7 tiehi 1}
 }
 set spare_regions {apb unit sequencer unit select unit address unit output_0 output output_1 output}
-set spare_totals {logic 414 tie 148}
 set spare_tie_fanout 8
 
 # REPORTING
@@ -223,7 +256,7 @@ proc is_tied_spare_flop {inst} {
 
 proc check {} {
     global def_file settings_file aspect_ratio utilization_range macro_keepout pin_edge_keepout signal_layer_range
-    global macro_plan chain_clocks frozen_core frozen_die
+    global macro_plan chain_clocks planned_core planned_die outline_item outline_state level instance_prefix
     global spare_grid spare_mix spare_regions spare_totals spare_tie_fanout
 
     # LAYOUT
@@ -254,16 +287,16 @@ proc check {} {
 
     set die_width [expr {[lindex $die 2] - [lindex $die 0]}]
     set die_height [expr {[lindex $die 3] - [lindex $die 1]}]
-    set frozen 1
-    foreach {measured wanted} [list $core_width [lindex $frozen_core 0] $core_height [lindex $frozen_core 1] \
-                                   $die_width [lindex $frozen_die 0] $die_height [lindex $frozen_die 1]] {
+    set planned 1
+    foreach {measured wanted} [list $core_width [lindex $planned_core 0] $core_height [lindex $planned_core 1] \
+                                   $die_width [lindex $planned_die 0] $die_height [lindex $planned_die 1]] {
         if {abs($measured - $wanted) > 0.005} {
-            set frozen 0
+            set planned 0
         }
     }
-    verdict $frozen outline/frozen [format \
-        "core %.2f x %.2f um, die %.2f x %.2f um, frozen at core %.2f x %.2f um and die %.2f x %.2f um" \
-        $core_width $core_height $die_width $die_height {*}$frozen_core {*}$frozen_die]
+    verdict $planned $outline_item [format \
+        "core %.2f x %.2f um, die %.2f x %.2f um, %s at core %.2f x %.2f um and die %.2f x %.2f um" \
+        $core_width $core_height $die_width $die_height $outline_state {*}$planned_core {*}$planned_die]
 
     # UTILIZATION
     set cell_area 0.0
@@ -301,7 +334,11 @@ proc check {} {
             continue
         }
         set name [string map {\\ {}} [$inst getName]]
-        if {![regexp {^(\w+)[./]u_macro$} $name -> store] || ![dict exists $macro_plan $store]} {
+        set store ""
+        if {[string match $instance_prefix* $name]} {
+            regexp {(?:^|[./])(\w+)[./]u_macro$} [string range $name [string length $instance_prefix] end] -> store
+        }
+        if {![dict exists $macro_plan $store]} {
             verdict 0 macro/$name "is no macro of the plan"
             continue
         }
@@ -432,9 +469,11 @@ proc check {} {
     }
     set settings [interp create]
     $settings eval [list set outside [array get ::env]]
+    $settings eval [list set level $level]
     $settings eval {
         unset ::env
         array set ::env $outside
+        set ::env(DESIGN) $level
         trace add variable ::env read {apply {{name index operation} {
             if {![info exists ::env($index)]} { set ::env($index) "" }
         }}}

@@ -34,8 +34,9 @@ def dbu(text):
     return int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 
 
+# The derivative's macros stand under its instance prefix (u_edelweiss).
 def macro_statement(store):
-    return lambda statement: re.match(rf"- {store}\\?[./]u_macro\s", statement)
+    return lambda statement: re.match(rf"- (\S*[./])?{store}\\?[./]u_macro\s", statement)
 
 
 def flipped_macro(text):
@@ -132,6 +133,10 @@ def small_outline(text):
 # SPARE FAULTS
 
 SPARE_GROUP = "spare_grid_2_1"
+UHD = os.environ.get("DESIGN") == "edelweiss_uhd"
+# The grid group of the north-west window, which the derivative's grid of
+# three rows names differently.
+NORTH_WEST_GROUP = "spare_grid_0_2" if UHD else "spare_grid_0_3"
 
 
 def drop_statements(text, name, wanted):
@@ -212,7 +217,7 @@ def spare_under_macro(text):
     macro = next(statement for _, _, statement in statements(text, "COMPONENTS") if macro_statement("est4_0")(statement))
     x, y = (int(value) for value in re.search(r"\( (-?\d+) (-?\d+) \)", macro).groups())
     spot = f"PLACED ( {x + 100 * dbu(text)} {y + 50 * dbu(text)} )"
-    return replace_statement(text, "COMPONENTS", lambda statement: statement.startswith("- spare_grid_0_3_inv_1_1 "),
+    return replace_statement(text, "COMPONENTS", lambda statement: statement.startswith(f"- {NORTH_WEST_GROUP}_inv_1_1 "),
                              lambda statement: re.sub(r"PLACED \( -?\d+ -?\d+ \)", spot, statement))
 
 
@@ -221,14 +226,17 @@ def spare_under_macro(text):
 # band, inside it on release 1.3 (51.1%), so there only the frozen outline is
 # sure to catch it.
 ROUTED = os.environ.get("FLOORPLAN_STAGE") == "routed"
+# The base level's outline is frozen; the derivative's is provisional until its
+# RTL freeze, and the check holds it to the plan's provisional size.
+OUTLINE = "FAIL outline/provisional:" if UHD else "FAIL outline/frozen:"
 
 FAULTS = {
     "flipped_macro": (flipped_macro, ["FAIL macro/est4_0/pins"]),
     "moved_pin": (moved_pin, ["in_valid east"]),
     "crowded_keepout": (crowded_keepout, ["FAIL macro/est4_0/keepout"]),
     "cut_chain": (cut_chain, ["FAIL scan/chain3:"]),
-    "large_outline": (large_outline, ["FAIL outline/frozen:", "FAIL utilization:"]),
-    "small_outline": (small_outline, ["FAIL outline/frozen:"] + ([] if ROUTED else ["FAIL utilization:"])),
+    "large_outline": (large_outline, [OUTLINE, "FAIL utilization:"]),
+    "small_outline": (small_outline, [OUTLINE] + ([] if ROUTED else ["FAIL utilization:"])),
     "missing_group": (missing_group, ["FAIL spares/grid_2_1:", "FAIL spares/count:"]),
     "short_group": (short_group, ["FAIL spares/output_0:", "FAIL spares/count:"]),
     "chained_input": (chained_input, ["FAIL spares/isolation:", "FAIL spares/ties:"]),
