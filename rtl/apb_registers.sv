@@ -1,33 +1,38 @@
 // APB register file with the configuration handshake and the status crossings from the core.
-module apb_registers (
+module apb_registers #(
+  parameter int MAX_BLOCKS = 512,
+  parameter int RESET_WIDTH = 480,
+  parameter int RESET_HEIGHT = 270,
+  localparam int GEOMETRY_BITS = $clog2(MAX_BLOCKS) + 1
+) (
   // APB DOMAIN
-  input  logic             pclk,
-  input  logic             presetn_sync,
-  input  logic             scan_en,
+  input  logic                     pclk,
+  input  logic                     presetn_sync,
+  input  logic                     scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [11:0]      paddr,         // bits 1:0 ignored
+  input  logic [11:0]              paddr,         // bits 1:0 ignored
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic             psel,
-  input  logic             penable,
-  input  logic             pwrite,
-  input  logic [31:0]      pwdata,
-  output logic [31:0]      prdata,
-  output logic             pready,
-  output logic             pslverr,
+  input  logic                     psel,
+  input  logic                     penable,
+  input  logic                     pwrite,
+  input  logic [31:0]              pwdata,
+  output logic [31:0]              prdata,
+  output logic                     pready,
+  output logic                     pslverr,
 
   // CORE DOMAIN
-  input  logic             clk,
-  input  logic             rst_core_n,
-  input  logic             core_idle,
-  output logic             cfg_load,
-  output logic             cfg_valid,
-  output logic [9:0]       cfg_width,
-  output logic [9:0]       cfg_height,
-  output logic [15:0][5:0] held_weights,  // APB domain, sampled on cfg_load only
-  input  logic             stat_field_open,
-  input  logic             stat_order_error,
-  input  logic             stat_short_field,
-  input  logic             stat_field_end
+  input  logic                     clk,
+  input  logic                     rst_core_n,
+  input  logic                     core_idle,
+  output logic                     cfg_load,
+  output logic                     cfg_valid,
+  output logic [GEOMETRY_BITS-1:0] cfg_width,
+  output logic [GEOMETRY_BITS-1:0] cfg_height,
+  output logic [15:0][5:0]         held_weights,  // APB domain, sampled on cfg_load only
+  input  logic                     stat_field_open,
+  input  logic                     stat_order_error,
+  input  logic                     stat_short_field,
+  input  logic                     stat_field_end
 );
 
   localparam logic [9:0] WORD_CTRL = 10'h000;
@@ -37,8 +42,8 @@ module apb_registers (
   localparam logic [9:0] WORD_HEIGHT = 10'h005;
   localparam logic [5:0] WEIGHT_PAGE = 6'h01;  // 0x040 to 0x07C
 
-  localparam logic [9:0] WIDTH_DEFAULT = 10'd480;
-  localparam logic [9:0] HEIGHT_DEFAULT = 10'd270;
+  localparam logic [GEOMETRY_BITS-1:0] WIDTH_DEFAULT = GEOMETRY_BITS'(RESET_WIDTH);
+  localparam logic [GEOMETRY_BITS-1:0] HEIGHT_DEFAULT = GEOMETRY_BITS'(RESET_HEIGHT);
 
   // APB DOMAIN SIGNALS
   logic [9:0]       word;
@@ -62,13 +67,13 @@ module apb_registers (
   logic             write_error;
   logic             staging_enable;
   logic             staging_clk;
-  logic [9:0]       staging_width;
-  logic [9:0]       staging_height;
+  logic [GEOMETRY_BITS-1:0] staging_width;
+  logic [GEOMETRY_BITS-1:0] staging_height;
   logic [15:0][5:0] staging_weights;
   logic             held_load;
   logic             held_clk;
-  logic [9:0]       held_width;
-  logic [9:0]       held_height;
+  logic [GEOMETRY_BITS-1:0] held_width;
+  logic [GEOMETRY_BITS-1:0] held_height;
   logic             request;
   logic             ack_sync;
   logic             need_config_sync;
@@ -110,8 +115,8 @@ module apb_registers (
   assign access = psel & penable & pready;
   assign write_access = access & pwrite;
 
-  assign width_legal = (pwdata >= 32'd16) && (pwdata <= 32'd512);
-  assign height_legal = (pwdata >= 32'd8) && (pwdata <= 32'd512);
+  assign width_legal = (pwdata >= 32'd16) && (pwdata <= 32'(MAX_BLOCKS));
+  assign height_legal = (pwdata >= 32'd8) && (pwdata <= 32'(MAX_BLOCKS));
   assign commit_busy = request | ack_sync;
 
   assign write_error = hit_status
@@ -145,10 +150,10 @@ module apb_registers (
       end
     end else begin
       if (width_write) begin
-        staging_width <= pwdata[9:0];
+        staging_width <= pwdata[GEOMETRY_BITS-1:0];
       end
       if (height_write) begin
-        staging_height <= pwdata[9:0];
+        staging_height <= pwdata[GEOMETRY_BITS-1:0];
       end
       if (weight_write) begin
         staging_weights[weight_index] <= pwdata[5:0];
@@ -367,10 +372,10 @@ module apb_registers (
       read_data[15:0] = field_count;
     end
     if (hit_width) begin
-      read_data[9:0] = staging_width;
+      read_data[GEOMETRY_BITS-1:0] = staging_width;
     end
     if (hit_height) begin
-      read_data[9:0] = staging_height;
+      read_data[GEOMETRY_BITS-1:0] = staging_height;
     end
     if (hit_weight) begin
       read_data[5:0] = staging_weights[weight_index];

@@ -1,6 +1,9 @@
 // Motion vector field post-processor that filters the 16x16 field and resolves the 8x8 and 4x4 fields.
 module edelweiss #(
-  parameter int CANDIDATES = 7
+  parameter int CANDIDATES = 7,
+  parameter int MAX_BLOCKS = 512,
+  parameter int RESET_WIDTH = 480,
+  parameter int RESET_HEIGHT = 270
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -39,14 +42,30 @@ module edelweiss #(
   output logic [7:0]  scan_out
 );
 
-  // RANGE CHECK
+  // RANGE CHECKS
   if ((CANDIDATES < 7) || (CANDIDATES > 11)) begin : g_candidates_check
     $fatal(1, "edelweiss: CANDIDATES must be 7 to 11");
   end
 
+  if ((MAX_BLOCKS != 512) && (MAX_BLOCKS != 1024)) begin : g_max_blocks_check
+    $fatal(1, "edelweiss: MAX_BLOCKS must be 512 or 1024");
+  end
+
+  if ((RESET_WIDTH < 16) || (RESET_WIDTH > MAX_BLOCKS)) begin : g_reset_width_check
+    $fatal(1, "edelweiss: RESET_WIDTH must be 16 to MAX_BLOCKS");
+  end
+
+  if ((RESET_HEIGHT < 8) || (RESET_HEIGHT > MAX_BLOCKS)) begin : g_reset_height_check
+    $fatal(1, "edelweiss: RESET_HEIGHT must be 8 to MAX_BLOCKS");
+  end
+
   // The median keeps its nine lanes at any number of candidates.
   localparam int LANES = (CANDIDATES > 9) ? CANDIDATES : 9;
-  localparam int TAG_WIDTH = 14;
+
+  // WIDTHS
+  localparam int GEOMETRY_BITS = $clog2(MAX_BLOCKS) + 1;
+  localparam int ADDRESS_BITS = $clog2(MAX_BLOCKS);
+  localparam int TAG_WIDTH = ADDRESS_BITS + 5;  // level, row bits, row start, column
 
   assign scan_out = '0;
 
@@ -72,14 +91,18 @@ module edelweiss #(
   logic             core_idle;
   logic             cfg_load;
   logic             cfg_valid;
-  logic [9:0]       cfg_width;
-  logic [9:0]       cfg_height;
+  logic [GEOMETRY_BITS-1:0] cfg_width;
+  logic [GEOMETRY_BITS-1:0] cfg_height;
   logic [15:0][5:0] held_weights;
   logic             input_open;
   logic             stat_order_error;
   logic             stat_short_field;
 
-  apb_registers u_apb_registers (
+  apb_registers #(
+    .MAX_BLOCKS  (MAX_BLOCKS),
+    .RESET_WIDTH (RESET_WIDTH),
+    .RESET_HEIGHT(RESET_HEIGHT)
+  ) u_apb_registers (
     .pclk            (pclk),
     .presetn_sync    (presetn_sync),
     .scan_en         (scan_en),
@@ -106,34 +129,36 @@ module edelweiss #(
   );
 
   // SEQUENCER
-  logic [9:0] width16;
-  logic [9:0] width8;
-  logic [9:0] width4;
-  logic [9:0] height16;
-  logic [9:0] height8;
-  logic [9:0] height4;
+  logic [GEOMETRY_BITS-1:0] width16;
+  logic [GEOMETRY_BITS-1:0] width8;
+  logic [GEOMETRY_BITS-1:0] width4;
+  logic [GEOMETRY_BITS-1:0] height16;
+  logic [GEOMETRY_BITS-1:0] height8;
+  logic [GEOMETRY_BITS-1:0] height4;
   logic       field_begin;
   logic       order_error;
   logic       last_taken;
   logic       all_received;
-  logic [9:0] written16;
-  logic [9:0] written8;
-  logic [9:0] written4;
-  logic [9:0] released16;
-  logic [9:0] released8;
-  logic [9:0] released4;
+  logic [GEOMETRY_BITS-1:0] written16;
+  logic [GEOMETRY_BITS-1:0] written8;
+  logic [GEOMETRY_BITS-1:0] written4;
+  logic [GEOMETRY_BITS-1:0] released16;
+  logic [GEOMETRY_BITS-1:0] released8;
+  logic [GEOMETRY_BITS-1:0] released4;
   logic       hold16;
   logic       hold8;
   logic       row_load;
   logic [1:0] row_level;
-  logic [9:0] row_index;
+  logic [GEOMETRY_BITS-1:0] row_index;
   logic       op_issue;
   logic       op_fill;
   logic       issue_room;
   logic       issue_output;
   logic       field_ending;
 
-  level_sequencer u_level_sequencer (
+  level_sequencer #(
+    .MAX_BLOCKS(MAX_BLOCKS)
+  ) u_level_sequencer (
     .clk             (clk),
     .rst_n           (rst_core_n),
     .scan_en         (scan_en),
@@ -176,10 +201,12 @@ module edelweiss #(
 
   // INPUT
   logic [4:0]  store_write;
-  logic [8:0]  store_address;
+  logic [ADDRESS_BITS-1:0] store_address;
   logic [31:0] store_data;
 
-  input_stream u_input_stream (
+  input_stream #(
+    .MAX_BLOCKS(MAX_BLOCKS)
+  ) u_input_stream (
     .clk           (clk),
     .rst_n         (rst_core_n),
     .scan_en       (scan_en),
@@ -226,23 +253,24 @@ module edelweiss #(
 
   logic [3:0]       short_enable;
   logic [3:0]       short_write;
-  logic [3:0][7:0]  short_address;
+  logic [3:0][ADDRESS_BITS-2:0] short_address;
   logic [3:0][31:0] short_write_data;
   logic [3:0][31:0] short_read_data;
   logic [4:0]       long_enable;
   logic [4:0]       long_write;
-  logic [4:0][8:0]  long_address;
+  logic [4:0][ADDRESS_BITS-1:0] long_address;
   logic [4:0][31:0] long_write_data;
   logic [4:0][31:0] long_read_data;
   logic             above_write_enable;
-  logic [8:0]       above_write_address;
+  logic [ADDRESS_BITS-1:0] above_write_address;
   logic [31:0]      above_write_data;
   logic             above_read_enable;
-  logic [8:0]       above_read_address;
+  logic [ADDRESS_BITS-1:0] above_read_address;
   logic [31:0]      above_read_data;
 
   row_fetch #(
     .CANDIDATES(CANDIDATES),
+    .MAX_BLOCKS(MAX_BLOCKS),
     .TAG_WIDTH (TAG_WIDTH)
   ) u_row_fetch (
     .clk                (clk),
@@ -289,116 +317,231 @@ module edelweiss #(
   );
 
   // ROW STORES
-  sram_1p_256x32 est16_even (
-    .clk      (clk),
-    .test_mode(test_mode),
-    .scan_en  (scan_en),
-    .enable   (short_enable[0]),
-    .write    (short_write[0]),
-    .addr     (short_address[0]),
-    .wdata    (short_write_data[0]),
-    .rdata    (short_read_data[0])
-  );
+  // The store depths follow MAX_BLOCKS. Both branches carry one label, so a macro's path is
+  // g_stores.<store>.u_macro at either depth.
+  if (MAX_BLOCKS == 512) begin : g_stores
+    sram_1p_256x32 est16_even (
+      .clk      (clk),
+      .test_mode(test_mode),
+      .scan_en  (scan_en),
+      .enable   (short_enable[0]),
+      .write    (short_write[0]),
+      .addr     (short_address[0]),
+      .wdata    (short_write_data[0]),
+      .rdata    (short_read_data[0])
+    );
 
-  sram_1p_256x32 est16_odd (
-    .clk      (clk),
-    .test_mode(test_mode),
-    .scan_en  (scan_en),
-    .enable   (short_enable[1]),
-    .write    (short_write[1]),
-    .addr     (short_address[1]),
-    .wdata    (short_write_data[1]),
-    .rdata    (short_read_data[1])
-  );
+    sram_1p_256x32 est16_odd (
+      .clk      (clk),
+      .test_mode(test_mode),
+      .scan_en  (scan_en),
+      .enable   (short_enable[1]),
+      .write    (short_write[1]),
+      .addr     (short_address[1]),
+      .wdata    (short_write_data[1]),
+      .rdata    (short_read_data[1])
+    );
 
-  sram_1p_256x32 res16_even (
-    .clk      (clk),
-    .test_mode(test_mode),
-    .scan_en  (scan_en),
-    .enable   (short_enable[2]),
-    .write    (short_write[2]),
-    .addr     (short_address[2]),
-    .wdata    (short_write_data[2]),
-    .rdata    (short_read_data[2])
-  );
+    sram_1p_256x32 res16_even (
+      .clk      (clk),
+      .test_mode(test_mode),
+      .scan_en  (scan_en),
+      .enable   (short_enable[2]),
+      .write    (short_write[2]),
+      .addr     (short_address[2]),
+      .wdata    (short_write_data[2]),
+      .rdata    (short_read_data[2])
+    );
 
-  sram_1p_256x32 res16_odd (
-    .clk      (clk),
-    .test_mode(test_mode),
-    .scan_en  (scan_en),
-    .enable   (short_enable[3]),
-    .write    (short_write[3]),
-    .addr     (short_address[3]),
-    .wdata    (short_write_data[3]),
-    .rdata    (short_read_data[3])
-  );
+    sram_1p_256x32 res16_odd (
+      .clk      (clk),
+      .test_mode(test_mode),
+      .scan_en  (scan_en),
+      .enable   (short_enable[3]),
+      .write    (short_write[3]),
+      .addr     (short_address[3]),
+      .wdata    (short_write_data[3]),
+      .rdata    (short_read_data[3])
+    );
 
-  sram_1p_512x32 est8 (
-    .clk      (clk),
-    .test_mode(test_mode),
-    .scan_en  (scan_en),
-    .enable   (long_enable[0]),
-    .write    (long_write[0]),
-    .addr     (long_address[0]),
-    .wdata    (long_write_data[0]),
-    .rdata    (long_read_data[0])
-  );
+    sram_1p_512x32 est8 (
+      .clk      (clk),
+      .test_mode(test_mode),
+      .scan_en  (scan_en),
+      .enable   (long_enable[0]),
+      .write    (long_write[0]),
+      .addr     (long_address[0]),
+      .wdata    (long_write_data[0]),
+      .rdata    (long_read_data[0])
+    );
 
-  sram_1p_512x32 res8_even (
-    .clk      (clk),
-    .test_mode(test_mode),
-    .scan_en  (scan_en),
-    .enable   (long_enable[1]),
-    .write    (long_write[1]),
-    .addr     (long_address[1]),
-    .wdata    (long_write_data[1]),
-    .rdata    (long_read_data[1])
-  );
+    sram_1p_512x32 res8_even (
+      .clk      (clk),
+      .test_mode(test_mode),
+      .scan_en  (scan_en),
+      .enable   (long_enable[1]),
+      .write    (long_write[1]),
+      .addr     (long_address[1]),
+      .wdata    (long_write_data[1]),
+      .rdata    (long_read_data[1])
+    );
 
-  sram_1p_512x32 res8_odd (
-    .clk      (clk),
-    .test_mode(test_mode),
-    .scan_en  (scan_en),
-    .enable   (long_enable[2]),
-    .write    (long_write[2]),
-    .addr     (long_address[2]),
-    .wdata    (long_write_data[2]),
-    .rdata    (long_read_data[2])
-  );
+    sram_1p_512x32 res8_odd (
+      .clk      (clk),
+      .test_mode(test_mode),
+      .scan_en  (scan_en),
+      .enable   (long_enable[2]),
+      .write    (long_write[2]),
+      .addr     (long_address[2]),
+      .wdata    (long_write_data[2]),
+      .rdata    (long_read_data[2])
+    );
 
-  sram_1p_512x32 est4_0 (
-    .clk      (clk),
-    .test_mode(test_mode),
-    .scan_en  (scan_en),
-    .enable   (long_enable[3]),
-    .write    (long_write[3]),
-    .addr     (long_address[3]),
-    .wdata    (long_write_data[3]),
-    .rdata    (long_read_data[3])
-  );
+    sram_1p_512x32 est4_0 (
+      .clk      (clk),
+      .test_mode(test_mode),
+      .scan_en  (scan_en),
+      .enable   (long_enable[3]),
+      .write    (long_write[3]),
+      .addr     (long_address[3]),
+      .wdata    (long_write_data[3]),
+      .rdata    (long_read_data[3])
+    );
 
-  sram_1p_512x32 est4_1 (
-    .clk      (clk),
-    .test_mode(test_mode),
-    .scan_en  (scan_en),
-    .enable   (long_enable[4]),
-    .write    (long_write[4]),
-    .addr     (long_address[4]),
-    .wdata    (long_write_data[4]),
-    .rdata    (long_read_data[4])
-  );
+    sram_1p_512x32 est4_1 (
+      .clk      (clk),
+      .test_mode(test_mode),
+      .scan_en  (scan_en),
+      .enable   (long_enable[4]),
+      .write    (long_write[4]),
+      .addr     (long_address[4]),
+      .wdata    (long_write_data[4]),
+      .rdata    (long_read_data[4])
+    );
 
-  sram_2p_512x32 res4_above (
-    .clk         (clk),
-    .test_mode   (test_mode),
-    .scan_en     (scan_en),
-    .write_enable(above_write_enable),
-    .write_addr  (above_write_address),
-    .write_data  (above_write_data),
-    .read_enable (above_read_enable),
-    .read_addr   (above_read_address),
-    .read_data   (above_read_data)
-  );
+    sram_2p_512x32 res4_above (
+      .clk         (clk),
+      .test_mode   (test_mode),
+      .scan_en     (scan_en),
+      .write_enable(above_write_enable),
+      .write_addr  (above_write_address),
+      .write_data  (above_write_data),
+      .read_enable (above_read_enable),
+      .read_addr   (above_read_address),
+      .read_data   (above_read_data)
+    );
+  end else begin : g_stores
+    sram_1p_512x32 est16_even (
+      .clk      (clk),
+      .test_mode(test_mode),
+      .scan_en  (scan_en),
+      .enable   (short_enable[0]),
+      .write    (short_write[0]),
+      .addr     (short_address[0]),
+      .wdata    (short_write_data[0]),
+      .rdata    (short_read_data[0])
+    );
+
+    sram_1p_512x32 est16_odd (
+      .clk      (clk),
+      .test_mode(test_mode),
+      .scan_en  (scan_en),
+      .enable   (short_enable[1]),
+      .write    (short_write[1]),
+      .addr     (short_address[1]),
+      .wdata    (short_write_data[1]),
+      .rdata    (short_read_data[1])
+    );
+
+    sram_1p_512x32 res16_even (
+      .clk      (clk),
+      .test_mode(test_mode),
+      .scan_en  (scan_en),
+      .enable   (short_enable[2]),
+      .write    (short_write[2]),
+      .addr     (short_address[2]),
+      .wdata    (short_write_data[2]),
+      .rdata    (short_read_data[2])
+    );
+
+    sram_1p_512x32 res16_odd (
+      .clk      (clk),
+      .test_mode(test_mode),
+      .scan_en  (scan_en),
+      .enable   (short_enable[3]),
+      .write    (short_write[3]),
+      .addr     (short_address[3]),
+      .wdata    (short_write_data[3]),
+      .rdata    (short_read_data[3])
+    );
+
+    sram_1p_1024x32 est8 (
+      .clk      (clk),
+      .test_mode(test_mode),
+      .scan_en  (scan_en),
+      .enable   (long_enable[0]),
+      .write    (long_write[0]),
+      .addr     (long_address[0]),
+      .wdata    (long_write_data[0]),
+      .rdata    (long_read_data[0])
+    );
+
+    sram_1p_1024x32 res8_even (
+      .clk      (clk),
+      .test_mode(test_mode),
+      .scan_en  (scan_en),
+      .enable   (long_enable[1]),
+      .write    (long_write[1]),
+      .addr     (long_address[1]),
+      .wdata    (long_write_data[1]),
+      .rdata    (long_read_data[1])
+    );
+
+    sram_1p_1024x32 res8_odd (
+      .clk      (clk),
+      .test_mode(test_mode),
+      .scan_en  (scan_en),
+      .enable   (long_enable[2]),
+      .write    (long_write[2]),
+      .addr     (long_address[2]),
+      .wdata    (long_write_data[2]),
+      .rdata    (long_read_data[2])
+    );
+
+    sram_1p_1024x32 est4_0 (
+      .clk      (clk),
+      .test_mode(test_mode),
+      .scan_en  (scan_en),
+      .enable   (long_enable[3]),
+      .write    (long_write[3]),
+      .addr     (long_address[3]),
+      .wdata    (long_write_data[3]),
+      .rdata    (long_read_data[3])
+    );
+
+    sram_1p_1024x32 est4_1 (
+      .clk      (clk),
+      .test_mode(test_mode),
+      .scan_en  (scan_en),
+      .enable   (long_enable[4]),
+      .write    (long_write[4]),
+      .addr     (long_address[4]),
+      .wdata    (long_write_data[4]),
+      .rdata    (long_read_data[4])
+    );
+
+    sram_2p_1024x32 res4_above (
+      .clk         (clk),
+      .test_mode   (test_mode),
+      .scan_en     (scan_en),
+      .write_enable(above_write_enable),
+      .write_addr  (above_write_address),
+      .write_data  (above_write_data),
+      .read_enable (above_read_enable),
+      .read_addr   (above_read_address),
+      .read_data   (above_read_data)
+    );
+  end
 
   // RESOLVER
   logic [CANDIDATES-1:0][3:0] weight_index;
@@ -442,7 +585,7 @@ module edelweiss #(
     .scan_en       (scan_en),
     .pick_valid    (pick_valid),
     .pick_output   (pick_tag[TAG_WIDTH-1 -: 2] == 2'd2),
-    .pick_row_start(pick_tag[9]),
+    .pick_row_start(pick_tag[ADDRESS_BITS]),
     .pick_entry    (pick_entry),
     .issue_output  (issue_output),
     .field_begin   (field_begin),

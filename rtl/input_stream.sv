@@ -1,41 +1,47 @@
 // Takes the estimator's entries, checks their order and writes them into the estimate stores.
-module input_stream (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
+module input_stream #(
+  parameter int MAX_BLOCKS = 512,
+  localparam int GEOMETRY_BITS = $clog2(MAX_BLOCKS) + 1,
+  localparam int ADDRESS_BITS = $clog2(MAX_BLOCKS)
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
 
-  input  logic [31:0] in_data,
-  input  logic [1:0]  in_level,
-  input  logic        in_row_start,
-  input  logic        in_field_start,
-  input  logic        in_valid,
-  output logic        in_ready,
+  input  logic [31:0]              in_data,
+  input  logic [1:0]               in_level,
+  input  logic                     in_row_start,
+  input  logic                     in_field_start,
+  input  logic                     in_valid,
+  output logic                     in_ready,
 
-  input  logic        field_begin,
-  input  logic        input_open,
-  input  logic [9:0]  width16,
-  input  logic [9:0]  width8,
-  input  logic [9:0]  width4,
-  input  logic [9:0]  height16,
-  input  logic [9:0]  height8,
-  input  logic [9:0]  height4,
-  output logic        order_error,
-  output logic        last_taken,
-  output logic        all_received,
+  input  logic                     field_begin,
+  input  logic                     input_open,
+  input  logic [GEOMETRY_BITS-1:0] width16,
+  input  logic [GEOMETRY_BITS-1:0] width8,
+  input  logic [GEOMETRY_BITS-1:0] width4,
+  input  logic [GEOMETRY_BITS-1:0] height16,
+  input  logic [GEOMETRY_BITS-1:0] height8,
+  input  logic [GEOMETRY_BITS-1:0] height4,
+  output logic                     order_error,
+  output logic                     last_taken,
+  output logic                     all_received,
 
-  output logic [9:0]  written16,
-  output logic [9:0]  written8,
-  output logic [9:0]  written4,
-  input  logic [9:0]  released16,
-  input  logic [9:0]  released8,
-  input  logic [9:0]  released4,
-  input  logic        hold16,
-  input  logic        hold8,
+  output logic [GEOMETRY_BITS-1:0] written16,
+  output logic [GEOMETRY_BITS-1:0] written8,
+  output logic [GEOMETRY_BITS-1:0] written4,
+  input  logic [GEOMETRY_BITS-1:0] released16,
+  input  logic [GEOMETRY_BITS-1:0] released8,
+  input  logic [GEOMETRY_BITS-1:0] released4,
+  input  logic                     hold16,
+  input  logic                     hold8,
 
-  output logic [4:0]  store_write,        // est16_even, est16_odd, est8, est4_0, est4_1
-  output logic [8:0]  store_address,
-  output logic [31:0] store_data
+  output logic [4:0]               store_write,        // est16_even, est16_odd, est8, est4_0, est4_1
+  output logic [ADDRESS_BITS-1:0]  store_address,
+  output logic [31:0]              store_data
 );
+
+  localparam int WIDE_BITS = GEOMETRY_BITS + 1;
 
   localparam logic [1:0] LEVEL16 = 2'd0;
   localparam logic [1:0] LEVEL8 = 2'd1;
@@ -151,11 +157,12 @@ module input_stream (
   // EXPECTED POSITION
   logic       job_valid;
   logic [1:0] job_level;
-  logic [9:0] job_row;
+  logic [GEOMETRY_BITS-1:0] job_row;
   logic       job_last;
   logic       job_advance;
 
   row_order #(
+    .MAX_BLOCKS(MAX_BLOCKS),
     .MEDIAN_LAG(0)
   ) u_order (
     .clk      (clk),
@@ -173,13 +180,13 @@ module input_stream (
   );
 
   logic       job_loaded;                 // column state and slot flag belong to the job
-  logic [8:0] column;
+  logic [ADDRESS_BITS-1:0] column;
   logic       column_zero;
-  logic [9:0] columns_left;
+  logic [GEOMETRY_BITS-1:0] columns_left;
   logic       first_entry;
   logic       slot_free;
 
-  logic [9:0] job_width;
+  logic [GEOMETRY_BITS-1:0] job_width;
 
   always_comb begin
     case (job_level)
@@ -190,14 +197,14 @@ module input_stream (
   end
 
   // A row may overwrite the row held in its slot once the resolver has read that row for the last time.
-  logic [10:0] released_plus;
+  logic [GEOMETRY_BITS:0] released_plus;
   logic        slot_free_next;
 
   always_comb begin
     case (job_level)
-      LEVEL16: released_plus = {1'b0, released16} + 11'd2;
-      LEVEL8: released_plus = {1'b0, released8} + 11'd1;
-      default: released_plus = {1'b0, released4} + 11'd1;
+      LEVEL16: released_plus = {1'b0, released16} + WIDE_BITS'(2);
+      LEVEL8: released_plus = {1'b0, released8} + WIDE_BITS'(1);
+      default: released_plus = {1'b0, released4} + WIDE_BITS'(1);
     endcase
   end
 
@@ -255,9 +262,9 @@ module input_stream (
   logic       last_held;
 
   assign held = skid_count + {1'b0, pin_valid};
-  assign last_held = job_valid && job_last && job_loaded && (columns_left < {8'd0, held});
+  assign last_held = job_valid && job_last && job_loaded && (columns_left < GEOMETRY_BITS'(held));
 
-  assign row_end = write_now && (columns_left == 10'd0);
+  assign row_end = write_now && (columns_left == '0);
   assign job_advance = row_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -317,26 +324,26 @@ module input_stream (
       written4 <= '0;
     end else begin
       case (row_written_level)
-        LEVEL16: written16 <= written16 + 10'd1;
-        LEVEL8: written8 <= written8 + 10'd1;
-        default: written4 <= written4 + 10'd1;
+        LEVEL16: written16 <= written16 + GEOMETRY_BITS'(1);
+        LEVEL8: written8 <= written8 + GEOMETRY_BITS'(1);
+        default: written4 <= written4 + GEOMETRY_BITS'(1);
       endcase
     end
   end
 
   // STORE WRITE
   logic [4:0] write_select;
-  logic [8:0] write_address;
+  logic [ADDRESS_BITS-1:0] write_address;
 
   always_comb begin
     case (job_level)
       LEVEL16: begin
         write_select = job_row[0] ? 5'b00010 : 5'b00001;
-        write_address = {1'b0, job_row[1], column[6:0]};
+        write_address = {1'b0, job_row[1], column[ADDRESS_BITS-3:0]};
       end
       LEVEL8: begin
         write_select = 5'b00100;
-        write_address = {job_row[0], column[7:0]};
+        write_address = {job_row[0], column[ADDRESS_BITS-2:0]};
       end
       default: begin
         write_select = job_row[0] ? 5'b10000 : 5'b01000;
@@ -374,13 +381,13 @@ module input_stream (
     end else begin
       if (!field_begin && !row_end) begin
         if (write_now) begin
-          column <= column + 9'd1;
+          column <= column + ADDRESS_BITS'(1);
           column_zero <= 1'b0;
-          columns_left <= columns_left - 10'd1;
+          columns_left <= columns_left - GEOMETRY_BITS'(1);
         end else begin
           column <= '0;
           column_zero <= 1'b1;
-          columns_left <= job_width - 10'd1;
+          columns_left <= job_width - GEOMETRY_BITS'(1);
         end
       end
       store_address <= write_address;

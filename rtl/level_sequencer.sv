@@ -1,50 +1,55 @@
 // Opens and closes fields and issues the rows of every level to the row fetch.
-module level_sequencer (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       scan_en,
-  input  logic       fld_start,
+module level_sequencer #(
+  parameter int MAX_BLOCKS = 512,
+  localparam int GEOMETRY_BITS = $clog2(MAX_BLOCKS) + 1
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+  input  logic                     fld_start,
 
-  input  logic       cfg_valid,
-  input  logic [9:0] cfg_width,
-  input  logic [9:0] cfg_height,
-  output logic       core_idle,
+  input  logic                     cfg_valid,
+  input  logic [GEOMETRY_BITS-1:0] cfg_width,
+  input  logic [GEOMETRY_BITS-1:0] cfg_height,
+  output logic                     core_idle,
 
-  output logic [9:0] width16,
-  output logic [9:0] width8,
-  output logic [9:0] width4,
-  output logic [9:0] height16,
-  output logic [9:0] height8,
-  output logic [9:0] height4,
+  output logic [GEOMETRY_BITS-1:0] width16,
+  output logic [GEOMETRY_BITS-1:0] width8,
+  output logic [GEOMETRY_BITS-1:0] width4,
+  output logic [GEOMETRY_BITS-1:0] height16,
+  output logic [GEOMETRY_BITS-1:0] height8,
+  output logic [GEOMETRY_BITS-1:0] height4,
 
-  output logic       field_begin,
-  output logic       input_open,
-  input  logic       order_error,
-  input  logic       last_taken,
-  input  logic       all_received,
-  input  logic [9:0] written16,
-  input  logic [9:0] written8,
-  input  logic [9:0] written4,
-  output logic [9:0] released16,
-  output logic [9:0] released8,
-  output logic [9:0] released4,
-  output logic       hold16,
-  output logic       hold8,
+  output logic                     field_begin,
+  output logic                     input_open,
+  input  logic                     order_error,
+  input  logic                     last_taken,
+  input  logic                     all_received,
+  input  logic [GEOMETRY_BITS-1:0] written16,
+  input  logic [GEOMETRY_BITS-1:0] written8,
+  input  logic [GEOMETRY_BITS-1:0] written4,
+  output logic [GEOMETRY_BITS-1:0] released16,
+  output logic [GEOMETRY_BITS-1:0] released8,
+  output logic [GEOMETRY_BITS-1:0] released4,
+  output logic                     hold16,
+  output logic                     hold8,
 
-  output logic       row_load,
-  output logic [1:0] row_level,
-  output logic [9:0] row_index,
-  output logic       op_issue,
-  output logic       op_fill,
+  output logic                     row_load,
+  output logic [1:0]               row_level,
+  output logic [GEOMETRY_BITS-1:0] row_index,
+  output logic                     op_issue,
+  output logic                     op_fill,
 
-  input  logic       issue_room,
-  output logic       issue_output,
-  output logic       field_ending,
-  input  logic       fld_done,
+  input  logic                     issue_room,
+  output logic                     issue_output,
+  output logic                     field_ending,
+  input  logic                     fld_done,
 
-  output logic       stat_order_error,
-  output logic       stat_short_field
+  output logic                     stat_order_error,
+  output logic                     stat_short_field
 );
+
+  localparam int WIDE_BITS = GEOMETRY_BITS + 1;
 
   localparam logic [1:0] LEVEL16 = 2'd0;
   localparam logic [1:0] LEVEL8 = 2'd1;
@@ -145,30 +150,31 @@ module level_sequencer (
 
   always_ff @(posedge geometry_clock or negedge rst_n) begin
     if (!rst_n) begin
-      width16 <= 10'd16;
-      width8 <= 10'd16;
-      width4 <= 10'd16;
-      height16 <= 10'd8;
-      height8 <= 10'd8;
-      height4 <= 10'd8;
+      width16 <= GEOMETRY_BITS'(16);
+      width8 <= GEOMETRY_BITS'(16);
+      width4 <= GEOMETRY_BITS'(16);
+      height16 <= GEOMETRY_BITS'(8);
+      height8 <= GEOMETRY_BITS'(8);
+      height4 <= GEOMETRY_BITS'(8);
     end else begin
       width4 <= cfg_width;
-      width8 <= 10'((11'(cfg_width) + 11'd1) >> 1);
-      width16 <= 10'((11'(cfg_width) + 11'd3) >> 2);
+      width8 <= GEOMETRY_BITS'((WIDE_BITS'(cfg_width) + WIDE_BITS'(1)) >> 1);
+      width16 <= GEOMETRY_BITS'((WIDE_BITS'(cfg_width) + WIDE_BITS'(3)) >> 2);
       height4 <= cfg_height;
-      height8 <= 10'((11'(cfg_height) + 11'd1) >> 1);
-      height16 <= 10'((11'(cfg_height) + 11'd3) >> 2);
+      height8 <= GEOMETRY_BITS'((WIDE_BITS'(cfg_height) + WIDE_BITS'(1)) >> 1);
+      height16 <= GEOMETRY_BITS'((WIDE_BITS'(cfg_height) + WIDE_BITS'(3)) >> 2);
     end
   end
 
   // ROW JOBS
   logic       job_valid;
   logic [1:0] job_level;
-  logic [9:0] job_row;
+  logic [GEOMETRY_BITS-1:0] job_row;
   logic       job_last;
   logic       job_advance;
 
   row_order #(
+    .MAX_BLOCKS(MAX_BLOCKS),
     .MEDIAN_LAG(1)
   ) u_order (
     .clk      (clk),
@@ -188,21 +194,21 @@ module level_sequencer (
   // INPUT PROGRESS
   // A median row needs the estimate row below it, and both L8 rows of a step
   // must be in est8 before the first is read, since the input stalls on est8 while L8 rows are read.
-  logic [10:0] job_needed;
-  logic [10:0] row_needed;
-  logic [10:0] row_written;
+  logic [GEOMETRY_BITS:0] job_needed;
+  logic [GEOMETRY_BITS:0] row_needed;
+  logic [GEOMETRY_BITS:0] row_written;
   logic        inputs_ready;
 
   always_comb begin
     case (job_level)
       LEVEL16: begin
-        job_needed = ({1'b0, job_row} + 11'd2 < {1'b0, height16}) ? {1'b0, job_row} + 11'd2 : {1'b0, height16};
+        job_needed = ({1'b0, job_row} + WIDE_BITS'(2) < {1'b0, height16}) ? {1'b0, job_row} + WIDE_BITS'(2) : {1'b0, height16};
       end
       LEVEL8: begin
-        job_needed = ({1'b0, job_row[9:1], 1'b1} + 11'd1 < {1'b0, height8}) ? {1'b0, job_row[9:1], 1'b1} + 11'd1 : {1'b0, height8};
+        job_needed = ({1'b0, job_row[GEOMETRY_BITS-1:1], 1'b1} + WIDE_BITS'(1) < {1'b0, height8}) ? {1'b0, job_row[GEOMETRY_BITS-1:1], 1'b1} + WIDE_BITS'(1) : {1'b0, height8};
       end
       default: begin
-        job_needed = {1'b0, job_row} + 11'd1;
+        job_needed = {1'b0, job_row} + WIDE_BITS'(1);
       end
     endcase
   end
@@ -234,7 +240,7 @@ module level_sequencer (
   } row_state_t;
 
   row_state_t row_state;
-  logic [9:0] blocks_left;
+  logic [GEOMETRY_BITS-1:0] blocks_left;
   logic       last_row;
 
   logic [3:0] banks_read;
@@ -243,7 +249,7 @@ module level_sequencer (
     case (row_level)
       LEVEL8: begin
         banks_read = 4'b0011;
-        if (row_index != 10'd0) begin
+        if (row_index != '0) begin
           banks_read[2] = row_index[0];
           banks_read[3] = !row_index[0];
         end
@@ -263,7 +269,7 @@ module level_sequencer (
   // An op decided in the previous cycle still holds its second slot.
   assign decide_fill = (row_state == ROW_WAIT) && !op_issue && !aborted && row_ready;
   assign decide_block = (row_state == ROW_RUN) && !op_issue && !aborted && ((row_level != LEVEL4) || issue_room);
-  assign row_done = decide_block && (blocks_left == 10'd1);
+  assign row_done = decide_block && (blocks_left == GEOMETRY_BITS'(1));
   assign row_start = job_valid && field_running && !aborted;
   assign job_advance = row_done;
 
@@ -278,7 +284,7 @@ module level_sequencer (
     end
   end
 
-  logic [9:0] row_width;
+  logic [GEOMETRY_BITS-1:0] row_width;
 
   always_comb begin
     case (row_level)
@@ -369,7 +375,7 @@ module level_sequencer (
     end else if (decide_fill) begin
       blocks_left <= row_width;
     end else if (decide_block) begin
-      blocks_left <= blocks_left - 10'd1;
+      blocks_left <= blocks_left - GEOMETRY_BITS'(1);
     end
   end
 
@@ -471,9 +477,9 @@ module level_sequencer (
       released4 <= '0;
     end else begin
       case (release_level_delay)
-        LEVEL16: released16 <= released16 + 10'd1;
-        LEVEL8: released8 <= released8 + 10'd1;
-        default: released4 <= released4 + 10'd1;
+        LEVEL16: released16 <= released16 + GEOMETRY_BITS'(1);
+        LEVEL8: released8 <= released8 + GEOMETRY_BITS'(1);
+        default: released4 <= released4 + GEOMETRY_BITS'(1);
       endcase
     end
   end

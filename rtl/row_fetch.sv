@@ -1,27 +1,30 @@
 // Reads the row stores, builds each block's candidate window and writes the resolved stores.
 module row_fetch #(
   parameter int CANDIDATES = 9,
+  parameter int MAX_BLOCKS = 512,
   parameter int TAG_WIDTH = 14,
-  localparam int LANES = (CANDIDATES > 9) ? CANDIDATES : 9
+  localparam int LANES = (CANDIDATES > 9) ? CANDIDATES : 9,
+  localparam int GEOMETRY_BITS = $clog2(MAX_BLOCKS) + 1,
+  localparam int ADDRESS_BITS = $clog2(MAX_BLOCKS)
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          scan_en,
 
-  input  logic [9:0]                    width16,
-  input  logic [9:0]                    width8,
-  input  logic [9:0]                    width4,
-  input  logic [9:0]                    height16,
-  input  logic [9:0]                    height8,
+  input  logic [GEOMETRY_BITS-1:0]      width16,
+  input  logic [GEOMETRY_BITS-1:0]      width8,
+  input  logic [GEOMETRY_BITS-1:0]      width4,
+  input  logic [GEOMETRY_BITS-1:0]      height16,
+  input  logic [GEOMETRY_BITS-1:0]      height8,
 
   input  logic                          row_load,
   input  logic [1:0]                    row_level,
-  input  logic [9:0]                    row_index,
+  input  logic [GEOMETRY_BITS-1:0]      row_index,
   input  logic                          op_issue,
   input  logic                          op_fill,
 
   input  logic [4:0]                    store_write,
-  input  logic [8:0]                    store_address,
+  input  logic [ADDRESS_BITS-1:0]       store_address,
   input  logic [31:0]                   store_data,
 
   output logic                          window_valid,
@@ -41,23 +44,23 @@ module row_fetch #(
   // est16_even, est16_odd, res16_even, res16_odd
   output logic [3:0]                    short_enable,
   output logic [3:0]                    short_write,
-  output logic [3:0][7:0]               short_address,
+  output logic [3:0][ADDRESS_BITS-2:0]  short_address,
   output logic [3:0][31:0]              short_write_data,
   input  logic [3:0][31:0]              short_read_data,
 
   // est8, res8_even, res8_odd, est4_0, est4_1
   output logic [4:0]                    long_enable,
   output logic [4:0]                    long_write,
-  output logic [4:0][8:0]               long_address,
+  output logic [4:0][ADDRESS_BITS-1:0]  long_address,
   output logic [4:0][31:0]              long_write_data,
   input  logic [4:0][31:0]              long_read_data,
 
   // res4_above
   output logic                          above_write_enable,
-  output logic [8:0]                    above_write_address,
+  output logic [ADDRESS_BITS-1:0]       above_write_address,
   output logic [31:0]                   above_write_data,
   output logic                          above_read_enable,
-  output logic [8:0]                    above_read_address,
+  output logic [ADDRESS_BITS-1:0]       above_read_address,
   input  logic [31:0]                   above_read_data
 );
 
@@ -87,24 +90,24 @@ module row_fetch #(
   logic [2:0] row_half;                   // second row of the bank
   logic       lower_first;                // lower row shares the center's bank and reads in slot 0
   logic       above_present;
-  logic [8:0] own_last;
-  logic [8:0] parent_last;
+  logic [ADDRESS_BITS-1:0] own_last;
+  logic [ADDRESS_BITS-1:0] parent_last;
   logic [1:0] row_bits;                   // low bits of the block row
 
-  logic [9:0] center;
-  logic [9:0] center_rows;
+  logic [GEOMETRY_BITS-1:0] center;
+  logic [GEOMETRY_BITS-1:0] center_rows;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [9:0] row_upper;
-  logic [9:0] row_lower;
+  logic [GEOMETRY_BITS-1:0] row_upper;
+  logic [GEOMETRY_BITS-1:0] row_lower;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign center = (row_level == LEVEL16) ? row_index : {1'b0, row_index[9:1]};
+  assign center = (row_level == LEVEL16) ? row_index : {1'b0, row_index[GEOMETRY_BITS-1:1]};
   assign center_rows = (row_level == LEVEL4) ? height8 : height16;
-  assign row_upper = (center == 10'd0) ? center : center - 10'd1;
-  assign row_lower = (center == center_rows - 10'd1) ? center : center + 10'd1;
+  assign row_upper = (center == '0) ? center : center - GEOMETRY_BITS'(1);
+  assign row_lower = (center == center_rows - GEOMETRY_BITS'(1)) ? center : center + GEOMETRY_BITS'(1);
 
-  logic [9:0] own_width;
-  logic [9:0] parent_width;
+  logic [GEOMETRY_BITS-1:0] own_width;
+  logic [GEOMETRY_BITS-1:0] parent_width;
 
   always_comb begin
     case (row_level)
@@ -149,9 +152,9 @@ module row_fetch #(
       row_bank <= {row_lower[0], center[0], row_upper[0]};
       row_half <= {row_lower[1], center[1], row_upper[1]};
       lower_first <= (row_lower[0] == center[0]);
-      above_present <= (row_index != 10'd0);
-      own_last <= 9'(own_width - 10'd1);
-      parent_last <= 9'(parent_width - 10'd1);
+      above_present <= (row_index != '0);
+      own_last <= ADDRESS_BITS'(own_width - GEOMETRY_BITS'(1));
+      parent_last <= ADDRESS_BITS'(parent_width - GEOMETRY_BITS'(1));
       row_bits <= row_index[1:0];
     end
   end
@@ -189,9 +192,9 @@ module row_fetch #(
   assign fill = op_issue ? op_fill : slot1_fill;
 
   // COLUMN COUNTERS
-  logic [8:0] column;
-  logic [8:0] lead;                       // column read by the sliding median or above row
-  logic [8:0] parent_lead;                // parent column right of the center
+  logic [ADDRESS_BITS-1:0] column;
+  logic [ADDRESS_BITS-1:0] lead;          // column read by the sliding median or above row
+  logic [ADDRESS_BITS-1:0] parent_lead;   // parent column right of the center
   logic       parent_turn;                // the block starts a new parent column
 
   assign parent_turn = !column[0];
@@ -216,15 +219,15 @@ module row_fetch #(
       parent_lead <= '0;
     end else if (row_load) begin
       column <= '0;
-      lead <= (row_level == LEVEL16) ? 9'd1 : 9'(AHEAD);
-      parent_lead <= 9'd1;
+      lead <= (row_level == LEVEL16) ? ADDRESS_BITS'(1) : ADDRESS_BITS'(AHEAD);
+      parent_lead <= ADDRESS_BITS'(1);
     end else begin
-      column <= column + 9'd1;
+      column <= column + ADDRESS_BITS'(1);
       if (lead != own_last) begin
-        lead <= lead + 9'd1;
+        lead <= lead + ADDRESS_BITS'(1);
       end
       if (parent_turn && (parent_lead != parent_last)) begin
-        parent_lead <= parent_lead + 9'd1;
+        parent_lead <= parent_lead + ADDRESS_BITS'(1);
       end
     end
   end
@@ -237,9 +240,9 @@ module row_fetch #(
   logic read_own;
   logic read_above;
   logic above_fill;
-  logic [7:0] column_upper_lower;
-  logic [7:0] column_center;
-  logic [8:0] column_above;
+  logic [ADDRESS_BITS-2:0] column_upper_lower;
+  logic [ADDRESS_BITS-2:0] column_center;
+  logic [ADDRESS_BITS-1:0] column_above;
 
   // NEAR VERTICAL NEIGHBOUR
   // An even row takes the parent above unless the row is 0, and an odd row the
@@ -264,16 +267,16 @@ module row_fetch #(
 
   always_comb begin
     if (median) begin
-      column_upper_lower = fill ? 8'd0 : lead[7:0];
+      column_upper_lower = fill ? '0 : lead[ADDRESS_BITS-2:0];
       column_center = column_upper_lower;
     end else begin
-      column_upper_lower = column[8:1];
-      column_center = fill ? 8'd0 : parent_lead[7:0];
+      column_upper_lower = column[ADDRESS_BITS-1:1];
+      column_center = fill ? '0 : parent_lead[ADDRESS_BITS-2:0];
     end
     if (above_fill) begin
-      column_above = 9'd0;
+      column_above = '0;
     end else if (fill) begin
-      column_above = 9'd1;
+      column_above = ADDRESS_BITS'(1);
     end else begin
       column_above = lead;
     end
@@ -281,7 +284,7 @@ module row_fetch #(
 
   // Each bank of a pair is read for at most one row in a slot.
   logic [1:0] pair_read;
-  logic [1:0][8:0] pair_address;
+  logic [1:0][ADDRESS_BITS-1:0] pair_address;
 
   always_comb begin
     pair_read = 2'b00;
@@ -289,15 +292,15 @@ module row_fetch #(
     for (int bank = 0; bank < 2; bank++) begin
       if (read_upper && (row_bank[0] == bank[0])) begin
         pair_read[bank] = 1'b1;
-        pair_address[bank] = (level == LEVEL4) ? {row_half[0], column_upper_lower} : {1'b0, row_half[0], column_upper_lower[6:0]};
+        pair_address[bank] = (level == LEVEL4) ? {row_half[0], column_upper_lower} : {1'b0, row_half[0], column_upper_lower[ADDRESS_BITS-3:0]};
       end
       if (read_center && (row_bank[1] == bank[0])) begin
         pair_read[bank] = 1'b1;
-        pair_address[bank] = (level == LEVEL4) ? {row_half[1], column_center} : {1'b0, row_half[1], column_center[6:0]};
+        pair_address[bank] = (level == LEVEL4) ? {row_half[1], column_center} : {1'b0, row_half[1], column_center[ADDRESS_BITS-3:0]};
       end
       if (read_lower && (row_bank[2] == bank[0])) begin
         pair_read[bank] = 1'b1;
-        pair_address[bank] = (level == LEVEL4) ? {row_half[2], column_upper_lower} : {1'b0, row_half[2], column_upper_lower[6:0]};
+        pair_address[bank] = (level == LEVEL4) ? {row_half[2], column_upper_lower} : {1'b0, row_half[2], column_upper_lower[ADDRESS_BITS-3:0]};
       end
     end
   end
@@ -306,9 +309,9 @@ module row_fetch #(
   logic [3:0]      short_read;
   logic [4:0]      long_read;
   logic            above_read;
-  logic [1:0][8:0] pair_read_address;
-  logic [8:0]      own_read_address;
-  logic [8:0]      above_read_address_q;
+  logic [1:0][ADDRESS_BITS-1:0] pair_read_address;
+  logic [ADDRESS_BITS-1:0]      own_read_address;
+  logic [ADDRESS_BITS-1:0]      above_read_address_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -330,8 +333,8 @@ module row_fetch #(
       long_read[EST4_1] <= (level == LEVEL4) && read_own && own_bank;
       above_read <= (level == LEVEL4) && read_above;
       pair_read_address <= pair_address;
-      own_read_address <= (level == LEVEL8) ? {own_bank, column[7:0]} : column;
-      above_read_address_q <= (level == LEVEL8) ? {above_half, column_above[7:0]} : column_above;
+      own_read_address <= (level == LEVEL8) ? {own_bank, column[ADDRESS_BITS-2:0]} : column;
+      above_read_address_q <= (level == LEVEL8) ? {above_half, column_above[ADDRESS_BITS-2:0]} : column_above;
     end
   end
 
@@ -378,7 +381,7 @@ module row_fetch #(
     slot_control.above_bank = above_bank;
     slot_control.block_end = block_end;
     slot_control.above_present = above_present;
-    slot_control.tag = TAG_WIDTH'({level, row_bits, column == 9'd0, column});
+    slot_control.tag = TAG_WIDTH'({level, row_bits, column == '0, column});
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -644,7 +647,7 @@ module row_fetch #(
       logic [2:0] near_right_stage;       // request, macro, pin
       logic       copy;
 
-      assign near_right = column[0] ? ({1'b0, column[8:1]} != parent_last) : (column == 9'd0);
+      assign near_right = column[0] ? ({1'b0, column[ADDRESS_BITS-1:1]} != parent_last) : (column == '0);
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -734,30 +737,30 @@ module row_fetch #(
   // RESOLVED-STORE WRITE REGISTER
   logic [1:0] pick_level;
   logic [1:0] pick_row;
-  logic [8:0] pick_column;
+  logic [ADDRESS_BITS-1:0] pick_column;
 
   assign pick_level = pick_tag[TAG_WIDTH-1 -: 2];
   assign pick_row = pick_tag[TAG_WIDTH-3 -: 2];
-  assign pick_column = pick_tag[8:0];
+  assign pick_column = pick_tag[ADDRESS_BITS-1:0];
 
   logic [4:0]  result_write;              // res16_even, res16_odd, res8_even, res8_odd, res4_above
-  logic [8:0]  result_address;
+  logic [ADDRESS_BITS-1:0] result_address;
   logic [31:0] result_data;
 
   // The pick path is the longest, so the address and data registers take the
   // pick's valid only at their gate and keep it out of their data path.
   logic [4:0] pick_write;
-  logic [8:0] pick_address;
+  logic [ADDRESS_BITS-1:0] pick_address;
 
   always_comb begin
     case (pick_level)
       LEVEL16: begin
         pick_write = pick_row[0] ? 5'b00010 : 5'b00001;
-        pick_address = {1'b0, pick_row[1], pick_column[6:0]};
+        pick_address = {1'b0, pick_row[1], pick_column[ADDRESS_BITS-3:0]};
       end
       LEVEL8: begin
         pick_write = pick_row[0] ? 5'b01000 : 5'b00100;
-        pick_address = {pick_row[1], pick_column[7:0]};
+        pick_address = {pick_row[1], pick_column[ADDRESS_BITS-2:0]};
       end
       default: begin
         pick_write = 5'b10000;
@@ -802,14 +805,14 @@ module row_fetch #(
   assign short_write_request = {result_write[1], result_write[0], store_write[1], store_write[0]};
   assign long_write_request = {store_write[4], store_write[3], result_write[3], result_write[2], store_write[2]};
 
-  logic [3:0][7:0] short_read_address;
-  logic [4:0][8:0] long_read_address;
+  logic [3:0][ADDRESS_BITS-2:0] short_read_address;
+  logic [4:0][ADDRESS_BITS-1:0] long_read_address;
 
   always_comb begin
-    short_read_address[EST16_EVEN] = pair_read_address[0][7:0];
-    short_read_address[EST16_ODD] = pair_read_address[1][7:0];
-    short_read_address[RES16_EVEN] = pair_read_address[0][7:0];
-    short_read_address[RES16_ODD] = pair_read_address[1][7:0];
+    short_read_address[EST16_EVEN] = pair_read_address[0][ADDRESS_BITS-2:0];
+    short_read_address[EST16_ODD] = pair_read_address[1][ADDRESS_BITS-2:0];
+    short_read_address[RES16_EVEN] = pair_read_address[0][ADDRESS_BITS-2:0];
+    short_read_address[RES16_ODD] = pair_read_address[1][ADDRESS_BITS-2:0];
     long_read_address[EST8] = own_read_address;
     long_read_address[RES8_EVEN] = (request_control.level == LEVEL4) ? pair_read_address[0] : above_read_address_q;
     long_read_address[RES8_ODD] = (request_control.level == LEVEL4) ? pair_read_address[1] : above_read_address_q;
@@ -821,7 +824,7 @@ module row_fetch #(
     for (int i = 0; i < 4; i++) begin
       short_enable[i] = short_read[i] || short_write_request[i];
       short_write[i] = short_write_request[i];
-      short_address[i] = short_write_request[i] ? ((i < 2) ? store_address[7:0] : result_address[7:0]) : short_read_address[i];
+      short_address[i] = short_write_request[i] ? ((i < 2) ? store_address[ADDRESS_BITS-2:0] : result_address[ADDRESS_BITS-2:0]) : short_read_address[i];
       short_write_data[i] = (i < 2) ? store_data : result_data;
     end
     for (int i = 0; i < 5; i++) begin
@@ -841,9 +844,9 @@ module row_fetch #(
   // SINGLE-PORT CHECK
   /* verilator lint_off SYNCASYNCNET */
   short_single_port : assert property (@(posedge clk) disable iff (!rst_n) (short_read & short_write_request) == '0)
-    else $error("row_fetch: a 256x32 store is read and written in one cycle");
+    else $error("row_fetch: an L16 store is read and written in one cycle");
   long_single_port : assert property (@(posedge clk) disable iff (!rst_n) (long_read & long_write_request) == '0)
-    else $error("row_fetch: a 512x32 store is read and written in one cycle");
+    else $error("row_fetch: an L8 or L4 store is read and written in one cycle");
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -1,20 +1,24 @@
 // Walks the level rows of a field in stream order and offers them one job at a time.
 module row_order #(
-  parameter int MEDIAN_LAG = 0            // 1 where the median of L16 row t-1 runs in step t
+  parameter int MAX_BLOCKS = 512,
+  parameter int MEDIAN_LAG = 0,           // 1 where the median of L16 row t-1 runs in step t
+  localparam int GEOMETRY_BITS = $clog2(MAX_BLOCKS) + 1
 ) (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       scan_en,
-  input  logic       restart,
-  input  logic [9:0] height16,
-  input  logic [9:0] height8,
-  input  logic [9:0] height4,
-  input  logic       advance,
-  output logic       job_valid,
-  output logic [1:0] job_level,
-  output logic [9:0] job_row,
-  output logic       job_last
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+  input  logic                     restart,
+  input  logic [GEOMETRY_BITS-1:0] height16,
+  input  logic [GEOMETRY_BITS-1:0] height8,
+  input  logic [GEOMETRY_BITS-1:0] height4,
+  input  logic                     advance,
+  output logic                     job_valid,
+  output logic [1:0]               job_level,
+  output logic [GEOMETRY_BITS-1:0] job_row,
+  output logic                     job_last
 );
+
+  localparam int WALK_BITS = GEOMETRY_BITS + 2;
 
   localparam logic [1:0] LEVEL16 = 2'd0;
   localparam logic [1:0] LEVEL8 = 2'd1;
@@ -29,15 +33,15 @@ module row_order #(
 
   // WALK STATE
   phase_t             phase;
-  logic signed [11:0] row16;
-  logic signed [11:0] row8;
-  logic signed [11:0] row4;
-  logic signed [11:0] limit8;             // 2t-3
-  logic signed [11:0] limit4;             // 4t-7
+  logic signed [WALK_BITS-1:0] row16;
+  logic signed [WALK_BITS-1:0] row8;
+  logic signed [WALK_BITS-1:0] row4;
+  logic signed [WALK_BITS-1:0] limit8;  // 2t-3
+  logic signed [WALK_BITS-1:0] limit4;  // 4t-7
 
-  logic signed [11:0] rows16;
-  logic signed [11:0] rows8;
-  logic signed [11:0] rows4;
+  logic signed [WALK_BITS-1:0] rows16;
+  logic signed [WALK_BITS-1:0] rows8;
+  logic signed [WALK_BITS-1:0] rows4;
 
   assign rows16 = $signed({2'b00, height16});
   assign rows8 = $signed({2'b00, height8});
@@ -47,24 +51,24 @@ module row_order #(
   logic exists8;
   logic exists4;
 
-  assign exists16 = !row16[11] && (row16 < rows16);
+  assign exists16 = !row16[WALK_BITS-1] && (row16 < rows16);
   assign exists8 = (row8 <= limit8) && (row8 < rows8);
   assign exists4 = (row4 <= limit4) && (row4 < rows4);
 
   // JOB QUEUE
   logic       slot0_valid;
   logic [1:0] slot0_level;
-  logic [9:0] slot0_row;
+  logic [GEOMETRY_BITS-1:0] slot0_row;
   logic       slot0_last;
   logic       slot1_valid;
   logic [1:0] slot1_level;
-  logic [9:0] slot1_row;
+  logic [GEOMETRY_BITS-1:0] slot1_row;
   logic       slot1_last;
 
   logic       room;
   logic       emit;
   logic [1:0] emit_level;
-  logic [9:0] emit_row;
+  logic [GEOMETRY_BITS-1:0] emit_row;
   logic       emit_last;
 
   assign room = !slot1_valid;
@@ -72,7 +76,7 @@ module row_order #(
   always_comb begin
     emit = 1'b0;
     emit_level = LEVEL16;
-    emit_row = row16[9:0];
+    emit_row = row16[GEOMETRY_BITS-1:0];
     emit_last = 1'b0;
     case (phase)
       PHASE16: begin
@@ -81,13 +85,13 @@ module row_order #(
       PHASE8: begin
         emit = room && exists8;
         emit_level = LEVEL8;
-        emit_row = row8[9:0];
+        emit_row = row8[GEOMETRY_BITS-1:0];
       end
       PHASE4: begin
         emit = room && exists4;
         emit_level = LEVEL4;
-        emit_row = row4[9:0];
-        emit_last = (row4 == rows4 - 12'sd1);
+        emit_row = row4[GEOMETRY_BITS-1:0];
+        emit_last = (row4 == rows4 - WALK_BITS'(1));
       end
       default: begin
         emit = 1'b0;
@@ -141,16 +145,16 @@ module row_order #(
       limit4 <= '0;
     end else if (restart) begin
       phase <= PHASE16;
-      row16 <= -12'(MEDIAN_LAG);
+      row16 <= -WALK_BITS'(MEDIAN_LAG);
       row8 <= '0;
       row4 <= '0;
-      limit8 <= -12'sd3;
-      limit4 <= -12'sd7;
+      limit8 <= -WALK_BITS'(3);
+      limit4 <= -WALK_BITS'(7);
     end else begin
       case (phase)
         PHASE16: begin
           if (room || !exists16) begin
-            row16 <= row16 + 12'sd1;
+            row16 <= row16 + WALK_BITS'(1);
             phase <= PHASE8;
           end
         end
@@ -158,7 +162,7 @@ module row_order #(
           if (!exists8) begin
             phase <= PHASE4;
           end else if (room) begin
-            row8 <= row8 + 12'sd1;
+            row8 <= row8 + WALK_BITS'(1);
           end
         end
         PHASE4: begin
@@ -166,12 +170,12 @@ module row_order #(
             if (row4 == rows4) begin
               phase <= PHASE_DONE;
             end else begin
-              limit8 <= limit8 + 12'sd2;
-              limit4 <= limit4 + 12'sd4;
+              limit8 <= limit8 + WALK_BITS'(2);
+              limit4 <= limit4 + WALK_BITS'(4);
               phase <= PHASE16;
             end
           end else if (room) begin
-            row4 <= row4 + 12'sd1;
+            row4 <= row4 + WALK_BITS'(1);
           end
         end
         default: begin
