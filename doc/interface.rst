@@ -416,9 +416,9 @@ Requests that meet
    * - A commit while COMMIT_BUSY is high
      - ``pslverr``. The staging registers, held set and handshake are unchanged.
    * - A commit while ``rst_n`` is low
-     - Completes at once, with no wait state, and raises COMMIT_BUSY. The core loads the committed set after its
-       reset is released, and COMMIT_BUSY falls a few cycles after the load. A further commit before then ends
-       with ``pslverr``.
+     - Within a few ``pclk`` cycles of ``rst_n`` falling, the APB side opens the core's reload (COMMIT_BUSY reads
+       1), so the commit ends with ``pslverr``, without a wait state, and has no effect. The core loads the set
+       copied for the reload after its reset is released. Software commits again once COMMIT_BUSY has fallen.
    * - A commit while a field runs
      - Completes at once. The core loads the set after the field's ``fld_done``.
    * - A waiting configuration and a pending ``fld_start`` at the end of a field
