@@ -15,6 +15,7 @@ module edelweiss_tb #(
   // LIMITS
   localparam int APB_WAIT_LIMIT = 64;
   localparam int POLL_LIMIT = 64;
+  localparam int RELOAD_POLLS = 4;    // STATUS reads, two pclk cycles each
   localparam longint WATCHDOG_CYCLES = 250000;
   localparam longint HD_WATCHDOG_CYCLES = 500000;
   localparam longint UHD_WATCHDOG_CYCLES = 2000000;
@@ -1210,38 +1211,37 @@ module edelweiss_tb #(
     commit_in_core_reset(0, 1);
   endtask
 
-  // A commit while rst_n is held low completes at once, with no wait state, and its handshake stays
-  // open until the core is released, so a further commit ends with pslverr. The core then loads the
-  // committed set, not the staging registers written after the commit, nor its set from before.
+  // Within a few pclk cycles of rst_n falling, the APB side opens the core's reload. A commit while
+  // rst_n is held low then ends with pslverr, without a wait state, and has no effect: the core loads
+  // the set copied for the reload, not the staging registers written after it. Software commits again
+  // once COMMIT_BUSY has fallen.
   task automatic commit_in_core_reset(input int slot, input int other);
     logic [31:0] status;
-    logic [31:0] unused;
-    bit error;
-    if (case_width(slot) == case_width(other) || case_width(slot) == 100) fail("the commit in core reset needs other widths");
+    if (case_width(slot) == case_width(other)) fail("the commit in core reset needs two widths");
     configure(other);
     assert_core_reset();
-    wait_status(CONFIGURED | FIELD_OPEN, 32'h0, "CONFIGURED to fall in core reset");
+    for (int i = 0; i < RELOAD_POLLS; i++) begin
+      read_status(status);
+      if (status == COMMIT_BUSY) break;
+    end
+    if (status != COMMIT_BUSY) fail($sformatf("STATUS reads %08h in core reset, expected the reload open", status));
     write_staging(slot);
-    read_status(status);
-    apb_submit(1'b1, ADDR_CTRL, 32'h1);
-    apb_result(unused, error);
-    if (error) fail($sformatf("a commit while rst_n is held low ends with pslverr, STATUS read %08h before it", status));
-    if (apb_last_waits != 0) fail($sformatf("the commit in core reset waited %0d cycles", apb_last_waits));
-    read_status(status);
-    if ((status & COMMIT_BUSY) == 0) fail("COMMIT_BUSY is low after a commit in core reset");
     commit(1'b1);
-    if (apb_last_waits != 0) fail($sformatf("the second commit in core reset waited %0d cycles", apb_last_waits));
-    register_write(ADDR_WIDTH, 32'd100);
+    if (apb_last_waits != 0) fail($sformatf("the commit in core reset waited %0d cycles", apb_last_waits));
+    expect_staging(slot);
     wait_cycles(200);
     read_status(status);
-    if (status != COMMIT_BUSY) fail($sformatf("STATUS reads %08h while rst_n is held low after a commit", status));
+    if (status != COMMIT_BUSY) fail($sformatf("STATUS reads %08h while rst_n is held low", status));
     commit(1'b1);
+    if (apb_last_waits != 0) fail($sformatf("the second commit in core reset waited %0d cycles", apb_last_waits));
     wait_cycles(3);
     @(clk_drive);
     rst_n = 1'b1;
     wait_configured();
-    register_expect(ADDR_WIDTH, 32'd100);
-    run_field(slot, 1);
+    run_field(other, 1);
+    commit();
+    wait_configured();
+    run_field(slot, 2);
   endtask
 
   task automatic apb_storm_around_core_reset(input int slot);
