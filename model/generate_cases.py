@@ -647,7 +647,7 @@ def hd_case():
 
 # GEOMETRY OF EACH LEVEL
 
-# Widest field of a level, a few rows high, so that every counter and store address reaches its top column.
+# Widest field of a level, a few rows high, so that every column counter and store address reaches its top column.
 WIDE_HEIGHT = 12
 
 # A field at the reset geometry is far too long for the bench, so its case holds the first steps of the stream
@@ -659,6 +659,12 @@ RESET_GEOMETRY = {"edelweiss": (480, 270), "edelweiss_uhd": (960, 540)}
 def wide_case(top):
     width = model.MAX_BLOCKS[top]
     return synthetic_field(width, WIDE_HEIGHT, width, top), random_weights(width), BUILT
+
+
+# Tallest field of a level at the smallest width, so that every row counter reaches its top row.
+def tall_case(top):
+    height = model.MAX_BLOCKS[top]
+    return synthetic_field(16, height, height + 1, top), random_weights(height + 1), BUILT
 
 
 def reset_case(top):
@@ -711,6 +717,8 @@ CASES = {
     "wide": lambda: wide_case("edelweiss"),
     "reset": lambda: reset_case("edelweiss"),
     "uhd_wide": lambda: wide_case("edelweiss_uhd"),
+    "tall": lambda: tall_case("edelweiss"),
+    "uhd_tall": lambda: tall_case("edelweiss_uhd"),
     "uhd_reset": lambda: reset_case("edelweiss_uhd"),
 }
 

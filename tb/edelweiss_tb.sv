@@ -42,7 +42,7 @@ module edelweiss_tb #(
   // CASE STORAGE
   // The cases of a run share one store, which holds the level's largest field: 1080p (170,160 entries),
   // or 2160p (680,400) on the derivative.
-  localparam int SLOTS = 5;
+  localparam int SLOTS = 6;
   localparam int CAPACITY = (MAX_BLOCKS > 512) ? 1048576 : 262144;
   localparam logic [35:0] EMPTY_ENTRY = '1;
 
@@ -676,8 +676,8 @@ module edelweiss_tb #(
     input_count[slot] = int'(config_buffer[CFG_INPUT_COUNT]);
     output_count[slot] = int'(config_buffer[CFG_OUTPUT_COUNT]);
     if (partial) begin
-      if (input_count[slot] <= 0 || input_count[slot] >= blocks || output_count[slot] <= 0 || output_count[slot] % width != 0
-          || output_count[slot] >= width * height) begin
+      if (input_count[slot] <= 0 || input_count[slot] >= blocks || output_count[slot] <= 0
+          || output_count[slot] % width != 0 || output_count[slot] >= width * height) begin
         fail($sformatf("%s counts are not those of the first rows of a field", path));
       end
     end else if (input_count[slot] != blocks || output_count[slot] != width * height) begin
@@ -1538,9 +1538,11 @@ module edelweiss_tb #(
     configure(0);
     run_field(0, 4);
 
-    // The level's widest field
+    // The level's widest and tallest fields
     configure(3);
     run_field(3, 5);
+    configure(5);
+    run_field(5, 6);
 
     reset_geometry(4);
   endtask
@@ -1914,18 +1916,18 @@ module edelweiss_tb #(
 
     // Each test names its cases here, so the loader is built once.
     case (test_name)
-      "workload": names = '{"workload", "", "", "", ""};
-      "hd": names = '{named_case == "" ? "hd" : named_case, "", "", "", ""};
-      "uhd": names = '{named_case == "" ? "uhd_2160p" : named_case, "", "", "", ""};
-      "stalls", "abort_recovery": names = '{"odd", "", "", "", ""};
-      "resets": names = '{"odd", "min", "", "", ""};
-      "apb": names = '{"odd", "min", "", "", ""};
-      "fields": names = '{"min", "odd", "", "", ""};
-      "geometry": names = '{"geo_a", "geo_b", "odd", WIDE_CASE, RESET_CASE};
-      "review": names = '{"r1", "v3", "edge", "", ""};
-      "min": names = '{named_case == "" ? "min" : named_case, "", "", "", ""};
-      "limits": names = '{"limits", "cost", "", "", ""};
-      "cost": names = '{"cost", "", "", "", ""};
+      "workload": names = '{"workload", "", "", "", "", ""};
+      "hd": names = '{named_case == "" ? "hd" : named_case, "", "", "", "", ""};
+      "uhd": names = '{named_case == "" ? "uhd_2160p" : named_case, "", "", "", "", ""};
+      "stalls", "abort_recovery": names = '{"odd", "", "", "", "", ""};
+      "resets": names = '{"odd", "min", "", "", "", ""};
+      "apb": names = '{"odd", "min", "", "", "", ""};
+      "fields": names = '{"min", "odd", "", "", "", ""};
+      "geometry": names = '{"geo_a", "geo_b", "odd", WIDE_CASE, RESET_CASE, TALL_CASE};
+      "review": names = '{"r1", "v3", "edge", "", "", ""};
+      "min": names = '{named_case == "" ? "min" : named_case, "", "", "", "", ""};
+      "limits": names = '{"limits", "cost", "", "", "", ""};
+      "cost": names = '{"cost", "", "", "", "", ""};
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     foreach (names[slot]) begin

@@ -18,6 +18,7 @@ package edelweiss_tb_pkg;
   localparam int HEIGHT_RESET = 540;
   localparam real CLK_PERIOD_NS = 10.101;
   localparam string WIDE_CASE = "uhd_wide";
+  localparam string TALL_CASE = "uhd_tall";
   localparam string RESET_CASE = "uhd_reset";
 `else
   localparam int MAX_BLOCKS = 512;
@@ -25,6 +26,7 @@ package edelweiss_tb_pkg;
   localparam int HEIGHT_RESET = 270;
   localparam real CLK_PERIOD_NS = 8.4175;
   localparam string WIDE_CASE = "wide";
+  localparam string TALL_CASE = "tall";
   localparam string RESET_CASE = "reset";
 `endif
   localparam int MIN_WIDTH = 16;
