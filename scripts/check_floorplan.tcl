@@ -15,6 +15,10 @@ set stage placed
 if {[info exists ::env(FLOORPLAN_STAGE)]} {
     set stage $::env(FLOORPLAN_STAGE)
 }
+set synth_summary [file join [file dirname $def_file] reports synth.summary]
+if {[info exists ::env(SYNTH_SUMMARY)]} {
+    set synth_summary $::env(SYNTH_SUMMARY)
+}
 
 # PLAN
 set aspect_ratio 1.6
@@ -90,6 +94,7 @@ set spare_mix {
 }
 set spare_regions {apb unit sequencer unit select unit address unit output_0 output output_1 output}
 set spare_tie_fanout 8
+set spare_share {0.01 0.02}  ;# of the level's synthesized cells
 
 # REPORTING
 set failures 0
@@ -257,7 +262,7 @@ proc is_tied_spare_flop {inst} {
 proc check {} {
     global def_file settings_file aspect_ratio utilization_range macro_keepout pin_edge_keepout signal_layer_range
     global macro_plan chain_clocks planned_core planned_die outline_item outline_state level instance_prefix
-    global spare_grid spare_mix spare_regions spare_totals spare_tie_fanout
+    global spare_grid spare_mix spare_regions spare_totals spare_tie_fanout spare_share synth_summary
 
     # LAYOUT
     if {![file exists $def_file]} {
@@ -666,6 +671,23 @@ proc check {} {
         "%d cells (%d logic, %d tie), wanted %d (%d logic, %d tie), %d in no group of the plan%s" \
         $found_total [dict get $totals logic] [dict get $totals tie] $wanted_total \
         [dict get $spare_totals logic] [dict get $spare_totals tie] [llength $strays] [some $strays]]
+
+    # Share of the synthesized cells
+    set synthesized 0
+    if {[file exists $synth_summary]} {
+        set summary_file [open $synth_summary]
+        regexp {^cells (\d+) } [read $summary_file] -> synthesized
+        close $summary_file
+    }
+    if {$synthesized > 0} {
+        set share [expr {double($found_total) / $synthesized}]
+        lassign $spare_share least most
+        verdict [expr {$share >= $least && $share <= $most}] spares/share [format \
+            "%d spare cells, %.2f%% of the %d synthesized cells in %s, allowed %.0f to %.0f%%" \
+            $found_total [expr {100 * $share}] $synthesized $synth_summary [expr {100 * $least}] [expr {100 * $most}]]
+    } else {
+        verdict 0 spares/share "no synthesized cell count in $synth_summary"
+    }
 
     # Kinds, counts and windows
     set window_width [expr {$core_width / $columns}]

@@ -213,6 +213,19 @@ def crowded_tie(text):
     return attach(detach(text, inst, pin), lambda statement: statement.startswith(f"- {full} "), inst, pin)
 
 
+# The layout stays as it is. The synthesis summary that the check reads is
+# replaced by one whose cell count puts the spares at 2.5% of it.
+def spare_share(text):
+    return text
+
+
+def share_summary(text, folder):
+    spares = len(re.findall(r"^\s*- spare_\S+ sg13g2_", text, re.M))
+    summary = Path(folder) / "synth.summary"
+    summary.write_text(f"cells {int(spares / 0.025)} buffers 0\n")
+    return {"SYNTH_SUMMARY": str(summary)}
+
+
 def spare_under_macro(text):
     macro = next(statement for _, _, statement in statements(text, "COMPONENTS") if macro_statement("est4_0")(statement))
     x, y = (int(value) for value in re.search(r"\( (-?\d+) (-?\d+) \)", macro).groups())
@@ -246,12 +259,13 @@ FAULTS = {
     "plain_flop": (plain_flop, ["FAIL scan/flops:"]),
     "crowded_tie": (crowded_tie, ["FAIL spares/fanout:"]),
     "spare_under_macro": (spare_under_macro, ["FAIL spares/keepout:"]),
+    "spare_share": (spare_share, ["FAIL spares/share:"], share_summary),
 }
 
 # CHECK RUNS
 
-def run_check(layout):
-    environment = dict(os.environ, PLACED_DEF=str(layout))
+def run_check(layout, extra=None):
+    environment = dict(os.environ, PLACED_DEF=str(layout), **(extra or {}))
     result = subprocess.run(["openroad", "-no_init", "-exit", str(CHECK)], cwd=ROOT, env=environment,
                             capture_output=True, text=True, timeout=600)
     if "FLOORPLAN CHECK" not in result.stdout:
@@ -273,13 +287,17 @@ def main():
         layout.write_text(FAULTS[arguments.plant][0](text))
         return 0
 
+    # The damaged copies lie in a folder of their own, so the check is pointed
+    # at the synthesis summary beside the real layout.
+    os.environ.setdefault("SYNTH_SUMMARY", str(layout.parent / "reports" / "synth.summary"))
     _, clean = run_check(layout)
     missed = 0
     with tempfile.TemporaryDirectory() as folder:
-        for name, (plant, symptoms) in FAULTS.items():
+        for name, (plant, symptoms, *setting) in FAULTS.items():
             damaged = Path(folder) / f"{name}.def"
             damaged.write_text(plant(text))
-            code, output = run_check(damaged)
+            extra = setting[0](text, folder) if setting else None
+            code, output = run_check(damaged, extra)
             caught = code != 0 and all(symptom in output and symptom not in clean for symptom in symptoms)
             missed += not caught
             for symptom in symptoms:
