@@ -293,9 +293,10 @@ def parse(lines, report):
             report.item("monitor output", False, f"clock gate {path} outside the design {dut}")
             continue
         relative_gates[path[len(dut) + 1:]] = value
+    # A store is named by its wrapper's instance, whatever generate block holds it.
     relative_ports = {}
     for (path, port), value in ports.items():
-        relative_ports[(path[len(dut) + 1:] if path.startswith(dut + ".") else path, port)] = value
+        relative_ports[(path.split(".")[-1] if path.startswith(dut + ".") else path, port)] = value
     return counts, relative_gates, relative_ports
 
 
