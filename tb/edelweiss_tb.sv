@@ -16,6 +16,7 @@ module edelweiss_tb #(
   localparam int APB_WAIT_LIMIT = 64;
   localparam int POLL_LIMIT = 64;
   localparam int RELOAD_POLLS = 4;    // STATUS reads, two pclk cycles each
+  localparam int WATCH_MARGIN = 4;     // the pin register and the skid hold three entries, and one more passes
   localparam longint WATCHDOG_CYCLES = 250000;
   localparam longint HD_WATCHDOG_CYCLES = 500000;
   localparam longint UHD_WATCHDOG_CYCLES = 2000000;
@@ -188,6 +189,9 @@ module edelweiss_tb #(
   bit          transfer_previous;
   bit          done_previous;
   int          core_release_samples;
+  bit          watch_active;         // in_ready must stay high while the input takes L8 row 0
+  int unsigned watch_first;
+  int unsigned watch_last;
   int          apb_release_samples;
   bit          resets_applied;
 
@@ -345,6 +349,13 @@ module edelweiss_tb #(
       end
 
       if ($isunknown({in_ready, out_valid, fld_done})) fail("unknown level on in_ready, out_valid or fld_done");
+
+      // No stall rule holds the input of a field's first L8 row: the resolver reads est8 only in its
+      // L8 rows, which need that row first, no slot is in use yet and no block waits at the output.
+      if (watch_active && source_taken >= watch_first && source_taken < watch_last && in_ready !== 1'b1) begin
+        fail($sformatf("in_ready fell after %0d entries of the first L8 row", source_taken - watch_first + WATCH_MARGIN));
+      end
+      if (watch_active && source_taken >= watch_last) watch_active = 1'b0;
 
       // INPUT TRANSFERS
       if (in_valid && in_ready) begin
@@ -882,8 +893,21 @@ module edelweiss_tb #(
     wait_field_count(count);
   endtask
 
+  // The entries of L8 row 0 follow the first three L16 rows. The first WATCH_MARGIN of them may still
+  // wait behind the last L16 entry, which the median can hold.
+  task automatic watch_level8_row(input int slot);
+    int rows16;
+    int first;
+    rows16 = level_size(case_height(slot), 0);
+    first = level_size(case_width(slot), 0) * (rows16 < 3 ? rows16 : 3);
+    watch_first = source_pushed + first + WATCH_MARGIN;
+    watch_last = source_pushed + first + level_size(case_width(slot), 1);
+    watch_active = 1'b1;
+  endtask
+
   // One field with nothing around it: strobe, wait, check the status.
   task automatic run_field(input int slot, input int count_after);
+    watch_level8_row(slot);
     offer_field(slot);
     expect_field(slot);
     strobe_field_start();
@@ -897,6 +921,7 @@ module edelweiss_tb #(
     @(clk_drive);
     #(0.5 + (period_ns - 2.5) * real'(random_range(main_random, 0, 99)) / 100.0);
     rst_n = 1'b0;
+    watch_active = 1'b0;
     expected_fields.delete();
     output_index = 0;
   endtask
@@ -919,6 +944,7 @@ module edelweiss_tb #(
   // TEST: WORKLOAD
   task automatic test_workload();
     configure(0);
+    watch_level8_row(0);
     offer_field(0);
     expect_field(0);
     strobe_field_start();
@@ -1879,6 +1905,9 @@ module edelweiss_tb #(
     transfer_previous = 1'b0;
     done_previous = 1'b0;
     core_release_samples = 0;
+    watch_active = 1'b0;
+    watch_first = 0;
+    watch_last = 0;
     apb_release_samples = 0;
     resets_applied = 1'b0;
     rst_n = 1'b1;
