@@ -1,6 +1,7 @@
 {"top": "edelweiss",
  "files": ["rtl/clock_gate.sv", "rtl/reset_sync.sv", "rtl/sync_2ff.sv", "rtl/sync_2ff_noreset.sv",
            "rtl/sram_1p_512x32.sv", "rtl/sram_1p_256x32.sv", "rtl/sram_2p_512x32.sv",
+           "rtl/sram_1p_1024x32.sv", "rtl/sram_2p_1024x32.sv",
            "rtl/apb_registers.sv", "rtl/weight_table.sv", "rtl/resolver.sv", "rtl/row_order.sv",
            "rtl/input_stream.sv", "rtl/level_sequencer.sv", "rtl/row_fetch.sv", "rtl/output_stream.sv",
            "rtl/edelweiss.sv"],
