@@ -40,7 +40,7 @@ FLOW_COMMON = flow/setup.tcl flow/report.tcl flow/settings.tcl@DESIGN flow/setti
 
 .PHONY: all setup synth trial floorplan pdn place cts groute route finish views eco sim equivalence function early \
     check-floorplan test-check-floorplan check-views test-check-views scan-shift fourstate hd elaboration candidates \
-    bench-built test-bench-built resolver test-resolver model-check feed-points ci ci-level signoff \
+    bench-built test-bench-built resolver test-resolver model-check feed-points ci ci-level ci-edelweiss ci-edelweiss_uhd signoff \
     equivalence-routed equivalence-placed test-equivalence-routed test-chain-order check-floorplan-routed \
     test-check-floorplan-routed limit-mutants power-check test-power-check check-constraints test-check-constraints spare-distances \
     clean FORCE
@@ -364,9 +364,29 @@ early: $(BUILD)/place.odb
 feed-points: $(BUILD)/final.odb
 	python3 scripts/power_sources.py $(BUILD)/final.def signoff/$(DESIGN).power.toml
 
-ci: model-check elaboration candidates resolver bench-built power-check function place equivalence equivalence-placed early \
-    check-floorplan test-check-floorplan fourstate
-	$(MAKE) --no-print-directory check-constraints CHECK_STAGE=place
+# CI
+# Both levels run side by side with CI_THREADS each. A level's log is printed
+# when both have ended, and make fails if either level failed. The unit,
+# short-run, built-value, power and four-state scripts build the base level.
+CI_LEVELS := edelweiss edelweiss_uhd
+CI_THREADS ?= 7
+
+ci: model-check elaboration
+	@mkdir -p build; \
+	for level in $(CI_LEVELS); do \
+	    { $(MAKE) --no-print-directory -j1 ci-$$level DESIGN=$$level THREADS=$(CI_THREADS) > build/ci_$$level.log 2>&1; \
+	      echo $$? > build/ci_$$level.status; } & \
+	done; wait; \
+	status=0; \
+	for level in $(CI_LEVELS); do \
+	    echo "== CI of $$level"; cat build/ci_$$level.log; \
+	    if [ "$$(cat build/ci_$$level.status)" = 0 ]; then echo "== CI of $$level: PASS"; \
+	    else echo "== CI of $$level: FAIL"; status=1; fi; \
+	done; exit $$status
+
+ci-edelweiss: candidates resolver bench-built power-check function ci-level fourstate
+
+ci-edelweiss_uhd: function ci-level
 
 # The layout part of CI for one level (make ci-level DESIGN=...): the flow
 # through global placement, which stops on an unconstrained endpoint, a
