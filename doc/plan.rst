@@ -1298,7 +1298,17 @@ The placement follows ``edelweiss``, because the data flow is the same:
 The power grid, the macro grids of the two rotated macros, the clock gating, scan (eight chains, the ``pclk`` flops
 in chain 7) and the spare cells (1 to 2% of the synthesized cells, by the plan of section Spare cells and ECOs)
 follow ``edelweiss``. Signals route on Metal1 to Metal5, TopMetal2 is left to the chip, and static IR drop stays
-within 3% a rail.
+within 3% a rail. Three things differ:
+
+- Most ``VDD!`` stripes of the kit's SRAMs cover only the 38.83 um band at the pin edge (47.05 um on the 2P), and
+  a strap pitch of 52.92 um (Metal5) or 50.4 um (TopMetal1) can pass such a band by. The derivative's Metal5 straps
+  start 6 rows up and its TopMetal1 straps at 37.8 um, so that a strap of each net crosses the bands of both rows
+  and of both rotated macros. The offsets are derived again on the frozen outline.
+- Windows of a quarter of the core height would keep only 23 um under the north row's keep-out. The spare grid is
+  5 x 3 windows (486 x 506.5 um), and with the unit and output groups it makes 472 spares, 1.62% of the 29,224
+  synthesized cells (run ``uhd-trial``).
+- The pins are placed by a rule (``flow/pin_rule.tcl``): each edge's pins in name order, two tracks apart,
+  centred in the edge's free span. The table is written at the freeze and kept from then on.
 
 Verification of both levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
