@@ -14,10 +14,14 @@ BUILD := build/$(DESIGN)
 THREADS ?= 8
 RTL ?= $(sort $(wildcard rtl/*.sv))
 SYNTH_PARAMETERS ?=
-FUNC_SDC ?= constraints/$(DESIGN)_func.sdc
-SHIFT_SDC ?= constraints/$(DESIGN)_shift.sdc
+# The level's constraints and configuration follow DESIGN, unless they are
+# given on the command line. A value exported by a make of another level is
+# not taken, so that one make can run both levels.
+level_default = $(if $(filter command line,$(origin $(1))),$($(1)),$(2))
+FUNC_SDC := $(call level_default,FUNC_SDC,constraints/$(DESIGN)_func.sdc)
+SHIFT_SDC := $(call level_default,SHIFT_SDC,constraints/$(DESIGN)_shift.sdc)
 LEVEL_SETTINGS := flow/levels/$(DESIGN).tcl
-SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := $(call level_default,SIGNOFF_CONFIG,signoff/$(DESIGN).toml)
 KIT := $(PDK_ROOT)/ihp-sg13g2
 KIT_SRAM := $(KIT)/libs.ref/sg13g2_sram
 WITHDRAWN_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist
