@@ -8,14 +8,16 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "scripts"))
+
+from levels import LEVELS, LevelError, default_level, design  # noqa: E402
+
 BENCH = ROOT / "tests" / "scan" / "scan_shift_tb.sv"
 CHAINS = 8
 TIME_LIMIT_S = 1200
 
-MACROS = [
-    "RM_IHPSG13_1P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+# The kit's SRAM views call these behavioral cores.
+CORE_MODELS = [
     "RM_IHPSG13_1P_core_behavioral_bm_bist",
     "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal",
 ]
@@ -33,8 +35,9 @@ def scan_flop_count(netlist):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("netlist", nargs="?", default=str(ROOT / "build" / "edelweiss" / "final.v"))
-    parser.add_argument("--work", default=str(ROOT / "build" / "edelweiss" / "scan"))
+    parser.add_argument("netlist", nargs="?", help="routed netlist, build/LEVEL/final.v by default")
+    parser.add_argument("--level", choices=sorted(LEVELS), default=default_level())
+    parser.add_argument("--work", help="work folder, build/LEVEL/scan by default")
     args = parser.parse_args()
 
     # INPUTS
@@ -44,22 +47,30 @@ def main():
     if "PDK_ROOT" not in os.environ:
         fail("PDK_ROOT is not set")
     kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref"
-    netlist = Path(args.netlist).resolve()
+    try:
+        description = design(args.level)
+    except (OSError, ValueError, KeyError, LevelError) as error:
+        fail(f"no design description of {args.level}: {error}")
+    netlist = Path(args.netlist or ROOT / "build" / args.level / "final.v").resolve()
     if not netlist.is_file():
         fail(f"no netlist at {netlist}")
+    if not re.search(rf"^module\s+{re.escape(args.level)}\b", netlist.read_text(), re.MULTILINE):
+        fail(f"{netlist} has no module {args.level}")
     models = [kit / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v",
               kit / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v"]
-    models += [kit / "sg13g2_sram" / "verilog" / f"{macro}.v" for macro in MACROS]
+    models += [kit / "sg13g2_sram" / "verilog" / f"{macro}.v" for macro in description["macros"] + CORE_MODELS]
     for model in models:
         if not model.is_file():
             fail(f"no cell model at {model}")
 
     # SIMULATION
-    work = Path(args.work)
+    work = Path(args.work or ROOT / "build" / args.level / "scan")
     work.mkdir(parents=True, exist_ok=True)
     file_list = work / "scan_shift.f"
     # The kit's SRAM models need FUNCTIONAL where their timing checks are off.
-    lines = ["+define+FUNCTIONAL"] + [f"-v {model}" for model in models] + [str(netlist), str(BENCH)]
+    # The level's bench defines pick its top in the scan bench.
+    defines = ["FUNCTIONAL"] + description["bench"].get("defines", [])
+    lines = [f"+define+{name}" for name in defines] + [f"-v {model}" for model in models] + [str(netlist), str(BENCH)]
     file_list.write_text("\n".join(lines) + "\n")
     log_path = work / "scan_shift.log"
     command = shlex.split(simulator) + ["-f", str(file_list)]
@@ -94,7 +105,7 @@ def main():
 
     for chain in range(CHAINS):
         print(f"chain {chain}: {lengths[chain]} flops")
-    print(f"scan shift: PASS, {flops} scan flops on {CHAINS} chains")
+    print(f"scan shift: PASS at {args.level}, {flops} scan flops on {CHAINS} chains")
 
 
 if __name__ == "__main__":

@@ -39,7 +39,11 @@ module scan_shift_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
+`ifdef UHD
+  edelweiss_uhd dut (
+`else
   edelweiss dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .in_data        (in_data),
