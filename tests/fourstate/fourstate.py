@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import json
 import os
 import shlex
 import subprocess
@@ -9,18 +8,18 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "tests" / "bench"))
+sys.path.insert(0, str(ROOT / "scripts"))
 
 from bench_copy import BenchCopyError, bench_files, built_value, top_file  # noqa: E402
+from levels import LEVELS, LevelError, clock_period, default_level, design  # noqa: E402
 
 TIME_LIMIT_S = 600
 
 # A short field with random gaps and stalls, then two fields back to back.
-RUN = ["+test=min", "+seed=8", "+period_ns=8.4175", "+known_controls"]
+RUN = ["+test=min", "+seed=8", "+known_controls"]
 
-MACROS = [
-    "RM_IHPSG13_1P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+# The kit's SRAM views call these behavioral cores.
+CORE_MODELS = [
     "RM_IHPSG13_1P_core_behavioral_bm_bist",
     "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal",
 ]
@@ -34,7 +33,8 @@ def fail(message):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", help="folder that replaces rtl/, for a modified copy of the design")
-    parser.add_argument("--work", default=str(ROOT / "build" / "edelweiss" / "fourstate"))
+    parser.add_argument("--level", choices=sorted(LEVELS), default=default_level())
+    parser.add_argument("--work", help="work folder, build/LEVEL/fourstate by default")
     args = parser.parse_args()
 
     # INPUTS
@@ -44,32 +44,38 @@ def main():
     if "PDK_ROOT" not in os.environ:
         fail("PDK_ROOT is not set")
     kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref"
-    design = json.loads((ROOT / "design.json").read_text())
-    sources = [ROOT / name for name in design["files"]]
+    try:
+        description = design(args.level)
+        period = clock_period(description)
+    except (OSError, ValueError, KeyError, LevelError) as error:
+        fail(f"no design description of {args.level}: {error}")
+    sources = [ROOT / name for name in description["files"]]
     if args.rtl:
         sources = [Path(args.rtl).resolve() / source.name for source in sources]
     models = [kit / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v",
               kit / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v"]
-    models += [kit / "sg13g2_sram" / "verilog" / f"{macro}.v" for macro in MACROS]
+    models += [kit / "sg13g2_sram" / "verilog" / f"{macro}.v" for macro in description["macros"] + CORE_MODELS]
     for path in models + sources:
         if not path.is_file():
             fail(f"no file at {path}")
 
     # BENCH COPY
     # The min case is made for the built value, which the released bench need not have.
-    work = Path(args.work).resolve()
+    work = Path(args.work or ROOT / "build" / args.level / "fourstate").resolve()
     try:
-        bench = bench_files(ROOT, design, work / "bench", built_value(top_file(design, sources)))
+        bench = bench_files(ROOT, description, work / "bench", built_value(top_file(description, sources)))
     except (OSError, BenchCopyError) as error:
         fail(f"no bench copy: {error}")
 
     # SIMULATION
     # The kit's SRAM models need FUNCTIONAL where their timing checks are off.
     file_list = work / "fourstate.f"
-    lines = ["+define+FUNCTIONAL"] + [f"-v {model}" for model in models] + [str(path) for path in sources + bench]
+    defines = ["FUNCTIONAL"] + description["bench"].get("defines", [])
+    lines = [f"+define+{name}" for name in defines] + [f"-v {model}" for model in models]
+    lines += [str(path) for path in sources + bench]
     file_list.write_text("\n".join(lines) + "\n")
     log_path = work / "fourstate.log"
-    command = shlex.split(simulator) + ["-f", str(file_list)] + RUN
+    command = shlex.split(simulator) + ["-f", str(file_list)] + RUN + [f"+period_ns={period}"]
     try:
         with open(log_path, "w") as log:
             result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
@@ -88,7 +94,7 @@ def main():
         fail(f"the simulator exited with {result.returncode}, see {log_path}")
     if not verdicts or verdicts[-1] != "BENCH PASS":
         fail(f"the bench did not finish, see {log_path}")
-    print("four-state run: PASS, every control output known in every cycle after reset")
+    print(f"four-state run: PASS at {args.level}, every control output known in every cycle after reset")
 
 
 if __name__ == "__main__":
