@@ -8,6 +8,9 @@ from collections import deque
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "scripts"))
+
+from levels import LEVELS, default_level, prefix  # noqa: E402
 
 CELL = re.compile(r"^\s*(\\\S+|[A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)")
@@ -62,18 +65,20 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--register", default="u_resolver.sum[")
+    parser.add_argument("--level", choices=sorted(LEVELS), default=default_level())
+    parser.add_argument("--register", default="u_resolver.sum[", help="register below the level's edelweiss instance")
     arguments = parser.parse_args()
 
     work = Path(arguments.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    text, instance, old, new, flop = complement_gate(Path(arguments.netlist).read_text(), arguments.register)
+    register = prefix(arguments.level) + arguments.register
+    text, instance, old, new, flop = complement_gate(Path(arguments.netlist).read_text(), register)
     faulty = work / "faulty.v"
     faulty.write_text(text)
     print(f"fault: {instance} changed from {old} to {new}, in the fan-in of {flop}")
 
     run = subprocess.run(["make", "--no-print-directory", "-C", str(ROOT), "equivalence-routed",
-                          f"POINTS_NETLIST={faulty}", f"POINTS_DIR={work / 'proof'}"],
+                          f"DESIGN={arguments.level}", f"POINTS_NETLIST={faulty}", f"POINTS_DIR={work / 'proof'}"],
                          stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, env=os.environ)
     (work / "proof.log").write_text(run.stdout)
     try:
