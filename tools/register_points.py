@@ -144,8 +144,19 @@ def with_lines(text, lines):
     return text[:end] + "\n".join(lines) + "\n" + text[end:]
 
 
-def unit_of(name):
+def unit_of(name, within=""):
+    name = name[len(within):] if within and name.startswith(within) else name
     return name.split(".", 1)[0] if "." in name else "top"
+
+
+# A top that holds the whole block as one instance (the derivative's
+# u_edelweiss) names its units one level below it.
+def common_instance(names):
+    heads = {name.split(".", 1)[0] if "." in name else None for name in names}
+    if len(heads) != 1 or None in heads:
+        return ""
+    within = heads.pop() + "."
+    return within if all("." in name[len(within):] for name in names) else ""
 
 
 # REGISTER POINTS
@@ -162,8 +173,9 @@ def expose(arguments):
     netlist_ranges = declarations(netlist)
     fates = read_ladder(arguments.ladder)
 
-    registers = [bit for bit in reference_registers(reference, reference_ranges)
-                 if not arguments.unit or unit_of(bit_name(*bit)) in arguments.unit]
+    registers = reference_registers(reference, reference_ranges)
+    within = common_instance([bit_name(*bit) for bit in registers])
+    registers = [bit for bit in registers if not arguments.unit or unit_of(bit_name(*bit), within) in arguments.unit]
     if not registers:
         sys.exit(f"register points: no register of the reference lies in {', '.join(arguments.unit or ['it'])}")
 
@@ -176,7 +188,7 @@ def expose(arguments):
     netlist_lines = []
     for wire, index in registers:
         name = bit_name(wire, index)
-        unit = unit_of(name)
+        unit = unit_of(name, within)
         fate = fates.get(name)
         if fate is None:
             rows.append((name, unit, "open", "synthesis recorded no fate for this bit"))

@@ -29,16 +29,20 @@ export TIMING_MODEL_HOOK
 
 
 # SIMULATION
+# The level's macros, clock period and bench defines come from its design
+# description.
 SIM_TOP ?= edelweiss_tb
 TEST ?= workload
 SEED ?= 1
-SIM_MODELS := $(foreach model,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
-    RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal, \
-    $(KIT_SRAM)/verilog/$(model).v)
+LEVEL_FACT = $(shell python3 scripts/levels.py $(DESIGN) $(1))
+SIM_MODELS = $(foreach model,$(call LEVEL_FACT,macros) RM_IHPSG13_1P_core_behavioral_bm_bist \
+    RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(KIT_SRAM)/verilog/$(model).v)
+SIM_DEFINES = $(addprefix -D ,FUNCTIONAL $(call LEVEL_FACT,defines))
+SIM_PERIOD_NS = $(call LEVEL_FACT,period)
 
 define simulate
-	poppy sim -D FUNCTIONAL -v $(KIT_CELLS)/verilog/sg13g2_udp.v -v $(KIT_CELLS)/verilog/sg13g2_stdcell.v $(SIM_MODELS) \
-	    $(RTL) -f $(SIM_BENCH).f --top $(SIM_TOP) --seed $(SEED) +test=$(TEST) +period_ns=8.4175 \
+	poppy sim $(SIM_DEFINES) -v $(KIT_CELLS)/verilog/sg13g2_udp.v -v $(KIT_CELLS)/verilog/sg13g2_stdcell.v $(SIM_MODELS) \
+	    $(RTL) -f $(SIM_BENCH).f --top $(SIM_TOP) --seed $(SEED) +test=$(TEST) +period_ns=$(SIM_PERIOD_NS) \
 	    > $(BUILD)/logs/sim_$(TEST).log 2>&1
 endef
 
