@@ -14,6 +14,10 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 HERE = ROOT / "tests" / "views"
+sys.path.insert(0, str(ROOT / "scripts"))
+
+from levels import LEVELS, default_level  # noqa: E402
+
 CORNERS = ["slow", "typical", "fast"]
 TIMER = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit"]
 GDS_READER = ["klayout", "-zz", "-r"]
@@ -597,7 +601,8 @@ def check_link(verdicts, label, extra, design, signal_pins, abstract_size, corne
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--build", default=os.environ.get("BUILD", "build/edelweiss"))
+    parser.add_argument("--level", choices=sorted(LEVELS), default=default_level())
+    parser.add_argument("--build", help="build folder, BUILD or build/LEVEL by default")
     parser.add_argument("--work")
     parser.add_argument("--corners", nargs="+", default=CORNERS, choices=CORNERS)
     parser.add_argument("--lef", help="abstract to check in place of the views' own")
@@ -608,6 +613,11 @@ def main():
     parser.add_argument("--block-cache", help="folder of the block's port timing from an earlier run")
     parser.add_argument("--faults", action="store_true", help="plant faults in copies of the views and expect failures")
     arguments = parser.parse_args()
+    # BUILD names the build of the level in DESIGN alone.
+    if not arguments.build:
+        same_level = os.environ.get("DESIGN") == arguments.level
+        arguments.build = os.environ.get("BUILD") if same_level else None
+        arguments.build = arguments.build or f"build/{arguments.level}"
     if arguments.faults:
         from faults import run_faults
         return run_faults(arguments)
@@ -624,7 +634,7 @@ def main():
 
 def check(arguments):
     verdicts = Verdicts()
-    design = os.environ.get("DESIGN", "edelweiss")
+    design = arguments.level
     build = Path(arguments.build)
     views = build / "views"
     work = Path(arguments.work or build / "views_check")
@@ -634,8 +644,12 @@ def check(arguments):
     top = f"{design}_top"
 
     # INPUTS
+    # The layout sessions take the level from DESIGN, and its constraints
+    # from FUNC_SDC unless make names them for the same level.
     environment = dict(os.environ)
-    environment.setdefault("DESIGN", design)
+    if environment.get("DESIGN") != design:
+        environment.pop("FUNC_SDC", None)
+    environment["DESIGN"] = design
     environment["BUILD"] = str(build)
     environment.setdefault("THREADS", "4")
     environment.setdefault("FUNC_SDC", f"constraints/{design}_func.sdc")

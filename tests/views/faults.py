@@ -73,7 +73,8 @@ OPTIONS = {"lef": lambda corner, path: ["--lef", str(path)],
 # CHECK RUNS
 
 def run_check(arguments, work, corners, extra):
-    command = [sys.executable, str(HERE / "check_views.py"), "--build", arguments.build, "--work", str(work),
+    command = [sys.executable, str(HERE / "check_views.py"), "--level", arguments.level, "--build", arguments.build,
+               "--work", str(work),
                "--corners", *corners, "--block-cache", str(block_cache(arguments)), *extra]
     result = subprocess.run(command, capture_output=True, text=True, timeout=3600)
     if "VIEWS CHECK PASS" not in result.stdout and "VIEWS CHECK FAIL" not in result.stdout:
@@ -98,7 +99,7 @@ def driver_library(arguments, corner):
 
 def run_faults(arguments):
     views = Path(arguments.build) / "views"
-    design = views.parent.name
+    design = arguments.level
     with tempfile.TemporaryDirectory() as folder:
         folder = Path(folder)
         code, clean = run_check(arguments, folder / "clean", ["slow", "fast"], [])
