@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import json
 import math
 import os
 import re
@@ -11,7 +10,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "tests" / "bench"))
+sys.path.insert(0, str(ROOT / "scripts"))
 from bench_copy import BenchCopyError, bench_files, built_value, top_file  # noqa: E402
+from levels import LEVELS, LevelError, clock_period, default_level, design  # noqa: E402
 
 CLOCK_GATE_MODEL = ROOT / "tests" / "hd" / "sg13g2_slgcp_1.sv"
 MONITOR = ROOT / "tests" / "power" / "power_monitor.sv"
@@ -20,10 +21,8 @@ RUN = "+test=workload"
 BUILD_LIMIT_S = 900
 RUN_LIMIT_S = 120
 
-MACROS = [
-    "RM_IHPSG13_1P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+# The kit's SRAM views call these behavioral cores.
+CORE_MODELS = [
     "RM_IHPSG13_1P_core_behavioral_bm_bist",
     "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal",
 ]
@@ -79,9 +78,10 @@ GATES = [
     (r"u_apb_registers\.u_config_gate", "loads + reset_open",
      "the core copies of the geometry load with each configuration", "M2"),
     (r"u_apb_registers\.u_counter_gate", "fields + reset_open", "the field counter steps once a field", "M2"),
-    (r"u_apb_registers\.u_count_hold_gate", "cycles // 8 + reset_open",
-     "the held field count loads once a round trip of its handshake, which takes two synchronizer stages in each "
-     "domain, at least eight clk cycles", "M2"),
+    (r"u_apb_registers\.u_count_hold_gate", "cycles // round_trip + reset_open",
+     "the held field count loads once a round trip of its handshake, in which the request and its acknowledge take "
+     "more than two pclk periods and then three clk edges, so round_trip is the whole clk cycles in two pclk "
+     "periods plus three", "M2"),
     (r"u_level_sequencer\.u_row_gate", "rows + reset_open", "the sequencer's row registers load once a row", "M2"),
     (r"u_level_sequencer\.u_release_gate", "rows + fields + reset_open",
      "the released-row counts load when a field begins and once a row is released", "M2"),
@@ -198,36 +198,52 @@ def run(command, log_path, limit, cwd=ROOT):
         return f"did not start: {error}"
 
 
-def build_and_run(rtl_folder, work, threads):
-    """Builds the bench with the monitors on the RTL in rtl_folder (or rtl/) and runs the workload. Returns its log."""
+def level_design(level):
+    try:
+        return design(level)
+    except (OSError, ValueError, KeyError, LevelError) as error:
+        raise CheckError(f"no design description of {level}: {error}")
+
+
+def build_and_run(level, rtl_folder, work, threads):
+    """Builds the level's bench with the monitors on the RTL in rtl_folder (or rtl/) and runs the workload.
+
+    Returns its log.
+    """
     if "PDK_ROOT" not in os.environ:
         raise CheckError("PDK_ROOT is not set")
     kit_sram = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
-    design = json.loads((ROOT / "design.json").read_text())
-    rtl = [ROOT / name for name in design["files"]]
+    description = level_design(level)
+    rtl = [ROOT / name for name in description["files"]]
     if rtl_folder:
         rtl = [Path(rtl_folder).resolve() / path.name for path in rtl]
-    models = [kit_sram / f"{macro}.v" for macro in MACROS] + [CLOCK_GATE_MODEL]
+    # The monitors are bound into every wrapper of the file list, whether the
+    # level uses it or not, so each wrapper's macro needs its model.
+    wrapped = sorted({match for path in rtl if path.is_file()
+                      for match in re.findall(r"^\s*(RM_IHPSG13_\w+)\s+u_macro\b", path.read_text(), re.M)})
+    macros = description["macros"] + [macro for macro in wrapped if macro not in description["macros"]]
+    models = [kit_sram / f"{macro}.v" for macro in macros + CORE_MODELS] + [CLOCK_GATE_MODEL]
     for path in models + rtl + [MONITOR, CASE]:
         if not path.is_file():
             raise CheckError(f"no file at {path}")
     if shutil.which("verilator") is None:
         raise CheckError("no verilator on the path")
     try:
-        value = built_value(top_file(design, rtl))
-        bench = bench_files(ROOT, design, work / "bench", value)
+        value = built_value(top_file(description, rtl))
+        bench = bench_files(ROOT, description, work / "bench", value)
     except (OSError, BenchCopyError) as error:
         raise CheckError(f"no bench copy: {error}")
 
-    command = ["verilator", "--binary", "--timing", "--timescale", design["bench"].get("timescale", "1ns/1ps"),
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL", "-j", str(threads),
-               "--Mdir", str(work / "obj"), "--top-module", design["bench"]["top"], "-o", "bench"]
+    defines = [f"-D{name}" for name in description["bench"].get("defines", [])]
+    command = ["verilator", "--binary", "--timing", "--timescale", description["bench"].get("timescale", "1ns/1ps"),
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL", *defines, "-j", str(threads),
+               "--Mdir", str(work / "obj"), "--top-module", description["bench"]["top"], "-o", "bench"]
     command += [str(path) for path in models + rtl + [MONITOR] + bench]
     status = run(command, work / "build.log", BUILD_LIMIT_S)
     if status != 0 or not (work / "obj" / "bench").is_file():
         raise CheckError(f"the bench did not build ({status}), see {work / 'build.log'}")
 
-    period = design["clocks"][0]["period_ns"]
+    period = clock_period(description)
     log_path = work / "workload.log"
     status = run([str(work / "obj" / "bench"), *RUN.split(), f"+period_ns={period}"], log_path, RUN_LIMIT_S)
     lines = log_path.read_text(errors="replace").splitlines() if log_path.is_file() else []
@@ -241,7 +257,8 @@ def build_and_run(rtl_folder, work, threads):
         problem = f"the simulation exited with {status}, see {log_path}"
     elif not verdicts or verdicts[-1] != "BENCH PASS":
         problem = f"no BENCH PASS at the end, see {log_path}"
-    return value, lines, problem
+    periods = {port: clock_period(description, port) for port in ("clk", "pclk")}
+    return value, lines, problem, periods
 
 
 def read_case():
@@ -300,7 +317,7 @@ def parse(lines, report):
     return counts, relative_gates, relative_ports
 
 
-def check(lines, problem, value, report):
+def check(lines, problem, value, periods, report):
     report.item("workload run", problem is None, problem or "BENCH PASS")
     parsed = parse(lines, report)
     if parsed is None:
@@ -312,6 +329,7 @@ def check(lines, problem, value, report):
         return
     expected = expected_counts(width4, height4, value)
     names = dict(counts, **expected, math=math, loads=counts["commits"] + counts["resets"] + 1,
+                 round_trip=int(2 * periods["pclk"] / periods["clk"]) + 3,
                  reset_open=counts["reset_cycles"] + 2 * counts["resets"])
 
     # RUN SHAPE
@@ -372,9 +390,9 @@ def check(lines, problem, value, report):
             report.item(f"gate row {pattern}", False, "matches no clock gate")
 
 
-def plant_faults(work):
+def plant_faults(level, work):
     """RTL copies under work: an unchanged baseline and three faults."""
-    design = json.loads((ROOT / "design.json").read_text())
+    description = level_design(level)
 
     def connection(text, pin):
         start = text.index(f".{pin}")
@@ -394,7 +412,7 @@ def plant_faults(work):
         folder = work / label / "rtl"
         shutil.rmtree(folder.parent, ignore_errors=True)
         folder.mkdir(parents=True)
-        for name in design["files"]:
+        for name in description["files"]:
             shutil.copy(ROOT / name, folder)
         for file_name, edit in edits:
             path = folder / file_name
@@ -422,16 +440,16 @@ def plant_faults(work):
     ]
 
 
-def faults(work, threads):
+def faults(level, work, threads):
     try:
-        copies = plant_faults(work)
+        copies = plant_faults(level, work)
     except (CheckError, ValueError, OSError) as error:
         print(f"power check faults: FAIL not planted: {error}")
         return 1
     results = {}
     for label, description, folder in copies:
         log_path = work / label / "check.log"
-        command = [sys.executable, str(Path(__file__).resolve()), "--rtl", str(folder), "--work",
+        command = [sys.executable, str(Path(__file__).resolve()), "--level", level, "--rtl", str(folder), "--work",
                    str(work / label / "check"), "--threads", str(threads)]
         status = run(command, log_path, BUILD_LIMIT_S + RUN_LIMIT_S + 60)
         text = log_path.read_text(errors="replace") if log_path.is_file() else ""
@@ -461,26 +479,27 @@ def faults(work, threads):
 def main():
     parser = argparse.ArgumentParser(description="Gate duty and macro access counts on the workload run.")
     parser.add_argument("--rtl", help="folder that replaces rtl/, for a modified copy of the design")
-    parser.add_argument("--work", default=str(ROOT / "build" / "edelweiss" / "power_check"))
+    parser.add_argument("--level", choices=sorted(LEVELS), default=default_level())
+    parser.add_argument("--work", help="work folder, build/LEVEL/power_check by default")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--faults", action="store_true", help="plant faults in RTL copies and expect each to fail")
     arguments = parser.parse_args()
-    work = Path(arguments.work).resolve()
+    work = Path(arguments.work or ROOT / "build" / arguments.level / "power_check").resolve()
     work.mkdir(parents=True, exist_ok=True)
     if arguments.faults:
-        return faults(work, arguments.threads)
+        return faults(arguments.level, work, arguments.threads)
 
     report = Report()
     try:
-        value, lines, problem = build_and_run(arguments.rtl, work, arguments.threads)
-        check(lines, problem, value, report)
+        value, lines, problem, periods = build_and_run(arguments.level, arguments.rtl, work, arguments.threads)
+        check(lines, problem, value, periods, report)
     except CheckError as error:
         report.item("power check", False, str(error))
     failed = report.failed()
     if failed:
-        print(f"power check: FAIL, {len(failed)} of {len(report.items)} items")
+        print(f"power check: FAIL at {arguments.level}, {len(failed)} of {len(report.items)} items")
         return 1
-    print(f"power check: PASS, {len(report.items)} items")
+    print(f"power check: PASS at {arguments.level}, {len(report.items)} items")
     return 0
 
 

@@ -133,6 +133,13 @@ bind sram_1p_256x32 macro_port_activity #(.PORT("A")) u_power_activity (
   .write_enable  (u_macro.A_WEN)
 );
 
+bind sram_1p_1024x32 macro_port_activity #(.PORT("A")) u_power_activity (
+  .clk           (clk),
+  .memory_enable (u_macro.A_MEN),
+  .read_enable   (u_macro.A_REN),
+  .write_enable  (u_macro.A_WEN)
+);
+
 bind sram_2p_512x32 macro_port_activity #(.PORT("A")) u_power_activity_a (
   .clk           (clk),
   .memory_enable (u_macro.A_MEN),
@@ -141,6 +148,20 @@ bind sram_2p_512x32 macro_port_activity #(.PORT("A")) u_power_activity_a (
 );
 
 bind sram_2p_512x32 macro_port_activity #(.PORT("B")) u_power_activity_b (
+  .clk           (clk),
+  .memory_enable (u_macro.B_MEN),
+  .read_enable   (u_macro.B_REN),
+  .write_enable  (u_macro.B_WEN)
+);
+
+bind sram_2p_1024x32 macro_port_activity #(.PORT("A")) u_power_activity_a (
+  .clk           (clk),
+  .memory_enable (u_macro.A_MEN),
+  .read_enable   (u_macro.A_REN),
+  .write_enable  (u_macro.A_WEN)
+);
+
+bind sram_2p_1024x32 macro_port_activity #(.PORT("B")) u_power_activity_b (
   .clk           (clk),
   .memory_enable (u_macro.B_MEN),
   .read_enable   (u_macro.B_REN),
