@@ -5,12 +5,18 @@ import json
 import re
 import sys
 
-CLOCK_PERIOD_NS = 8.4175
+from levels import LEVELS, LevelError, clock_period, default_level, design, prefix
+
 CLOCK_PORTS = ("clk", "pclk")
 REPAIR_PREFIXES = ("rebuffer", "fanout", "load_slew", "input", "output", "max_cap", "split", "wire")
 FLOP_PREFIXES = ("sg13g2_sdfrbp", "sg13g2_dfrbp", "sg13g2_dfrbpq", "sg13g2_sdfrbpq", "sg13g2_dllr", "sg13g2_dlh")
 CLOCK_GATE = "sg13g2_slgcp_1"
 PHYSICAL = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antennanp")
+# The activity's clk rate may differ from the level's clock by this share.
+RATE_TOLERANCE = 0.005
+# A store's macro and its tie cells, under the level's instance and the
+# generate block of the stores where they have them.
+STORE = re.compile(r"^(?:\w+\.)*?(\w+)\.u_macro(_\d+)?$")
 
 
 # INPUTS
@@ -89,11 +95,22 @@ def read_netlist(path):
 
 
 # CLASSES OF CELLS
-def unit_of(name):
+def below(name, within):
+    return name[len(within):] if within and name.startswith(within) else name
+
+
+def store_of(name):
+    match = STORE.match(name)
+    return match.group(1) if match else name.split(".")[0]
+
+
+def unit_of(name, within=""):
+    name = below(name, within)
     head = name.split(".")[0]
     if "." in name and re.fullmatch(r"u_\w+", head):
         return head
-    if re.match(r"\w+\.u_macro_\d+$", name):
+    store = STORE.match(name)
+    if store and store.group(2):
         return "macro ties"
     return None
 
@@ -228,7 +245,13 @@ def main():
     parser.add_argument("--report", required=True, help="sign-off report.json")
     parser.add_argument("--run", required=True, help="run name for the titles")
     parser.add_argument("--tsv", help="write every cell's unit and kind here")
+    parser.add_argument("--level", choices=sorted(LEVELS), default=default_level())
     args = parser.parse_args()
+    try:
+        period_ns = clock_period(design(args.level))
+        within = prefix(args.level)
+    except (OSError, ValueError, KeyError, LevelError) as error:
+        sys.exit(f"no design description of {args.level}: {error}")
 
     power = read_instances(args.instances)
     activity = read_activity(args.activity)
@@ -240,6 +263,9 @@ def main():
     if missing:
         sys.exit(f"{len(missing)} instances of the power table are not in the netlist, first {missing[:3]}")
     clock_rate = activity["clk"][0] / 2
+    if abs(clock_rate * period_ns * 1e-9 - 1) > RATE_TOLERANCE:
+        sys.exit(f"{args.activity}: clk toggles at {clock_rate / 1e6:.2f} MHz, the clock of {args.level} "
+                 f"({period_ns} ns) at {1e3 / period_ns:.2f} MHz")
     cycles = None
     for key in ("fld_done",):
         if key in activity and activity[key][0] > 0:
@@ -249,17 +275,17 @@ def main():
     kinds = {name: kind_of(name, power[name][0]) for name in power}
     seeds = {}
     for name, (cell, pins) in instances.items():
-        unit = unit_of(name)
+        unit = unit_of(name, within)
         if unit and cell != CLOCK_GATE:
             seeds[name] = unit
         elif cell.startswith("RM_IHPSG13"):
-            seeds[name] = "macro " + name.split(".")[0]
+            seeds[name] = "macro " + store_of(name)
     skip = {name for name, kind in kinds.items() if kind.startswith(("clock", "fill"))}
     labels = attribute(instances, outputs, {n: u for n, u in seeds.items() if not u.startswith("macro")}, skip)
     for name, unit in seeds.items():
         labels.setdefault(name, unit)
 
-    print(f"Power of run {args.run}, sign-off figures\n")
+    print(f"Power of run {args.run} at {args.level}, sign-off figures\n")
     classes = [("internal", "internal_power_mw"), ("switching", "switching_power_mw"),
                ("leakage", "leakage_power_mw"), ("clock network", "clock_power_mw"),
                ("sequential", "sequential_power_mw"), ("combinational", "combinational_power_mw"),
@@ -273,10 +299,10 @@ def main():
         kind = kinds[name]
         unit = labels.get(name, "unattributed")
         if kind == "macro":
-            key = "macro " + name.split(".")[0]
+            key = "macro " + store_of(name)
         elif kind in ("flops", "logic", "tie cells") or kind.startswith("logic rebuilt"):
             key = unit if unit and not unit.startswith("macro ") else "unattributed"
-            if kind == "tie cells" and unit_of(name) == "macro ties":
+            if kind == "tie cells" and unit_of(name, within) == "macro ties":
                 key = "macro ties"
         else:
             key = kind
@@ -307,12 +333,12 @@ def main():
     print(table(["Kind", "Largest shares"], rows))
 
     # Macros
-    print(f"Macro ports of run {args.run} ({cycles:.0f} clk cycles in the workload)\n")
+    print(f"Macro ports of run {args.run} ({cycles:.0f} clk cycles of {period_ns} ns in the workload)\n")
     rows = []
     for name, (cell, *_rest) in sorted(power.items()):
         if kinds[name] != "macro":
             continue
-        store = name.split(".")[0]
+        store = store_of(name)
         ports = ("A", "B") if "2P" in cell else ("A",)
         for port in ports:
             enable = activity.get(f"{name}.{port}_MEN", (0, 0))[1]
