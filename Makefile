@@ -342,8 +342,12 @@ test-chain-order: $(BUILD)/final.odb
 limit-mutants:
 	python3 tests/limits/limit_mutants.py --work $(realpath $(BUILD))/limit_mutants
 
+# The 1080p field at edelweiss, and the 2160p and 1080p fields at the derivative.
+HD_RUN_edelweiss = python3 tests/hd/hd_field.py --work $(BUILD)/hd
+HD_RUN_edelweiss_uhd = python3 tests/hd/hd_field.py --level edelweiss_uhd --work $(BUILD)/hd --threads $(THREADS)
+
 hd:
-	python3 tests/hd/hd_field.py --work $(BUILD)/hd
+	$(or $(HD_RUN_$(DESIGN)),@echo "hd: no full-size run for $(DESIGN)"; exit 1)
 
 # Gate duty and macro accesses on the workload run, against the counts that
 # the stream order, the candidates and the banking give.
@@ -405,8 +409,13 @@ ci-level: place equivalence equivalence-placed early check-floorplan test-check-
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-OWN_CHECKS := model-check scan-shift fourstate hd check-floorplan check-floorplan-routed check-constraints check-views elaboration candidates \
-    bench-built limit-mutants power-check equivalence-routed
+# The short-run, built-value and limit-mutant scripts build the base
+# level only, so the derivative's list leaves them out.
+OWN_CHECKS_edelweiss := model-check scan-shift fourstate hd check-floorplan check-floorplan-routed check-constraints check-views \
+    elaboration candidates bench-built limit-mutants power-check equivalence-routed
+OWN_CHECKS_edelweiss_uhd := model-check scan-shift fourstate hd check-floorplan check-floorplan-routed check-constraints \
+    check-views elaboration equivalence-routed power-check
+OWN_CHECKS := $(OWN_CHECKS_$(DESIGN))
 
 signoff: finish views $(IMAGE) $(ROUTED_IMAGE) $(SPARES_IMAGE)
 	@status=0; \
