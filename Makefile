@@ -44,7 +44,7 @@ FLOW_COMMON = flow/setup.tcl flow/report.tcl flow/settings.tcl@DESIGN flow/setti
 
 .PHONY: all setup synth trial floorplan pdn place cts groute route finish views eco sim equivalence function early \
     check-floorplan test-check-floorplan check-views test-check-views scan-shift fourstate hd elaboration candidates \
-    bench-built test-bench-built resolver test-resolver model-check feed-points ci ci-level ci-edelweiss ci-edelweiss_uhd signoff \
+    bench-built test-bench-built resolver test-resolver model-check feed-points ci ci-level ci-edelweiss ci-edelweiss_uhd signoff signoff-level \
     equivalence-routed equivalence-placed test-equivalence-routed test-chain-order check-floorplan-routed \
     test-check-floorplan-routed limit-mutants power-check test-power-check check-constraints test-check-constraints spare-distances \
     clean FORCE
@@ -417,11 +417,22 @@ OWN_CHECKS_edelweiss_uhd := model-check scan-shift fourstate hd check-floorplan 
     check-views elaboration equivalence-routed power-check
 OWN_CHECKS := $(OWN_CHECKS_$(DESIGN))
 
-signoff: finish views $(IMAGE) $(ROUTED_IMAGE) $(SPARES_IMAGE)
+# make signoff builds and judges every level in turn. make signoff-level
+# DESIGN=... does one.
+SIGNOFF_LEVELS := edelweiss edelweiss_uhd
+
+signoff:
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    $(MAKE) --no-print-directory signoff-level DESIGN=$$level || { echo "make signoff: $$level failed"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-level: finish views $(IMAGE) $(ROUTED_IMAGE) $(SPARES_IMAGE)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || status=1; \
+	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $(DESIGN) $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
