@@ -375,7 +375,8 @@ feed-points: $(BUILD)/final.odb
 # CI
 # Both levels run side by side with CI_THREADS each. A level's log is printed
 # when both have ended, and make fails if either level failed. The unit,
-# short-run, built-value, power and four-state scripts build the base level.
+# short-run and built-value scripts build the base level only, and the power
+# and four-state scripts run there in CI.
 CI_LEVELS := edelweiss edelweiss_uhd
 CI_THREADS ?= 7
 
@@ -429,6 +430,7 @@ signoff:
 	exit $$status
 
 signoff-level: finish views $(IMAGE) $(ROUTED_IMAGE) $(SPARES_IMAGE)
+	@test -n "$(OWN_CHECKS)" || { echo "make signoff: no own checks are listed for level $(DESIGN)"; exit 1; }
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
