@@ -111,7 +111,8 @@ floorplan: $(BUILD)/floorplan.odb
 
 $(BUILD)/floorplan.stamp: FORCE $(BUILD)/synth.v
 	@$(STAMP) $@ $(FLOW_COMMON) $(BUILD)/synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/pin_positions.tcl \
-	    flow/pin_rule.tcl flow/settings.tcl@FLOORPLAN $(LEVEL_SETTINGS)@FLOORPLAN flow/settings.tcl@SCAN
+	    $(wildcard flow/levels/$(DESIGN)_pins.tcl) flow/pin_rule.tcl flow/settings.tcl@FLOORPLAN \
+	    $(LEVEL_SETTINGS)@FLOORPLAN flow/settings.tcl@SCAN
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	$(call layout,floorplan)

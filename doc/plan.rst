@@ -1259,9 +1259,15 @@ Floorplan of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The core is 1.6:1 at 50% utilization of macros and cells. ``edelweiss`` has about 550,000 um2 of cells after
-routing, so we plan 560,000 um2 for the derivative. The core area is then (1,283,960 + 560,000) / 0.50 =
-3,687,920 um2, or 2,429.1 x 1,518.2 um, and the flow starts from a core of 2,430 x 1,520 um. The outline is
+routing, so we planned 560,000 um2 for the derivative. The core area was then (1,283,960 + 560,000) / 0.50 =
+3,687,920 um2, or 2,429.1 x 1,518.2 um, and the flow started from a core of 2,430 x 1,520 um. The outline is
 fixed at the derivative's RTL freeze as (macro area + standard-cell area of the first routed run) / 0.50.
+
+The first routed run (``uhd-first-pass``) has 543,072 um2 of standard cells without fill. The frozen outline is
+(1,283,960 + 543,072) / 0.50 = 3,654,064 um2, or 2,417.95 x 1,511.22 um at 1.6:1, rounded to whole sites
+(0.48 um) and rows (3.78 um): a core of 2,417.76 x 1,512.00 um (1.599:1) at 20.16 and 22.68 um from the die's
+edges, and a die of 2,458.08 x 1,557.36 um, 3,828,115 um2. The routed layout on it fills 50.0% (run
+``uhd-rtl-freeze``).
 
 The placement follows ``edelweiss``, because the data flow is the same:
 
@@ -1319,6 +1325,17 @@ derivative adds its widest field (1,024 blocks a row), its reset geometry and it
 Both levels run the APB cases of a commit while COMMIT_BUSY is high and a commit while ``rst_n`` is held low. The
 project's own runs of a 2160p field (within 1,440,000 cycles) and of a 1080p field (within 360,000) at the
 derivative's build are compared bit for bit with the model, from inputs that a script generates at run time.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL of both levels is frozen at commit 935cc58 (run ``uhd-rtl-freeze``). The derivative's first full pass,
+its sign-off and its own scripts called for no RTL change: every check of the command passed but ``record``, which
+had no recorded figures yet, and its five surviving mutants are caught by the power check or the RTL's single-port
+assertion, or change no output (``tb/README.rst``). The derivative's outline above, its pin table
+(``flow/levels/edelweiss_uhd_pins.tcl``, written by the pin rule on the frozen outline) and its die area goal in
+``signoff/edelweiss_uhd.toml`` are frozen with it. The outline of ``edelweiss`` stays as frozen before. A later RTL
+change at either level needs a reason from a report, a review or a failing test.
 
 Releases
 ~~~~~~~~

@@ -45,17 +45,18 @@ switch -- $level {
         set spare_totals {logic 414 tie 148}
     }
     edelweiss_uhd {
-        # Provisional until the derivative's RTL freeze: 2,430 x 1,520 um on the
-        # grid of sites and rows, 20.16 and 22.68 um of margin
-        set outline_item outline/provisional
-        set outline_state provisional
-        set planned_core {2430.24 1519.56}
-        set planned_die {2470.56 1564.92}
-        # The provisional outline is sized from the plan's cell estimate so that
-        # the routed layout fills 50%, as the base level's is from its measured
-        # cells, and the band is derived the same way, from the base level's
-        # 1.2 to 1.4 points between placement and routing.
-        set utilization_ranges {placed {0.480 0.500} routed {0.492 0.512}}
+        # Frozen at the derivative's RTL freeze, to the grid of sites and rows
+        set outline_item outline/frozen
+        set outline_state frozen
+        set planned_core {2417.76 1512.00}
+        set planned_die {2458.08 1557.36}
+        # The outline is frozen from the cell area of the first routed run so
+        # that the routed layout fills 50%, as the base level's is. The tree and
+        # repair add only 0.5 points here (49.5% placed and 50.0% routed on the
+        # frozen outline, run uhd-rtl-freeze), so the placed band is set as the
+        # base level's is around its own placed reading: from 0.7 points under
+        # it to 1.2 points over it.
+        set utilization_ranges {placed {0.488 0.507} routed {0.492 0.512}}
         set instance_prefix u_edelweiss.
         set north_master RM_IHPSG13_1P_1024x32_c2_bm_bist
         set south_master RM_IHPSG13_1P_512x32_c2_bm_bist

@@ -24,6 +24,15 @@ netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl"
 figure = "power_mw"
 max = 34.2
 
+# OUTLINE
+# Frozen at the derivative's RTL freeze (run uhd-rtl-freeze): core 2,417.76 x
+# 1,512.00 um, die 2,458.08 x 1,557.36 um = 3,828,115 um2. The specification's
+# limits take the die area at the freeze; this goal holds it until they do.
+[[goal]]
+figure = "die_area_um2"
+min = 3827950
+max = 3828250
+
 # MODES
 [[mode]]
 name = "func"

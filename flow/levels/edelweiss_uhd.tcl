@@ -1,15 +1,17 @@
 # FLOORPLAN
-# Provisional outline at 1.6:1 and 50%: (1,283,960 um2 of macros + 560,000 um2
-# of routed cells) / 0.50 = 3,687,920 um2. It is fixed at the derivative's RTL
-# freeze from the cell area of its first routed run.
-set core_width 2430
-set core_height 1520
+# The outline is frozen at the derivative's RTL freeze: (macro area + routed
+# cell area) / 0.50 at 1.6:1. The cell area is that of every standard cell but
+# the fill cells in its first routed run (uhd-first-pass), (1,283,960 +
+# 543,072) um2 / 0.50 = 3,654,064 um2, rounded to whole sites and rows.
+set core_width 2417.76
+set core_height 1512.00
 # The derivative instantiates the base level as u_edelweiss, so its macros and
 # registers carry that prefix.
 set instance_prefix u_edelweiss.
-# No chip wiring to the derivative exists yet, so its pins are placed by the
-# rule in flow/pin_rule.tcl, which writes the table to the build.
-set pin_table ""
+# The pins were placed by the rule in flow/pin_rule.tcl on the frozen outline,
+# and its table is kept from the RTL freeze on, so that the chip's wiring to
+# the block stays as it is.
+set pin_table flow/levels/edelweiss_uhd_pins.tcl
 
 # POWER GRID
 # Most VDD! stripes of the 1P macros run only over the 38.83 um band at their

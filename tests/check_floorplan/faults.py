@@ -239,9 +239,8 @@ def spare_under_macro(text):
 # band, inside it on release 1.3 (51.1%), so there only the frozen outline is
 # sure to catch it.
 ROUTED = os.environ.get("FLOORPLAN_STAGE") == "routed"
-# The base level's outline is frozen; the derivative's is provisional until its
-# RTL freeze, and the check holds it to the plan's provisional size.
-OUTLINE = "FAIL outline/provisional:" if UHD else "FAIL outline/frozen:"
+# Both levels' outlines are frozen, and the check holds each to its size.
+OUTLINE = "FAIL outline/frozen:"
 
 FAULTS = {
     "flipped_macro": (flipped_macro, ["FAIL macro/est4_0/pins"]),
