@@ -16,6 +16,55 @@ ran the whole sign-off and the project's own checks on them (release record of 1
 for 1.4. Release 1.2's figures stand beside them where the chip sees a change. The outline is the one refrozen for
 the folded resolver (RTL freeze record, section Refreeze for the folded resolver). Positions are in um from the block's lower-left corner.
 
+Release 2.0 and the UHD derivative
+----------------------------------
+
+From release 2.0 the block comes in two levels, each a hard macro of its own, with the same ports, registers and
+protocol (interface notes, section UHD derivative). The figures of this section come from runs ``respin-2.0`` and
+``uhd-rtl-freeze``. The sections below it describe ``edelweiss`` as released in 1.3 to 1.4.1.
+
+``edelweiss`` 2.0 is laid out again from RTL that holds the cost limit of release 1.4.1. Its function at the ports
+is that of 1.4.1. For the chip it keeps the outline, the die, the pin positions, the macro positions and
+orientations, the power grid and its supply pins, and it changes:
+
+- the GDS, every mask, the LEF obstructions and the netlist (29,041 cells after synthesis, 34,999 routed);
+- the macro instance paths, which gain the generate block of the stores (``g_stores.est4_0.u_macro`` and so on);
+- the timing model: worst setup slack inside +0.869 ns at the slow corner, hold +0.069 ns at the fast corner,
+  clock latency 1.531 ns at the slow corner, port skew 141 ps;
+- the scan chains' contents and order (3,645 flops, chains of 482 to 483 and 266), not their ports;
+- power on the sustained workload at the typical corner, 27.86 mW.
+
+``edelweiss_uhd`` serves 2160p at 99 MHz. Its views are written under ``build/edelweiss_uhd/views`` by ``make
+views DESIGN=edelweiss_uhd``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``edelweiss_uhd``
+   * - die, core
+     - 2,458.08 x 1,557.36 um (3,828,115 um2), core 2,417.76 x 1,512.00 um at (20.16, 22.68)
+   * - pins
+     - ``in_*`` on the west edge (38 pins on Metal3, y = 929.04 to 960.12 um), ``out_*`` on the east edge (35 pins
+       on Metal3, y = 1,064.70 to 1,093.26 um), the rest on the south edge (105 pins on Metal2, x = 1,179.36 to
+       1,279.20 um), two tracks apart at the positions of ``flow/levels/edelweiss_uhd_pins.tcl``
+   * - supplies
+     - ``VDD`` and ``VSS`` on the TopMetal1 straps, fed at a 150 um TopMetal2 grid's crossings; TopMetal2 free
+   * - macros
+     - four 1P 512x32 on the south edge, four 1P 1024x32 on the north edge, ``est8`` (1P 1024x32) on the west
+       edge and ``res4_above`` (2P 1024x32) on the east edge, under ``u_edelweiss.g_stores``
+   * - clocks
+     - ``clk`` 10.101 ns, ``pclk`` 20 ns; latency 1.500 ns at the slow corner, skew 187 ps
+   * - timing inside
+     - setup +1.688 ns at the slow corner, hold +0.075 ns at the fast corner, port skew 115 ps
+   * - scan
+     - eight chains, 3,699 flops (489 to 490 ``clk`` flops in chains 0 to 6, 270 ``pclk`` flops in chain 7)
+   * - power, typical corner, sustained workload
+     - 26.44 mW; static IR drop 0.022% (VDD) and 0.021% (VSS) of the 3% share
+
+The derivative's port budgets are the base level's shares of its core cycle (plan, section UHD derivative). Its
+integration was not tried in a chip top here, and its timing model was read back only by the views check.
+
 Release 1.4.1
 -------------
 
