@@ -552,3 +552,14 @@ The reviewer found these parts to hold: the macro sizes and areas against the LE
 address widths, the 1024-word read budget at 99 MHz, the five port budgets, the rate at 2160p (79,200 spare cycles
 against at most about 9,000 for drains and start-up), the rows' and rotated macros' fit, the pin counts on each
 edge, the crossings at 99 MHz, and the plausibility of the power goal.
+
+Every cover named for U1 to U4 and W1 to W8 has been run. The bench runs at both levels on the RTL and, in
+sign-off's gate-level simulation, on both levels' synthesized and routed netlists (runs ``respin-2.0`` and
+``uhd-rtl-freeze``). The trial synthesis at 7 and 8 with the derivative's constraints kept seven (run
+``uhd-trial``). The tallest and widest fields of each level are in the geometry run. The elaboration check refuses
+``MAX_BLOCKS`` of 256, 768 and 2,048 and each reset geometry one past its limit, and failed on 2,048 with its check
+removed from a copy. The floorplan check holds the spare share to 1 to 2% of each level's synthesized count (1.93%
+and 1.62%) and caught its planted fault. The field script held the derivative's 2160p and 1080p fields to their
+bounds and failed on an RTL copy that took 1,754,317 cycles at 2160p. The register-point proof covered every
+register bit of both routed netlists, and the synthesized netlists of both levels keep the flop of
+``out_data[10]``.
