@@ -1344,4 +1344,4 @@ Release 1.4.1 stays signed off at commit 0be67db, which rebuilds it with its ECO
 build from the main branch and ``make signoff`` signs off both. The re-spun ``edelweiss`` keeps its frozen outline,
 pins, macros and spare plan, and must give output identical to release 1.4.1's model on every case. Until the
 derivative passes, the README gives each level's stage and run apart. Release 2.0 is the first commit at which both
-levels give SIGNOFF PASS in one run from a clean checkout.
+levels give SIGNOFF PASS in one run from a clean checkout. That is commit a85fbcf (run ``release-2.0``).

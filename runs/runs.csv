@@ -47,3 +47,5 @@ respin-2.0-ci,2026-12-21,f6ece91,place,0.762,0.000,-0.413,,,1268556,34298
 uhd-first-pass,2026-12-21,57b60e7,signoff,1.659,0.000,0.086,0,0,1827032,35459
 respin-2.0,2026-12-21,4c6289d,signoff,0.869,0.000,0.069,0,0,1283209,34999
 uhd-rtl-freeze,2026-12-21,4c6289d,signoff,1.688,0.000,0.075,0,0,1826999,35399
+release-2.0,2026-12-21,a85fbcf,signoff,0.869,0.000,0.069,0,0,1283209,34999
+release-2.0-uhd,2026-12-21,a85fbcf,signoff,1.688,0.000,0.075,0,0,1826999,35399
