@@ -79,4 +79,5 @@ The fault tests then ran on the release build at each level, and every planted f
      - caught, caught (14 runs fail)
      - not run (base level only)
 
-What remains open is listed in the README's status.
+CI (``.ci/run``, both levels side by side) passed from a clean clone of the record commit 99e5cbf with an empty
+HOME in 590 s. What remains open is listed in the README's status.
