@@ -1333,8 +1333,9 @@ The RTL of both levels is frozen at commit 935cc58 (run ``uhd-rtl-freeze``). The
 its sign-off and its own scripts called for no RTL change: every check of the command passed but ``record``, which
 had no recorded figures yet, and its five surviving mutants are caught by the power check or the RTL's single-port
 assertion, or change no output (``tb/README.rst``). The derivative's outline above, its pin table
-(``flow/levels/edelweiss_uhd_pins.tcl``, written by the pin rule on the frozen outline) and its die area goal in
-``signoff/edelweiss_uhd.toml`` are frozen with it. The outline of ``edelweiss`` stays as frozen before. A later RTL
+(``flow/levels/edelweiss_uhd_pins.tcl``, written by the pin rule on the frozen outline) and its die area are
+frozen with it; the die area stood as the project's own goal in ``signoff/edelweiss_uhd.toml`` until release 2.1,
+when the specification's limits took it (3,827,950 to 3,828,250 um2). The outline of ``edelweiss`` stays as frozen before. A later RTL
 change at either level needs a reason from a report, a review or a failing test.
 
 Releases

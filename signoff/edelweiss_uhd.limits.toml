@@ -93,3 +93,9 @@ max = 40000
 figure = "macro_area_um2"
 min = 1283800
 max = 1284100
+
+# OUTLINE FROZEN AT RTL FREEZE, DIE 2,458.08 x 1,557.36 um
+[[goal]]
+figure = "die_area_um2"
+min = 3827950
+max = 3828250

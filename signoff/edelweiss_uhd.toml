@@ -27,11 +27,7 @@ max = 34.2
 # OUTLINE
 # Frozen at the derivative's RTL freeze (run uhd-rtl-freeze): core 2,417.76 x
 # 1,512.00 um, die 2,458.08 x 1,557.36 um = 3,828,115 um2. The specification's
-# limits take the die area at the freeze; this goal holds it until they do.
-[[goal]]
-figure = "die_area_um2"
-min = 3827950
-max = 3828250
+# limits carry the die area (3,827,950 to 3,828,250 um2) from release 2.1.
 
 # MODES
 [[mode]]
