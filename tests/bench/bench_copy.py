@@ -1,5 +1,4 @@
 import argparse
-import json
 import re
 import sys
 from pathlib import Path
@@ -50,16 +49,20 @@ def bench_files(root, design, folder, value):
 
 
 def main():
+    root = Path(__file__).resolve().parents[2]
+    sys.path.insert(0, str(root / "scripts"))
+    from levels import LEVELS, LevelError, default_level, design
+
     parser = argparse.ArgumentParser(description="Write the bench copy at the built value and list the bench's files.")
     parser.add_argument("--out", required=True, help="folder for the copy")
+    parser.add_argument("--level", choices=sorted(LEVELS), default=default_level())
     arguments = parser.parse_args()
 
-    root = Path(__file__).resolve().parents[2]
-    design = json.loads((root / "design.json").read_text())
     try:
-        value = built_value(top_file(design, [root / name for name in design["files"]]))
-        files = bench_files(root, design, arguments.out, value)
-    except (OSError, BenchCopyError) as error:
+        description = design(arguments.level)
+        value = built_value(top_file(description, [root / name for name in description["files"]]))
+        files = bench_files(root, description, arguments.out, value)
+    except (OSError, ValueError, KeyError, LevelError, BenchCopyError) as error:
         sys.exit(f"bench copy: FAIL {error}")
     for path in files:
         print(path)

@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
 import argparse
-import json
 import shutil
 import subprocess
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "scripts"))
+
+from levels import LEVELS, LevelError, default_level, design  # noqa: E402
+
 TIME_LIMIT_S = 900
 
 # Slot 0 of every weighed lane takes its weight from the other cycle's
@@ -22,16 +25,20 @@ SWAPS = [
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--work", required=True)
+    parser.add_argument("--level", choices=sorted(LEVELS), default=default_level())
+    parser.add_argument("--work", help="work folder, build/LEVEL/bench_faults by default")
     arguments = parser.parse_args()
 
     # FAULT
-    work = Path(arguments.work).resolve()
+    try:
+        description = design(arguments.level)
+    except (OSError, ValueError, KeyError, LevelError) as error:
+        sys.exit(f"FAIL: no design description of {arguments.level}: {error}")
+    work = Path(arguments.work or ROOT / "build" / arguments.level / "bench_faults").resolve()
     shutil.rmtree(work, ignore_errors=True)
     rtl = work / "rtl"
     rtl.mkdir(parents=True)
-    design = json.loads((ROOT / "design.json").read_text())
-    for name in design["files"]:
+    for name in description["files"]:
         shutil.copy(ROOT / name, rtl)
     resolver = rtl / "resolver.sv"
     text = resolver.read_text()
@@ -40,11 +47,11 @@ def main():
             sys.exit(f"FAIL: no single line '{old}' in the resolver to plant the fault in")
         text = text.replace(old, new)
     resolver.write_text(text)
-    print("fault: slot 0 of each weighed lane takes its weight from the other cycle")
+    print(f"fault: slot 0 of each weighed lane takes its weight from the other cycle, at {arguments.level}")
 
     # RUN
-    command = [sys.executable, str(ROOT / "tests" / "bench" / "bench_built.py"), "--rtl", str(rtl),
-               "--work", str(work / "bench_built")]
+    command = [sys.executable, str(ROOT / "tests" / "bench" / "bench_built.py"), "--level", arguments.level,
+               "--rtl", str(rtl), "--work", str(work / "bench_built")]
     try:
         result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
                                 timeout=TIME_LIMIT_S)
@@ -60,7 +67,7 @@ def main():
         sys.exit("FAIL: the faulty RTL passed the bench")
     if not failed_runs:
         sys.exit("FAIL: the bench on the faulty RTL failed without a BENCH FAIL")
-    print(f"PASS: the faulty RTL fails {len(failed_runs)} runs of the bench")
+    print(f"PASS: the faulty RTL fails {len(failed_runs)} runs of the bench at {arguments.level}")
 
 
 if __name__ == "__main__":
