@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 import argparse
-import json
+import importlib.util
 import os
 import re
 import shutil
@@ -10,16 +10,17 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "scripts"))
+import levels  # noqa: E402
+
 SOURCES = ROOT
 CLOCK_GATE_MODEL = ROOT / "tests" / "hd" / "sg13g2_slgcp_1.sv"
 RUNS = ["+test=limits +seed=12", "+test=stalls +seed=1", "+test=cost +seed=13"]
 BUILD_LIMIT_S = 900
 RUN_LIMIT_S = 120
 
-MACROS = [
-    "RM_IHPSG13_1P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+# The kit's SRAM views call these behavioral cores.
+CORE_MODELS = [
     "RM_IHPSG13_1P_core_behavioral_bm_bist",
     "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal",
 ]
@@ -187,6 +188,11 @@ MUTANTS += [
      [("      result_data <= pick_entry;", f"      result_data <= {limit_expression('pick_entry')};")]),
 ]
 
+# An edit that changes no behaviour, since COST_MAX is 1023. No run can catch it, so it shows that the script
+# fails when a mutant survives.
+EQUIVALENT = ("cost limit written with 1023 in place of COST_MAX", "output_stream.sv",
+              [(COST_LIMIT, "  assign limited_cost = next_entry[10] ? 11'd1023 : next_entry[10:0];")])
+
 
 def plant(rtl, file_name, edits):
     if file_name is None:
@@ -246,10 +252,11 @@ def build_and_run(folder, design, sources, period):
     """Builds the bench on folder/rtl and runs every run. Returns (build problem, [(plusargs, problem)])."""
     rtl = [folder / "rtl" / Path(name).name for name in design["files"]]
     bench = [SOURCES / name for name in design["bench"]["files"]]
+    defines = [f"-D{name}" for name in design["bench"].get("defines", [])]
 
     # The C++ is compiled without optimisation, because the builds take far longer than the runs.
     command = ["verilator", "--binary", "--timing", "--timescale", design["bench"].get("timescale", "1ns/1ps"),
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL", "-j", "1",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL"] + defines + ["-j", "1",
                "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0", "--Mdir", str(folder / "obj"),
                "--top-module", design["bench"]["top"], "-o", "bench"]
     command += [str(path) for path in sources + rtl + bench]
@@ -266,12 +273,28 @@ def prepare(work, number, label):
     return folder
 
 
+def level_design(level):
+    """The level's design description and core clock period, as the sources' own level table gives them."""
+    specification = importlib.util.spec_from_file_location("source_levels", SOURCES / "scripts" / "levels.py")
+    source_levels = importlib.util.module_from_spec(specification)
+    specification.loader.exec_module(source_levels)
+    try:
+        design = source_levels.design(level)
+        return design, source_levels.clock_period(design)
+    except source_levels.LevelError as error:
+        raise ValueError(str(error)) from error
+
+
 def main():
     parser = argparse.ArgumentParser(description="Plant mutants of the output limits and run the bench on each.")
+    parser.add_argument("--level", choices=sorted(levels.LEVELS), default=levels.default_level())
     parser.add_argument("--sources", default=str(ROOT), help="the project root or a copy of it")
-    parser.add_argument("--work", default=str(ROOT / "build" / "limit_mutants"))
+    parser.add_argument("--work", help="folder of the copies, build/LEVEL/limit_mutants unless given")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--faults", action="store_true",
+                        help="run the clean copy and one equivalent mutant, which must be reported as a survivor")
     arguments = parser.parse_args()
+    level = arguments.level
 
     # INPUTS
     global SOURCES, CLOCK_GATE_MODEL
@@ -281,9 +304,12 @@ def main():
         print("limit mutants: FAIL PDK_ROOT is not set")
         return 1
     kit_sram = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
-    design = json.loads((SOURCES / "design.json").read_text())
-    period = design["clocks"][0]["period_ns"]
-    sources = [kit_sram / f"{macro}.v" for macro in MACROS] + [CLOCK_GATE_MODEL]
+    try:
+        design, period = level_design(level)
+    except (OSError, ValueError, KeyError) as error:
+        print(f"limit mutants: FAIL no design description of {level}: {error}")
+        return 1
+    sources = [kit_sram / f"{macro}.v" for macro in design["macros"] + CORE_MODELS] + [CLOCK_GATE_MODEL]
     missing = [path for path in sources + [SOURCES / name for name in design["files"] + design["bench"]["files"]]
                if not path.is_file()]
     if missing:
@@ -292,7 +318,11 @@ def main():
     if shutil.which("verilator") is None:
         print("limit mutants: FAIL no verilator on the path")
         return 1
-    work = Path(arguments.work).resolve()
+    work = Path(arguments.work or ROOT / "build" / level / "limit_mutants").resolve()
+    mutants = [EQUIVALENT] if arguments.faults else MUTANTS
+    if arguments.faults:
+        print(f"limit mutants: fault mode at {level}, the clean copy and one equivalent mutant, "
+              f"which must be reported SURVIVED")
 
     def copy_rtl(folder):
         for name in design["files"]:
@@ -303,17 +333,17 @@ def main():
     copy_rtl(folder)
     problem, results = build_and_run(folder, design, sources, period)
     if problem:
-        print(f"clean: FAIL {problem}")
+        print(f"clean: FAIL at {level}, {problem}")
         return 1
     failed = [f"{plusargs}: {result}" for plusargs, result in results if result]
     if failed:
-        print(f"clean: FAIL {'; '.join(failed)}")
+        print(f"clean: FAIL at {level}, {'; '.join(failed)}")
         return 1
-    print(f"clean: pass, {', '.join(RUNS)}")
+    print(f"clean: pass at {level}, {', '.join(RUNS)}")
 
     # MUTANTS
     def mutant(number):
-        label, file_name, edits = MUTANTS[number - 1]
+        label, file_name, edits = mutants[number - 1]
         folder = prepare(work, number, label)
         copy_rtl(folder)
         try:
@@ -323,7 +353,7 @@ def main():
         return (label,) + build_and_run(folder, design, sources, period)
 
     with ThreadPoolExecutor(max_workers=arguments.threads) as pool:
-        outcomes = list(pool.map(mutant, range(1, len(MUTANTS) + 1)))
+        outcomes = list(pool.map(mutant, range(1, len(mutants) + 1)))
 
     # VERDICT
     survivors = 0
@@ -341,10 +371,10 @@ def main():
             survivors += 1
             print(f"{label}: SURVIVED {', '.join(RUNS)}")
     if survivors or broken:
-        print(f"limit mutants: FAIL, {survivors} survived and {broken} not planted or not built "
-              f"of {len(MUTANTS)}")
+        print(f"limit mutants: FAIL at {level}, {survivors} survived and {broken} not planted or not built "
+              f"of {len(mutants)}")
         return 1
-    print(f"limit mutants: PASS, {len(MUTANTS)} of {len(MUTANTS)} caught")
+    print(f"limit mutants: PASS at {level}, {len(mutants)} of {len(mutants)} caught")
     return 0
 
 

@@ -1,14 +1,14 @@
 `timescale 1ns / 1ps
 
 module resolver_tb #(
-  parameter int CANDIDATES = 9
+  parameter int CANDIDATES = 9,
+  parameter int TAG_WIDTH = 32,
+  parameter real PERIOD_NS = 8.4175
 );
 
   localparam int LANES = (CANDIDATES > 9) ? CANDIDATES : 9;
   localparam int MEDIAN_WINDOW = 9;
-  localparam int TAG_WIDTH = 32;
   localparam int LATENCY = 3;
-  localparam real PERIOD_NS = 8.4175;
   localparam int REPORT_LIMIT = 8;
 
   // The blocks above take the last lanes of a weighed window, from lane 4 at 7 candidates,
@@ -738,8 +738,8 @@ module resolver_tb #(
     foreach (source.steps[n])
       play(source.steps[n]);
 
-    $display("BENCH CANDIDATES=%0d windows %0d picks %0d lost in resets %0d, ties to the lower lane %0d",
-             CANDIDATES, windows_sent, picks, lost, ties_sent);
+    $display("BENCH CANDIDATES=%0d TAG_WIDTH=%0d windows %0d picks %0d lost in resets %0d, ties to the lower lane %0d",
+             CANDIDATES, TAG_WIDTH, windows_sent, picks, lost, ties_sent);
     for (int k = 0; k < KINDS; k++)
       $display("BENCH   %s windows %0d", kind_name[k], sent[k]);
     $display("BENCH   largest sum %0d", largest);
