@@ -676,6 +676,12 @@ def uhd_2160p_case():
     return synthetic_field(960, 540, 2160, "edelweiss_uhd"), WORKLOAD_WEIGHTS, BUILT
 
 
+# The whole field of the reset case, whose first steps are the committed case.
+def reset_field_case(top):
+    width, height = RESET_GEOMETRY[top]
+    return synthetic_field(width, height, width + height, top), model.DEFAULT_WEIGHTS, BUILT
+
+
 def widest_case():
     field = widest_field()
     widest_demonstration(field)
@@ -728,9 +734,12 @@ for other in model.CANDIDATE_COUNTS:
         CASES[f"edge_{other}"] = lambda candidates=other: edge_case(candidates)
 
 
-# Written only on request, into a build folder, and never committed: the derivative's 2160p field for its own run.
+# Written only on request, into a build folder, and never committed: the whole fields at each level's reset
+# configuration and the derivative's 2160p field, for the field script.
 RUN_TIME_CASES = {
     "uhd_2160p": uhd_2160p_case,
+    "reset_field": lambda: reset_field_case("edelweiss"),
+    "uhd_reset_field": lambda: reset_field_case("edelweiss_uhd"),
 }
 
 

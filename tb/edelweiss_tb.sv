@@ -20,6 +20,7 @@ module edelweiss_tb #(
   localparam longint WATCHDOG_CYCLES = 250000;
   localparam longint HD_WATCHDOG_CYCLES = 500000;
   localparam longint UHD_WATCHDOG_CYCLES = 2000000;
+  localparam longint STALLED_WATCHDOG_CYCLES = 4000000;
   localparam longint HD_FIELD_LIMIT = 360000;     // 1080p at one block every two cycles
   localparam longint UHD_FIELD_LIMIT = 1440000;   // 2160p, four times the 1080p bound
 
@@ -34,6 +35,16 @@ module edelweiss_tb #(
 
   localparam int OUTPUT_SLOTS = 9;           // the output FIFO (8) and the output register
   localparam int HOLD_CYCLES = 64;
+
+  // STALL SCHEDULE
+  localparam int LONG_STALL = 600;
+  localparam int STALL_LIMIT = 20000;
+  localparam int INPUT_HELD = 64;       // cycles of in_ready low with an entry on offer that end a long stall
+  localparam int ROW_END_LEAD = 3;      // blocks of the row still to leave when a long stall starts
+  localparam int LEVEL_LEAD = 4;        // entries still to take before the first entry of the new level
+  localparam int FIELD_END_LEAD = 6;
+  localparam int STALL_PERIOD = 8;      // output rows, of which the last RANDOM_ROWS have random stalls
+  localparam int RANDOM_ROWS = 2;
 
   // A short close stops the issue once the strobe has passed its three stages and the pending
   // flag. The FIFO (8) and the output register then hold at most nine issued blocks, and a few
@@ -308,7 +319,8 @@ module edelweiss_tb #(
 
   task automatic watchdog();
     longint cycles;
-    cycles = (test_name == "uhd") ? UHD_WATCHDOG_CYCLES : (test_name == "hd") ? HD_WATCHDOG_CYCLES : WATCHDOG_CYCLES;
+    cycles = (test_name == "stalled") ? STALLED_WATCHDOG_CYCLES : (test_name == "uhd") ? UHD_WATCHDOG_CYCLES
+             : (test_name == "hd") ? HD_WATCHDOG_CYCLES : WATCHDOG_CYCLES;
     #(period_ns * real'(cycles));
     fail("watchdog expired");
   endtask
@@ -1577,13 +1589,7 @@ module edelweiss_tb #(
   // open, loads them. A field at that geometry is far too long for the bench, so its first rows are
   // checked and the field is then closed short.
   task automatic reset_geometry(input int slot);
-    bit reset_weights;
-    reset_weights = 1'b1;
-    for (int k = 0; k < 16; k++) if (int'(case_weight(slot, k)) != weight_reset(k)) reset_weights = 1'b0;
-    if (case_width(slot) != WIDTH_RESET || case_height(slot) != HEIGHT_RESET || !reset_weights) begin
-      fail($sformatf("%s is not made for the reset configuration", case_name[slot]));
-    end
-
+    require_reset_configuration(slot);
     assert_apb_reset();
     repeat (3) @(pclk_drive);
     presetn = 1'b1;
@@ -1604,6 +1610,120 @@ module edelweiss_tb #(
     strobe_field_start();
     wait_fields_done(fields_done + 1);
     expect_ended(1'b0, 1'b1, 1);
+  endtask
+
+  task automatic require_reset_configuration(input int slot);
+    bit reset_weights;
+    reset_weights = 1'b1;
+    for (int k = 0; k < 16; k++) if (int'(case_weight(slot, k)) != weight_reset(k)) reset_weights = 1'b0;
+    if (case_width(slot) != WIDTH_RESET || case_height(slot) != HEIGHT_RESET || !reset_weights) begin
+      fail($sformatf("%s is not made for the reset configuration", case_name[slot]));
+    end
+  endtask
+
+  // TEST: STALLED FIELD
+  // A whole field at the reset configuration, which the core reset loads with no APB write. Long
+  // stalls hold the output across row ends, across level changes of the input and at the field end.
+  // Some rows have random stalls, and the others keep out_ready high long enough for the RTL's
+  // bound assertion to judge their blocks.
+  task automatic test_stalled_field(input int slot);
+    int rows [$];
+    int levels [$];   // -1 for the end of the row, else the level that the input changes to
+    int height;
+    int width;
+    int first;
+    int change;
+    int row_ends;
+    int changes;
+    longint cycles;
+    require_reset_configuration(slot);
+    expect_staging_reset();
+    height = case_height(slot);
+    width = case_width(slot);
+
+    // Schedule by output row
+    rows = {0, 2, 6, 10, height / 4, height / 2 - 1, height / 2 + 4, height / 2 + 8, height / 2 + 12,
+            3 * height / 4, height - 24, height - 20, height - 16, height - 2};
+    levels = {-1, 0, 1, 2, -1, -1, 0, 1, 2, -1, 0, 1, 2, -1};
+
+    first = source_pushed;
+    watch_level8_row(slot);
+    offer_field(slot);
+    expect_field(slot);
+    strobe_field_start();
+    row_ends = 0;
+    changes = 0;
+    foreach (rows[i]) begin
+      while (output_index < rows[i] * width) stall_step(width);
+      if (levels[i] < 0) begin
+        while (output_index < (rows[i] + 1) * width - ROW_END_LEAD) stall_step(width);
+        if (output_index >= (rows[i] + 1) * width) fail($sformatf("the stall schedule missed the end of row %0d", rows[i]));
+        long_stall(-1);
+        row_ends++;
+      end else begin
+        change = next_level_start(slot, source_taken - first + LEVEL_LEAD, levels[i]);
+        if (change < 0) fail($sformatf("no entry of level %0d starts after output row %0d", levels[i], rows[i]));
+        while (source_taken < first + change - LEVEL_LEAD) stall_step(width);
+        long_stall(first + change);
+        changes++;
+      end
+    end
+    while (output_index < output_count[slot] - FIELD_END_LEAD) stall_step(width);
+    long_stall(-1);
+    sink_mode = SINK_READY;
+
+    wait_fields_done(1);
+    cycles = field_done_cycle - field_start_cycle;
+    $display("%0d long stalls: %0d across row ends, %0d across level changes and one at the field end",
+             row_ends + changes + 1, row_ends, changes);
+    $display("FIGURE stalled_field_cycles %0d", cycles);
+    expect_ended(1'b0, 1'b0, 1);
+  endtask
+
+  // Index of the first entry at or after `from` that starts a run of entries of `level`, or -1.
+  function automatic int next_level_start(input int slot, input int from, input int level);
+    for (int i = (from > 1 ? from : 1); i < input_count[slot]; i++) begin
+      if (case_entry(slot, i)[34:33] == 2'(level) && case_entry(slot, i - 1)[34:33] != 2'(level)) return i;
+    end
+    return -1;
+  endfunction
+
+  // One clk edge, then the sink mode of the output row that leaves next.
+  task automatic stall_step(input int width);
+    @(clk_drive);
+    if (expected_fields.size() == 0) fail("the field ended before its last planned stall");
+    sink_mode = ((output_index / width) % STALL_PERIOD >= STALL_PERIOD - RANDOM_ROWS) ? SINK_RANDOM : SINK_READY;
+  endtask
+
+  // Holds out_ready low for at least LONG_STALL cycles, and until the back-pressure has stopped the
+  // input too, unless it has nothing left to offer. With `entry` set, the input must take that entry
+  // during the stall, while a block waits at the output.
+  task automatic long_stall(input int entry);
+    longint start;
+    bit taken;
+    int held;
+    int unsigned entries;
+    sink_hold = 1'b1;
+    start = cycle;
+    entries = source_taken;
+    taken = (entry < 0);
+    held = 0;
+    while (cycle - start < LONG_STALL || !taken || (held < INPUT_HELD && source_queue.size() != 0)) begin
+      @(clk_drive);
+      held = (in_valid && !in_ready) ? held + 1 : 0;
+      if (!taken && source_taken > entry) begin
+        taken = 1'b1;
+        if (out_valid !== 1'b1) fail($sformatf("the input took entry %0d before a block waited at the output", entry));
+      end
+      if (cycle - start > STALL_LIMIT) begin
+        if (!taken) fail($sformatf("the input did not take entry %0d while the output was held", entry));
+        fail($sformatf("the input did not stop within %0d cycles of a long stall", STALL_LIMIT));
+      end
+    end
+    if (out_valid !== 1'b1) fail("no block waited through a long stall");
+    $display("out_ready low for %0d cycles before block %0d while the input took %0d entries%s", cycle - start,
+             output_index, source_taken - entries, entry < 0 ? "" : $sformatf(", entry %0d among them", entry));
+    sink_hold = 1'b0;
   endtask
 
   // TEST: REVIEW CASES
@@ -1948,6 +2068,7 @@ module edelweiss_tb #(
       "workload": names = '{"workload", "", "", "", "", ""};
       "hd": names = '{named_case == "" ? "hd" : named_case, "", "", "", "", ""};
       "uhd": names = '{named_case == "" ? "uhd_2160p" : named_case, "", "", "", "", ""};
+      "stalled": names = '{named_case == "" ? {RESET_CASE, "_field"} : named_case, "", "", "", "", ""};
       "stalls", "abort_recovery": names = '{"odd", "", "", "", "", ""};
       "resets": names = '{"odd", "min", "", "", "", ""};
       "apb": names = '{"odd", "min", "", "", "", ""};
@@ -1987,6 +2108,14 @@ module edelweiss_tb #(
     @(test_start);
     if (test_name == "uhd") begin
       test_full_field("uhd_field_cycles", "2160p", UHD_FIELD_LIMIT);
+      pass();
+    end
+  end
+
+  initial begin : stalled_run
+    @(test_start);
+    if (test_name == "stalled") begin
+      test_stalled_field(0);
       pass();
     end
   end
