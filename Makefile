@@ -46,7 +46,7 @@ FLOW_COMMON = flow/setup.tcl flow/report.tcl flow/settings.tcl@DESIGN flow/setti
     check-floorplan test-check-floorplan check-views test-check-views scan-shift fourstate hd elaboration candidates \
     bench-built test-bench-built resolver test-resolver model-check feed-points ci ci-level ci-edelweiss ci-edelweiss_uhd signoff signoff-level \
     equivalence-routed equivalence-placed test-equivalence-routed test-chain-order check-floorplan-routed \
-    test-check-floorplan-routed limit-mutants power-check test-power-check check-constraints test-check-constraints spare-distances \
+    test-check-floorplan-routed limit-mutants test-limit-mutants test-candidates test-hd faults faults-level power-check test-power-check check-constraints test-check-constraints spare-distances \
     clean FORCE
 .DELETE_ON_ERROR:
 
@@ -268,21 +268,27 @@ model-check:
 elaboration:
 	python3 tests/elaboration/check_candidates.py
 
+# The short runs, the built-value bench, the resolver's unit test and the
+# limit mutants build the level named by DESIGN.
 candidates:
-	python3 tests/candidates/short_runs.py --work $(BUILD)/candidates
+	python3 tests/candidates/short_runs.py --level $(DESIGN) --work $(BUILD)/candidates --threads 1
+
+test-candidates:
+	python3 tests/candidates/short_runs.py --level $(DESIGN) --work $(BUILD)/candidates_faults --threads 1 --faults
 
 # The full bench at the built value, from the same copy of the bench.
 bench-built:
-	python3 tests/bench/bench_built.py --work $(BUILD)/bench_built
+	python3 tests/bench/bench_built.py --level $(DESIGN) --work $(BUILD)/bench_built
 
 test-bench-built:
-	python3 tests/bench/faults.py --work $(BUILD)/bench_faults
+	python3 tests/bench/faults.py --level $(DESIGN) --work $(BUILD)/bench_faults
 
+# The resolver's parameters are read from the level's elaborated top.
 resolver:
-	python3 tests/resolver/resolver_runs.py --work $(BUILD)/resolver
+	python3 tests/resolver/resolver_runs.py --level $(DESIGN) --work $(BUILD)/resolver --threads 1
 
 test-resolver:
-	python3 tests/resolver/resolver_runs.py --work $(BUILD)/resolver_faults --faults
+	python3 tests/resolver/resolver_runs.py --level $(DESIGN) --work $(BUILD)/resolver_faults --threads 1 --faults
 
 check-floorplan: $(BUILD)/place.odb
 	PLACED_DEF=$(BUILD)/place.def openroad -no_init -exit scripts/check_floorplan.tcl
@@ -341,14 +347,36 @@ test-chain-order: $(BUILD)/final.odb
 	python3 tests/scan/chain_order.py $(BUILD)/final.v $(BUILD)/final.v --faults --work $(BUILD)/chain_order_faults
 
 limit-mutants:
-	python3 tests/limits/limit_mutants.py --work $(realpath $(BUILD))/limit_mutants
+	python3 tests/limits/limit_mutants.py --level $(DESIGN) --work $(abspath $(BUILD))/limit_mutants
 
-# The 1080p field at edelweiss, and the 2160p and 1080p fields at the derivative.
+# An equivalent edit must survive and fail the script, which then exits 1
+# after a passing clean copy.
+test-limit-mutants:
+	@mkdir -p $(BUILD)/logs; log=$(BUILD)/logs/limit_mutants_faults.log; \
+	python3 tests/limits/limit_mutants.py --level $(DESIGN) --work $(abspath $(BUILD))/limit_mutants_faults \
+	    --faults > $$log 2>&1; status=$$?; cat $$log; \
+	if [ $$status = 0 ]; then \
+	    echo "test-limit-mutants: FAIL, the script passed with a surviving mutant"; exit 1; \
+	elif [ $$status = 1 ] && grep -q "^clean: pass at $(DESIGN)," $$log && grep -q ": SURVIVED " $$log \
+	    && grep -q "^limit mutants: FAIL at $(DESIGN), 1 survived and 0 not planted or not built of 1$$" $$log; then \
+	    echo "test-limit-mutants: PASS, the surviving equivalent mutant fails the script"; \
+	else \
+	    echo "test-limit-mutants: FAIL, the script did not reach its verdict ($$status)"; exit 1; \
+	fi
+
+# The 1080p field and the stalled field at the reset geometry of each level,
+# and the derivative's 2160p field.
 HD_RUN_edelweiss = python3 tests/hd/hd_field.py --work $(BUILD)/hd
 HD_RUN_edelweiss_uhd = python3 tests/hd/hd_field.py --level edelweiss_uhd --work $(BUILD)/hd --threads $(THREADS)
 
 hd:
 	$(or $(HD_RUN_$(DESIGN)),@echo "hd: no full-size run for $(DESIGN)"; exit 1)
+
+# Faults planted in copies of the derivative's RTL, which the stalled 2160p
+# field at the reset geometry must catch.
+test-hd:
+	$(if $(filter edelweiss_uhd,$(DESIGN)),python3 tests/hd/hd_field.py --level edelweiss_uhd --work $(BUILD)/hd_faults \
+	    --threads $(THREADS) --faults,@echo "test-hd: no fault run for $(DESIGN)"; exit 1)
 
 # Gate duty and macro accesses on the workload run, against the counts that
 # the stream order, the candidates and the banking give.
@@ -375,9 +403,11 @@ feed-points: $(BUILD)/final.odb
 
 # CI
 # Both levels run side by side with CI_THREADS each. A level's log is printed
-# when both have ended, and make fails if either level failed. The unit,
-# short-run and built-value scripts build the base level only, and the power
-# and four-state scripts run there in CI.
+# when both have ended, and make fails if either level failed. Each level runs
+# its short runs, resolver unit test, built-value bench and full-size fields;
+# the power and four-state scripts run at the base level in CI. The limit
+# mutants (about 15 min a level) and the fault tests run in make signoff and
+# make faults only.
 CI_LEVELS := edelweiss edelweiss_uhd
 CI_THREADS ?= 7
 
@@ -394,9 +424,9 @@ ci: model-check elaboration
 	    else echo "== CI of $$level: FAIL"; status=1; fi; \
 	done; exit $$status
 
-ci-edelweiss: candidates resolver bench-built power-check function ci-level fourstate
+ci-edelweiss: candidates resolver bench-built hd power-check function ci-level fourstate
 
-ci-edelweiss_uhd: function ci-level
+ci-edelweiss_uhd: candidates resolver bench-built hd function ci-level
 
 # The layout part of CI for one level (make ci-level DESIGN=...): the flow
 # through global placement, which stops on an unconstrained endpoint, a
@@ -411,13 +441,19 @@ ci-level: place equivalence equivalence-placed early check-floorplan test-check-
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-# The short-run, built-value and limit-mutant scripts build the base
-# level only, so the derivative's list leaves them out.
 OWN_CHECKS_edelweiss := model-check scan-shift fourstate hd check-floorplan check-floorplan-routed check-constraints check-views \
-    elaboration candidates bench-built limit-mutants power-check equivalence-routed
+    elaboration candidates bench-built resolver limit-mutants power-check equivalence-routed
 OWN_CHECKS_edelweiss_uhd := model-check scan-shift fourstate hd check-floorplan check-floorplan-routed check-constraints \
-    check-views elaboration equivalence-routed power-check
+    check-views elaboration candidates bench-built resolver limit-mutants equivalence-routed power-check
 OWN_CHECKS := $(OWN_CHECKS_$(DESIGN))
+
+# Each own check's fault test, on the level's routed build. make faults runs
+# every level's list, make faults-level DESIGN=... one.
+FAULT_TESTS_edelweiss := test-equivalence-routed test-check-views test-check-floorplan test-check-floorplan-routed \
+    test-chain-order test-power-check test-check-constraints test-candidates test-bench-built test-resolver \
+    test-limit-mutants
+FAULT_TESTS_edelweiss_uhd := $(FAULT_TESTS_edelweiss) test-hd
+FAULT_TESTS := $(FAULT_TESTS_$(DESIGN))
 
 # make signoff builds and judges every level in turn. make signoff-level
 # DESIGN=... does one.
@@ -436,6 +472,21 @@ signoff-level: finish views $(IMAGE) $(ROUTED_IMAGE) $(SPARES_IMAGE)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $(DESIGN) $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+faults:
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    $(MAKE) --no-print-directory faults-level DESIGN=$$level || { echo "make faults: $$level failed"; status=1; }; \
+	done; \
+	exit $$status
+
+faults-level:
+	@test -n "$(FAULT_TESTS)" || { echo "make faults: no fault tests are listed for level $(DESIGN)"; exit 1; }
+	@status=0; \
+	for test in $(FAULT_TESTS); do \
+	    $(MAKE) --no-print-directory $$test || { echo "make faults: $(DESIGN) $$test failed"; status=1; }; \
 	done; \
 	exit $$status
 
