@@ -534,7 +534,8 @@ figures from them, and ran nothing else.
      - minor
      - The bench checks the reset geometry by reading it back. The 2160p and 1080p fields are measured by the
        project's rate script like ``field_cycles``, failing on 1,440,000 and 360,000, and ``make signoff`` runs it.
-     - the rate script, seen to fail once on a lowered bound
+     - the rate script, seen to fail once on a lowered bound; from release 2.1 also the whole field at the
+       reset geometry with output stalls, in the same script
    * - S5
      - The slow-corner clock-to-output of the 1024-word macros was quoted from the rising arcs only. The falling
        arcs start at 7.14 ns (1P) and 7.30 ns (2P).

@@ -1326,6 +1326,14 @@ Both levels run the APB cases of a commit while COMMIT_BUSY is high and a commit
 project's own runs of a 2160p field (within 1,440,000 cycles) and of a 1080p field (within 360,000) at the
 derivative's build are compared bit for bit with the model, from inputs that a script generates at run time.
 
+From release 2.1 every own script runs at both levels on the level's own build: the short runs of every legal
+``CANDIDATES`` on a copy of the level's top, the full bench at the built value, the resolver unit test at the tag
+width of the level's resolver, and the planted mutants of the output limits. The field script also runs a whole
+field at each level's reset configuration (960 x 540 blocks at the derivative) with no APB write after the resets,
+under output back-pressure: random stalls in some rows, and long stalls across row ends, across level changes of
+the input and at the field end. Its output is compared bit for bit with the model, and the blocks that the 7-cycle
+bound assertion judged are counted. Its cycle count is reported without a bound, since the stalls set it.
+
 RTL freeze
 ~~~~~~~~~~
 
