@@ -561,6 +561,8 @@ sign-off's gate-level simulation, on both levels' synthesized and routed netlist
 ``MAX_BLOCKS`` of 256, 768 and 2,048 and each reset geometry one past its limit, and failed on 2,048 with its check
 removed from a copy. The floorplan check holds the spare share to 1 to 2% of each level's synthesized count (1.93%
 and 1.62%) and caught its planted fault. The field script held the derivative's 2160p and 1080p fields to their
-bounds and failed on an RTL copy that took 1,754,317 cycles at 2160p. The register-point proof covered every
+bounds and failed on an RTL copy that took 1,754,317 cycles at 2160p. From release 2.1 it also runs the whole
+field at the reset geometry of each level with output stalls, 1,458,911 cycles at the derivative and
+bit-identical to the model (run ``release-2.1``). The register-point proof covered every
 register bit of both routed netlists, and the synthesized netlists of both levels keep the flop of
 ``out_data[10]``.

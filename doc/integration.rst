@@ -23,6 +23,10 @@ From release 2.0 the block comes in two levels, each a hard macro of its own, wi
 protocol (interface notes, section UHD derivative). The figures of this section come from runs ``respin-2.0`` and
 ``uhd-rtl-freeze``. The sections below it describe ``edelweiss`` as released in 1.3 to 1.4.1.
 
+Release 2.1 has the netlists and routed DEFs of release 2.0 at both levels (run ``release-2.1``), so its views
+serve the chip as those of 2.0 do. The merged GDS differs only in its record dates. What changed is the
+verification of the derivative and the specification's limits, which now hold its frozen die area.
+
 ``edelweiss`` 2.0 is laid out again from RTL that holds the cost limit of release 1.4.1. Its function at the ports
 is that of 1.4.1. For the chip it keeps the outline, the die, the pin positions, the macro positions and
 orientations, the power grid and its supply pins, and it changes:

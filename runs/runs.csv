@@ -49,3 +49,5 @@ respin-2.0,2026-12-21,4c6289d,signoff,0.869,0.000,0.069,0,0,1283209,34999
 uhd-rtl-freeze,2026-12-21,4c6289d,signoff,1.688,0.000,0.075,0,0,1826999,35399
 release-2.0,2026-12-21,a85fbcf,signoff,0.869,0.000,0.069,0,0,1283209,34999
 release-2.0-uhd,2026-12-21,a85fbcf,signoff,1.688,0.000,0.075,0,0,1826999,35399
+release-2.1,2026-12-22,47c66dd,signoff,0.869,0.000,0.069,0,0,1283209,34999
+release-2.1-uhd,2026-12-22,47c66dd,signoff,1.688,0.000,0.075,0,0,1826999,35399
