@@ -147,4 +147,4 @@ Not run or not covered
 - The release step ran at five threads a configuration (release 2.0's at seven), beside ``make faults``.
 
 CI (``.ci/run``, both levels side by side) passed from a clean clone of commit d11ea1b, whose code is that of the
-release commit, with an empty HOME in 869 s.
+release commit, with an empty HOME in 869 s, and from a clean clone of the record commit e49fb07 in 740 s.
