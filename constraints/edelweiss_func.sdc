@@ -89,9 +89,8 @@ set_input_delay {*}$apb -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb -max [expr {0.5 * $pclk_period}] [get_ports {scan_out[7]}]
 set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[7]}]
 
-# scan_en is timed against clk. In layout, where it is free, its loads in the pclk domain are bounded like
-# test_mode by one pclk period, since scan_en changes only between modes and the shift constraints time it
-# against both clocks at the shift period.
+# scan_en is timed against clk. In layout, where it is free, its loads in the pclk domain are bounded by one
+# pclk period. Sign-off holds it low here and times it in the shift mode, against both clocks at the shift budget.
 set_input_delay {*}$core -max [expr {0.5 * $clk_period}] [get_ports scan_en]
 set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 if {![info exists ::SIGNOFF_MODE]} {

@@ -18,11 +18,11 @@ set_timing_derate -late -net_delay 1.05
 
 # TEST CONTROLS
 
-# Shift holds both test controls high, so every flop takes its scan input and the reset synchronizers are
-# bypassed. The raw resets then reach every flop, and the tester keeps them inactive for the whole shift, so
-# they are held here and carry no timing.
+# test_mode is high for the whole test, so the reset synchronizers are bypassed. The raw resets then reach every
+# flop, and the tester keeps them inactive for the whole test, so they are held here and carry no timing. scan_en
+# is left free, because it falls for every capture and rises again for the next shift. The shift paths, the
+# capture paths and the paths from scan_en itself are all timed at the shift period.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports presetn]
 
@@ -58,6 +58,15 @@ set_input_delay {*}$apb -max $shift_budget $apb_inputs
 set_input_delay {*}$apb -min 0.0 $apb_inputs
 set_output_delay {*}$apb -max $shift_budget $apb_outputs
 set_output_delay {*}$apb -min 0.0 $apb_outputs
+
+# SCAN ENABLE
+
+# scan_en reaches the scan flops, the clock gates and the macro enables of both domains, so it gets the shift
+# budget against each clock, with its hold check.
+set_input_delay {*}$core -max $shift_budget [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+set_input_delay {*}$apb -max $shift_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$apb -min 0.0 -add_delay [get_ports scan_en]
 
 # CLOCK DOMAIN CROSSINGS
 
