@@ -95,6 +95,7 @@ module edelweiss #(
   logic [GEOMETRY_BITS-1:0] cfg_height;
   logic [15:0][5:0] held_weights;
   logic             input_open;
+  logic [2:0]       start_flops;
   logic             stat_order_error;
   logic             stat_short_field;
 
@@ -175,6 +176,7 @@ module edelweiss #(
     .height4         (height4),
     .field_begin     (field_begin),
     .input_open      (input_open),
+    .start_flops     (start_flops),
     .order_error     (order_error),
     .last_taken      (last_taken),
     .all_received    (all_received),
@@ -218,6 +220,7 @@ module edelweiss #(
     .in_ready      (in_ready),
     .field_begin   (field_begin),
     .input_open    (input_open),
+    .start_flops   (start_flops),
     .width16       (width16),
     .width8        (width8),
     .width4        (width4),

@@ -17,6 +17,7 @@ module input_stream #(
 
   input  logic                     field_begin,
   input  logic                     input_open,
+  input  logic [2:0]               start_flops,
   input  logic [GEOMETRY_BITS-1:0] width16,
   input  logic [GEOMETRY_BITS-1:0] width8,
   input  logic [GEOMETRY_BITS-1:0] width4,
@@ -216,8 +217,13 @@ module input_stream #(
   logic position_ready;
   logic store_idle;
   logic write_now;
+  logic opener;                           // the head can open a field
+  logic [2:0] opener_age;
+  logic hold_first;
+  logic stale_first;
 
   assign match = (head.level == job_level) && (head.row_start == column_zero) && (head.field_start == first_entry);
+  assign opener = head.field_start && (head.level == LEVEL16) && head.row_start;
   // The cycle after a refused entry is already outside the field.
   assign field_open = input_open && !order_error;
   assign position_ready = field_open && job_valid && job_loaded;
@@ -236,19 +242,38 @@ module input_stream #(
   // Leftovers of an aborted field can still arrive after the next field has opened, so until the
   // marked first entry comes every unmarked entry is dropped rather than refused.
   assign stray = field_open && first_entry && head_valid && !head.field_start;
+  // A field that waits for its first entry cannot tell its own from that of a strobe on its way. It takes a
+  // first entry only after four cycles at the head, and not while the strobe flops hold a strobe sampled at
+  // most four edges after the entry arrived, so that such a strobe closes the waiting field and the entry
+  // opens the next one. An older entry belongs to the waiting field.
+  assign hold_first = first_entry && ((opener_age < 3'd4) || (start_flops[0] && (opener_age <= 3'd4))
+                      || (start_flops[1] && (opener_age <= 3'd5)) || (start_flops[2] && (opener_age <= 3'd6)));
+  // A strobe that closes a waiting field five or more edges after its first entry arrived, before the field could
+  // take it, leaves that entry to the closed field, so it is dropped rather than passed to the next one.
+  assign stale_first = first_entry && head_valid && opener && (opener_age == 3'd7) && start_flops[2];
   assign refuse = position_ready && head_valid && !match && !stray;
-  assign write_now = position_ready && head_valid && match && store_idle && slot_free;
+  assign write_now = position_ready && head_valid && match && store_idle && slot_free && !hold_first;
 
-  // Outside a field every entry is dropped except the first entry of a field, which waits for the field to open.
+  // Outside a field every entry is dropped except one that can open a field, which waits for the field to open.
   always_comb begin
     if (!field_open) begin
-      take = head_valid && !head.field_start;
+      take = head_valid && !opener;
     end else if (stray) begin
       take = 1'b1;
     end else if (refuse) begin
-      take = !head.field_start;
+      take = !opener;
     end else begin
-      take = write_now;
+      take = write_now || stale_first;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      opener_age <= '0;
+    end else if (!head_valid || !opener || take) begin
+      opener_age <= '0;
+    end else if (opener_age != 3'd7) begin
+      opener_age <= opener_age + 3'd1;
     end
   end
 

@@ -22,6 +22,7 @@ module level_sequencer #(
 
   output logic                     field_begin,
   output logic                     input_open,
+  output logic [2:0]               start_flops,
   input  logic                     order_error,
   input  logic                     last_taken,
   input  logic                     all_received,
@@ -56,8 +57,8 @@ module level_sequencer #(
   localparam logic [1:0] LEVEL4 = 2'd2;
 
   // FIELD START STROBE
-  // Three stages without reset, one more than the reset synchronizer, so a
-  // strobe next to the release of rst_n reaches the pending flag after it leaves reset.
+  // Three stages without reset, one more than the reset synchronizer, so a strobe sampled
+  // at any edge after rst_n rises reaches the pending flag after it leaves reset.
   logic [2:0] start_delay;
 
   always_ff @(posedge clk) begin
@@ -67,6 +68,7 @@ module level_sequencer #(
   logic start_seen;
 
   assign start_seen = start_delay[2];
+  assign start_flops = start_delay;
 
   // FIELD STATE
   logic pending;
@@ -81,9 +83,12 @@ module level_sequencer #(
   logic [3:0] pipe_timer;
 
   logic short_close;
+  logic opening;
 
+  // A strobe that arrives while the field is being opened could not close it yet, so it is merged with it.
   assign short_close = start_seen && input_open && !order_error && !all_received;
   assign open_now = pending && !field_running && core_idle && cfg_valid;
+  assign opening = begin_geometry || field_begin || open_input;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -100,7 +105,7 @@ module level_sequencer #(
       stat_short_field <= 1'b0;
       core_idle <= 1'b0;
     end else begin
-      pending <= open_now ? 1'b0 : (pending || start_seen);
+      pending <= open_now ? 1'b0 : (pending || (start_seen && !opening));
       begin_geometry <= open_now;
       field_begin <= begin_geometry;
       open_input <= field_begin;
@@ -134,7 +139,7 @@ module level_sequencer #(
         stat_short_field <= closed_short;
       end
 
-      core_idle <= !open_now && !(field_running && !fld_done) && (pipe_timer == 4'd0);
+      core_idle <= !open_now && !(field_running && !fld_done) && ((pipe_timer == 4'd0) || fld_done);
     end
   end
 
@@ -411,11 +416,16 @@ module level_sequencer #(
   end
 
   // PIPELINE OCCUPANCY
+  // After a normal end the field's last op has left through the output, so fld_done empties the pipeline at
+  // once. An aborted field ends only when its last op has passed, so that the next field always opens at the
+  // same edge after fld_done.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pipe_timer <= '0;
     end else if (decide_fill || decide_block) begin
       pipe_timer <= 4'd12;
+    end else if (fld_done) begin
+      pipe_timer <= '0;
     end else if (pipe_timer != 4'd0) begin
       pipe_timer <= pipe_timer - 4'd1;
     end
@@ -484,6 +494,6 @@ module level_sequencer #(
     end
   end
 
-  assign field_ending = aborted || all_issued;
+  assign field_ending = all_issued || (aborted && (pipe_timer == 4'd0));
 
 endmodule
