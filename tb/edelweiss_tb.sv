@@ -177,7 +177,8 @@ module edelweiss_tb #(
   typedef enum int {
     FIELD_FULL,
     FIELD_ORDER_ERROR,
-    FIELD_SHORT
+    FIELD_SHORT,
+    FIELD_EMPTY    // closed short before its first entry, so it sends no block
   } field_end_t;
 
   // An aborted field may end after any prefix of its output.
@@ -405,6 +406,9 @@ module edelweiss_tb #(
           fail($sformatf("output %09h with no field expected", {out_row_start, out_data}));
         end
         field = expected_fields[0];
+        if (field.ending == FIELD_EMPTY) begin
+          fail($sformatf("output %09h from a field closed before its first entry", {out_row_start, out_data}));
+        end
         if (output_index >= output_count[field.slot]) begin
           fail($sformatf("field %s sent more than %0d blocks", case_name[field.slot], output_count[field.slot]));
         end
@@ -1550,6 +1554,259 @@ module edelweiss_tb #(
     expect_ended(1'b0, 1'b0, count);
   endtask
 
+  // TIMED STROBES
+  // Bit k of `mask` strobes the edge E+k, and the field's first entry must cross the port at E+offset,
+  // so the input must be taking entries then, as it does while no field is open or an open field waits.
+  task automatic strobe_with_entry(input int slot, input int offset, input field_end_t ending = FIELD_FULL,
+                                   input int mask = 1);
+    int strobe_step;
+    int push_step;
+    int last_step;
+    int unsigned first;
+    longint strobe_cycle;
+    longint entry_cycle;
+    if (source_queue.size() != 0) fail("entries still queued before a field with a timed first entry");
+    strobe_step = 6;
+    push_step = strobe_step + offset - 1;
+    last_step = push_step > strobe_step + 8 ? push_step : strobe_step + 8;
+    first = source_taken + 1;
+    entry_cycle = -1;
+    for (int step = 0; step <= last_step || entry_cycle < 0; step++) begin
+      @(clk_drive);
+      #(0.2);
+      if (entry_cycle < 0 && source_taken >= first) entry_cycle = take_cycle;
+      if (step == strobe_step) strobe_cycle = cycle + 1;
+      if (step == push_step) begin
+        offer_field(slot);
+        expect_field(slot, ending);
+      end
+      fld_start = step >= strobe_step && step - strobe_step < 31 && mask[step - strobe_step];
+      if (step > last_step + 2000) fail("the input never took the first entry of the field");
+    end
+    if (entry_cycle - strobe_cycle != longint'(offset)) begin
+      fail($sformatf("the first entry crossed %0d edges after the strobe, not %0d", entry_cycle - strobe_cycle, offset));
+    end
+  endtask
+
+  // fld_done is sampled at the edge after the field's last transfer, so the strobe is timed from that transfer.
+  task automatic strobe_after_done(input int done, input int offset);
+    if (fields_done != done) fail("the field ended before the strobe after its fld_done was set up");
+    do begin
+      @(clk_drive);
+      if (fields_done != done) fail("the field ended without its last block");
+    end while (expected_fields.size() == 0 || output_index != output_count[expected_fields[0].slot]);
+    repeat (offset) @(clk_drive);
+    fld_start = 1'b1;
+    @(clk_drive);
+    fld_start = 1'b0;
+    if (field_start_cycle - field_done_cycle != longint'(offset)) begin
+      fail($sformatf("the strobe came %0d edges after fld_done, not %0d", field_start_cycle - field_done_cycle, offset));
+    end
+  endtask
+
+  // No field without a strobe
+  task automatic expect_no_field(input int cycles);
+    logic [31:0] status;
+    int done;
+    done = fields_done;
+    wait_cycles(cycles);
+    read_status(status);
+    if ((status & FIELD_OPEN) != 0) fail($sformatf("STATUS reads %08h, a field is open with no strobe pending", status));
+    if (fields_done != done) fail("a field ended that no strobe opened");
+  endtask
+
+  // TEST: FIRST ENTRY
+  // Entries with in_field_start set that cannot open a field, taken while no field is open and inside one.
+  task automatic test_first_entry(inout int count);
+    logic [35:0] entry;
+    logic [3:0]  markers [3];
+    int cut;
+    configure(0);
+    markers[0] = {1'b1, 2'd1, 1'(next_random(main_random))};
+    markers[1] = {1'b1, 2'd2, 1'(next_random(main_random))};
+    markers[2] = {1'b1, 2'd0, 1'b0};
+
+    // Outside a field
+    foreach (markers[variant]) begin
+      entry = case_entry(0, 0);
+      offer_entry({markers[variant], entry[31:0]});
+      offer_entries(0, 1, 2);
+      wait_cycles(random_range(main_random, 180, 220));
+      if (source_queue.size() != 0) fail($sformatf("the input holds a first entry with markers %04b", markers[variant]));
+      expect_no_field(0);
+      for (int i = 0; i < 4; i++) begin
+        strobe_with_entry(0, i == 0 ? 0 : random_range(main_random, -4, 2));
+        wait_fields_done(fields_done + 1);
+        count++;
+        expect_ended(1'b0, 1'b0, count);
+      end
+    end
+
+    // Inside a field
+    foreach (markers[variant]) begin
+      cut = random_range(main_random, input_count[0] / 4, 3 * input_count[0] / 4);
+      entry = case_entry(0, cut);
+      offer_entries(0, 0, cut - 1);
+      offer_entry({markers[variant], entry[31:0]});
+      offer_entries(0, cut + 1, input_count[0] - 1);
+      expect_field(0, FIELD_ORDER_ERROR);
+      strobe_field_start();
+      wait_fields_done(fields_done + 1);
+      count++;
+      expect_ended(1'b1, 1'b0, count);
+      wait_taken(source_pushed);
+      expect_no_field(20);
+      for (int i = 0; i < 2; i++) begin
+        strobe_with_entry(0, random_range(main_random, -4, 2));
+        wait_fields_done(fields_done + 1);
+        count++;
+        expect_ended(1'b0, 1'b0, count);
+      end
+    end
+  endtask
+
+  // TEST: MERGED STROBES
+  // A strobe sampled at edge E opens an idle core's field at E+7, and one that waits opens its field at
+  // D+4, D being the edge that samples fld_done of the field before. Strobes up to three edges before
+  // the opening edge are merged, and later ones close the new field short.
+  task automatic test_merged_strobes(inout int count);
+    int masks [9] = '{'b11, 'b101, 'b1001, 'b10001, 'b111, 'b1111, 'b11111, 'b100001, 'b1000001};
+    int done;
+    configure(0);
+
+    // The field after a short close carries other data, so that it shows whose entries it took
+    make_uniform_case(5, 0, {11'd40, 10'h3F8, 11'd300});
+
+    // Second strobe after an idle one
+    foreach (masks[i]) begin
+      done = fields_done;
+      if (masks[i] >= 'b100000) expect_field(0, FIELD_EMPTY);
+      strobe_with_entry(0, 20, FIELD_FULL, masks[i]);
+      if (masks[i] >= 'b100000) begin
+        wait_fields_done(done + 1);
+        count++;
+        expect_ended(1'b0, 1'b1, count);
+      end
+      wait_fields_done(fields_done + 1);
+      count++;
+      expect_ended(1'b0, 1'b0, count);
+      expect_no_field(300);
+    end
+
+    // Third strobe near fld_done of a stalled field
+    for (int offset = 0; offset < 4; offset++) begin
+      done = fields_done;
+      offer_field(0);
+      expect_field(0);
+      strobe_field_start();
+      offer_field(0);
+      expect_field(0, offset < 2 ? FIELD_FULL : FIELD_SHORT);
+      strobe_after_entry(source_pushed - input_count[0]);
+      sink_hold = 1'b1;
+      wait_cycles(random_range(main_random, 40, 120));
+      sink_hold = 1'b0;
+      strobe_after_done(done, offset);
+      if (offset < 2) begin
+        wait_fields_done(done + 2);
+        count += 2;
+        expect_ended(1'b0, 1'b0, count);
+        expect_no_field(300);
+      end else begin
+        offer_field(5);
+        expect_field(5);
+        wait_fields_done(done + 2);
+        count += 2;
+        expect_ended(1'b0, 1'b1, count);
+        wait_fields_done(done + 3);
+        count++;
+        expect_ended(1'b0, 1'b0, count);
+        expect_no_field(300);
+      end
+    end
+  endtask
+
+  // TEST: WAITING FIELD
+  // A strobe that no entries follow opens a field that waits, and the next strobe closes it short and empty.
+  task automatic waiting_field(input int idle);
+    fork
+      wait_status(FIELD_OPEN, FIELD_OPEN, "the field to open and wait for its first entry");
+      wait_cycles(idle);
+    join
+  endtask
+
+  // Every offset from -4 to 2 comes at each place over seven rotations.
+  task automatic three_fields(inout int count, input int rotation);
+    longint strobe_cycle;
+    int done;
+    int offset;
+    for (int i = 0; i < 3; i++) begin
+      if (i > 0) begin
+        if (random_range(main_random, 0, 2) == 0) begin
+          wait_cycles(random_range(main_random, 0, 8));
+        end else begin
+          strobe_cycle += random_range(main_random, 760, 840);
+          while (cycle < strobe_cycle) @(clk_drive);
+        end
+      end
+      done = fields_done;
+      offset = (rotation + 3 * i) % 7 - 4;
+      strobe_cycle = cycle;
+      strobe_with_entry(0, offset);
+      if (i == 0) begin
+        wait_fields_done(done + 1);
+        count++;
+        expect_ended(1'b0, 1'b1, count);
+      end
+      wait_fields_done(fields_done + 1);
+      count++;
+      expect_ended(1'b0, 1'b0, count);
+    end
+  endtask
+
+  task automatic test_waiting_field(inout int count);
+    int rotation;
+    configure(0);
+    rotation = int'(seed % 7);
+    for (int round = 0; round < 7; round++) begin
+      strobe_with_entry(0, random_range(main_random, -4, 2));
+      wait_fields_done(fields_done + 1);
+      count++;
+      expect_ended(1'b0, 1'b0, count);
+      expect_field(0, FIELD_EMPTY);
+      strobe_field_start();
+      waiting_field(random_range(main_random, 50, 500));
+      three_fields(count, rotation + round);
+    end
+
+    // Strobe kept through a core reset, most often at the first edge after the release
+    for (int round = 0; round < 7; round++) begin
+      strobe_with_entry(0, random_range(main_random, -4, 2));
+      if (round % 2 == 0) begin
+        wait_output(output_count[0] / 2);
+        assert_core_reset();
+        truncate_source(0);
+      end else begin
+        wait_fields_done(fields_done + 1);
+        count++;
+        expect_ended(1'b0, 1'b0, count);
+        assert_core_reset();
+      end
+      wait_cycles(random_range(main_random, 4, 12));
+      expect_field(0, FIELD_EMPTY);
+      @(clk_drive);
+      rst_n = 1'b1;
+      wait_cycles(round % 4 == 3 ? random_range(main_random, 1, 2) : 0);
+      fld_start = 1'b1;
+      @(clk_drive);
+      fld_start = 1'b0;
+      count = 0;
+      wait_configured();
+      wait_taken(source_pushed);
+      waiting_field(random_range(main_random, 50, 500));
+      three_fields(count, rotation + round);
+    end
+  endtask
+
   // TEST: GEOMETRY
   task automatic test_geometry();
     configure(0);
@@ -2078,6 +2335,7 @@ module edelweiss_tb #(
       "min": names = '{named_case == "" ? "min" : named_case, "", "", "", "", ""};
       "limits": names = '{"limits", "cost", "", "", "", ""};
       "cost": names = '{"cost", "", "", "", "", ""};
+      "first_entry", "merged_strobes", "waiting_field": names = '{"min", "", "", "", "", ""};
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     foreach (names[slot]) begin
@@ -2145,9 +2403,46 @@ module edelweiss_tb #(
   end
 
   initial begin : fields_run
+    int count;
     @(test_start);
     if (test_name == "fields") begin
       test_fields();
+
+      // The sign-off takes at most twelve runs, so this run ends with the three field tests.
+      count = fields_done;
+      test_first_entry(count);
+      test_waiting_field(count);
+      test_merged_strobes(count);
+      pass();
+    end
+  end
+
+  initial begin : first_entry_run
+    int count;
+    @(test_start);
+    if (test_name == "first_entry") begin
+      count = 0;
+      test_first_entry(count);
+      pass();
+    end
+  end
+
+  initial begin : merged_strobes_run
+    int count;
+    @(test_start);
+    if (test_name == "merged_strobes") begin
+      count = 0;
+      test_merged_strobes(count);
+      pass();
+    end
+  end
+
+  initial begin : waiting_field_run
+    int count;
+    @(test_start);
+    if (test_name == "waiting_field") begin
+      count = 0;
+      test_waiting_field(count);
       pass();
     end
   end
