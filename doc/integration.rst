@@ -315,7 +315,7 @@ bounded like a reset.
      - ``constraints/edelweiss_func.sdc``
    * - ``shift``
      - 1
-     - 1
+     - free
      - ``constraints/edelweiss_shift.sdc``
 
 - Sign-off reads ``edelweiss_func.sdc`` with both test controls held at 0 by case analysis. Synthesis and layout
@@ -382,7 +382,8 @@ to see 20 fF.
      -
 
 In ``shift`` every data input and output has 40% of the 50 ns period (20 ns) from the reference arrival of its
-clock, and ``test_mode``, ``scan_en``, ``rst_n`` and ``presetn`` are held constant. In ``func``, ``rst_n``,
+clock, and ``scan_en`` has the same against each of the two clocks. ``test_mode``, ``rst_n`` and ``presetn`` are
+held constant. In ``func``, ``rst_n``,
 ``presetn`` and ``test_mode`` have no budget. They are bounded as described under Resets and Test.
 
 The reference is the mean clock arrival at the block's registers. The sign-off procedure picks the register whose
@@ -458,8 +459,9 @@ clock after the reset input rises. No port takes a transfer in that time.
        streams and strobes go on.
 
 After ``rst_n`` the core reloads its configuration from the APB side and opens no field before it has one, so after
-power-up both resets must be released before a field can open. A ``fld_start`` sampled at the last ``clk`` edge
-before ``rst_n`` rises, or later, is kept. The Edelweiss-MVP interface notes, section Resets, give every outcome.
+power-up both resets must be released before a field can open. A ``fld_start`` sampled at any ``clk`` edge after
+``rst_n`` rises is kept pending. One sampled from the third edge before ``rst_n`` falls to the last edge before it
+rises may be kept or lost. The Edelweiss-MVP interface notes, section Resets, give every outcome.
 
 The chip may assert either reset at any time. Inside the block the path from each reset pin is bounded by one
 period of the reset's own clock, counted without clock latency: 8.4175 ns for ``rst_n`` and 20 ns for ``presetn``.
@@ -509,12 +511,14 @@ They are stitched again by location, so their order is new as well.
 
 The 3,645 scan flops shift at 20 MHz on both clocks, so ``pclk`` must run during the shift as well as ``clk``. The
 tester holds ``rst_n`` and ``presetn`` high for the whole shift, because with ``test_mode`` at 1 the raw resets
-reach the flops. Only ``func`` and ``shift`` are constrained. A capture cycle with ``scan_en`` at 0 and
-``test_mode`` at 1 was not timed as a mode of its own.
+reach the flops. Only ``func`` and ``shift`` are constrained. ``shift`` leaves ``scan_en`` free, so the capture
+paths with ``test_mode`` at 1 are timed at the shift period too, and so are the paths from ``scan_en`` to the scan
+flops, the clock gates and the macro enables, with their hold checks.
 
 ``test_mode`` is bounded like a reset, by one ``pclk`` period from the port without clock latency and with no hold
-check. ``scan_en`` has the 50% budget against ``clk``. Its crossing into the ``pclk`` domain is bounded inside the
-block, so the top needs no ``pclk`` constraint on it.
+check. In ``func`` layout ``scan_en`` has the 50% budget against ``clk``, and its crossing into the ``pclk`` domain
+is bounded inside the block. Sign-off times it in ``shift``, against both clocks at 20 ns, so the top gives it the
+shift budget against each clock.
 
 Power grid
 ----------

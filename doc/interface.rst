@@ -162,11 +162,11 @@ Estimator input
 ---------------
 
 ``in_ready`` comes from a flop. The estimator may change the offered entry or drop ``in_valid`` in any cycle in
-which no transfer happens, and no entry is lost while ``in_ready`` is low. Besides reset, ``in_ready`` falls in
-these cases:
+which no transfer happens, and no entry is lost while ``in_ready`` is low. The entry ports are free while
+``in_valid`` is 0. Besides reset, ``in_ready`` falls in these cases:
 
 - the store or row slot that the next entry would be written to is still in use by the resolver,
-- an entry with ``in_field_start`` set is held while no field is open,
+- an entry that can open a field is held while no field is open, or while an open field waits before taking it,
 - the output side has filled up and the pipeline has stopped issuing.
 
 None of these changes the output. With ``in_valid`` and ``out_ready`` always high, the input takes the sustained
@@ -177,32 +177,48 @@ Fields
 
 A field opens when a pending ``fld_start`` meets all of these conditions: the core is out of reset, it holds a
 configuration, the previous field has ended with its ``fld_done``, and any configuration waiting in the handshake
-has been loaded. The field then expects the entries of the stream order for the geometry that the core holds, and
-its first entry must carry ``in_field_start``.
+has been loaded. The field then expects the entries of the stream order for the geometry that the core holds. Its
+first entry must be one that can open a field, with ``in_field_start`` 1, ``in_level`` 0 and ``in_row_start`` 1.
 
-- One ``fld_start`` is kept pending until it opens a field. Further strobes while it is pending are merged with it.
+A field opens at the input at the later of two edges: the seventh edge after the edge that samples its
+``fld_start``, and the fourth edge after the edge that samples the previous field's ``fld_done`` high. After a core
+reset it opens only once the core has loaded its configuration. A configuration that waits in the handshake loads
+in the cycle that decides the open and delays nothing.
+
+- One ``fld_start`` is kept pending until it opens a field. Further strobes while it is pending, and strobes sampled
+  up to the third edge before the edge at which the field opens, are merged with it.
 - While no field is open, or while an open field waits for its first entry, the input takes and discards every
   entry whose ``in_field_start`` is 0.
-- While no field is open, an entry with ``in_field_start`` set is taken and held, and ``in_ready`` falls until a
-  field opens. Because ``in_ready`` comes from a flop, at most one more entry is taken after the held one, and it
-  is kept in order behind it.
+- While no field is open, an entry that can open a field is taken and held, and ``in_ready`` falls until a field
+  opens. Because ``in_ready`` comes from a flop, at most one more entry is taken after the held one, and it is kept
+  in order behind it. Any other entry with ``in_field_start`` set is taken and discarded.
+- An open field that waits for its first entry takes an entry that can open a field no earlier than the fifth edge
+  after its transfer. A ``fld_start`` sampled at the edge of that transfer or at one of the four edges after it
+  closes the waiting field short, and the entry is held as the first entry of the next field. A strobe sampled
+  later than that, which closes the field before the field has taken the entry (as in the first cycles after the
+  field opens), leaves the entry to the closed field, and it is discarded.
 - In an open field, every entry must be exactly the next one of the stream order in ``in_level``, ``in_row_start``
   (1 on column 0 only) and ``in_field_start`` (1 on the first entry only). The data is free.
 - The field closes at the input after its last entry (L4 row H4-1, column W4-1). It ends normally when all its L4
   blocks have transferred.
 
+An estimator sends the first entry of a field at the edge that samples its ``fld_start``, at a later edge, or at most
+four edges earlier. A ``fld_start`` that no entries follow then costs no later field. Its field opens, waits, and is
+closed short, empty, by the next strobe. A first entry sent five or more edges ahead of its strobe can be taken by
+such a waiting field, which the strobe then closes short, and that field is lost.
+
 Order error
    An entry that breaks the stream order closes the field at the input. No further blocks of the field are
    issued, the blocks already issued leave the output, and ``fld_done`` follows. STATUS.ORDER_ERROR is set. The
-   offending entry is discarded, except that an entry with ``in_field_start`` set is held as the first entry of
-   the next field.
+   offending entry is discarded, except that an entry that can open a field is held as the first entry of the
+   next field.
 
 Short field
-   A ``fld_start`` while the open field still expects entries closes it in the same way, with STATUS.SHORT_FIELD
-   set, and the strobe stays pending to open the next field. A ``fld_start`` sampled at the edge just before the
-   one that takes the field's last entry, or at any later edge, is pending only, and the field ends normally. The
-   strobe and the last entry can cross the port a cycle apart in either order, so that edge is given one cycle of
-   grace.
+   A ``fld_start`` sampled from the second edge before the edge at which the field opens, while the field still
+   expects entries, closes it in the same way, with STATUS.SHORT_FIELD set, and the strobe stays pending to open
+   the next field. A ``fld_start`` sampled at the edge just before the one that takes the field's last entry, or at
+   any later edge, is pending only, and the field ends normally. The strobe and the last entry can cross the port
+   a cycle apart in either order, so that edge is given one cycle of grace.
 
 The output of a field that ends by an order error or a short close is a prefix of the model's full output for
 that field, possibly empty, with the same ``out_row_start`` marks. A field lost in a core reset also leaves a
@@ -210,8 +226,11 @@ prefix, and it has no ``fld_done``.
 
 ``fld_done`` is high for exactly one cycle for every field that ends. After a normal end, it is sampled high at the
 edge that follows the edge at which the field's last block transfers. After an order error or a short close, it
-comes after the last issued block has transferred, or shortly after the close when no block is in flight. In
-every case it comes after the field's last transfer and before the next field's first transfer.
+is sampled high within 17 ``clk`` cycles of the latest of these: the transfer of the closing strobe or of the
+offending entry, the last edge after it with ``in_ready`` low and no entry that can open a field held, and the
+transfer of the field's last issued block. It waits for every block that the field issued to any level, so that the
+next field opens at the edge given above. In every case it comes after the field's last transfer and before the next field's
+first transfer.
 
 Output stream
 -------------
@@ -302,7 +321,8 @@ ignored, except that the range checks of WIDTH and HEIGHT use the whole of ``pwd
      - 0
      - [0] COMMIT_BUSY, the handshake request or its synchronized acknowledge is high.
        [1] CONFIGURED, the core holds a configuration loaded since its reset.
-       [2] FIELD_OPEN, a field is open at the input.
+       [2] FIELD_OPEN, a field is open at the input. It may fall at any time from the transfer of the entry or
+       strobe that closes the field to four ``pclk`` cycles after its ``fld_done``.
        [3] ORDER_ERROR, the last field to end ended by an order error.
        [4] SHORT_FIELD, the last field to end was closed short.
    * - 0x008
@@ -346,9 +366,10 @@ Configuration
 A commit copies the staging registers into the held set and raises COMMIT_BUSY. The core loads the held set (the
 geometry and all 16 weights together) as soon as no field is running, which is at once when the core is idle, or
 after the ``fld_done`` of the running field. A pending ``fld_start`` waits for a waiting configuration to load.
-A commit that completes at least four ``clk`` cycles before both the ``fld_start`` of a field and the ``fld_done``
-of the field before it therefore applies to that field. A commit closer to those events applies to that field or
-to the next one. COMMIT_BUSY falls a few cycles after the load.
+A commit that completes at least four ``clk`` cycles before the later of the ``fld_start`` of a field and the
+``fld_done`` of the field before it applies to that field. One that completes four or more cycles after the later
+of them applies to the next field, and one in between to either. COMMIT_BUSY falls within 12 ``pclk`` cycles of
+the load.
 
 After a core reset, the core asks for its configuration again. If no handshake is open, the APB side copies the
 staging registers, as they are at that moment, into the held set and raises the request, as a commit does. Staged
@@ -371,20 +392,21 @@ transfer in that time.
      - ``in_ready``, ``out_valid`` and ``fld_done`` are 0 from the moment ``rst_n`` falls. The field in progress is
        lost without ``fld_done``, and the FIFO, pipeline and pending ``fld_start`` are cleared. The APB registers and
        the held set keep their values, and APB transfers go on. STATUS bits 1 to 4 read 0 within four ``pclk``
-       cycles.
+       cycles. FIELD_COUNT is undefined while ``rst_n`` is low.
      - The core reloads its configuration through the handshake and opens no field before it has one. COMMIT_BUSY
        reads 1 during the reload, and a commit in that time ends with ``pslverr``. CONFIGURED returns to 1 after
-       the load. FIELD_COUNT reads 0 within 16 ``pclk`` cycles. The input takes and discards entries without
-       ``in_field_start`` until a field opens.
+       the load. FIELD_COUNT reads 0 within 16 ``pclk`` cycles. Until a field opens, the input holds an entry
+       that can open a field and takes and discards every other entry.
    * - ``presetn``
      - ``pready`` is 0, so no APB transfer completes. The staging registers return to their reset values and the
        handshake request is cleared. The held set keeps its value. The core keeps its copies and its field, and the
        input, output and strobes go on as before.
-     - ``pready`` returns to 1. STATUS reads correctly within four ``pclk`` cycles and FIELD_COUNT within 16.
+     - ``pready`` returns to 1. STATUS reads correctly from the third ``pclk`` edge after ``pready`` returns to 1,
+       and FIELD_COUNT from the 16th.
 
-A ``fld_start`` sampled at the last ``clk`` edge before ``rst_n`` rises, or at any edge after, is kept pending and
-opens a field once the core holds its configuration. A strobe earlier in the reset may be kept or lost. To start
-from a known state, ``fld_start`` is held low for the three cycles before ``rst_n`` rises.
+A ``fld_start`` sampled at any ``clk`` edge after ``rst_n`` rises is kept pending and opens a field once the core
+holds its configuration. One sampled from the third edge before ``rst_n`` falls to the last edge before it rises
+may be kept or lost. To start from a known state, ``fld_start`` is held low over that span.
 
 The core needs the APB domain out of reset to get its first configuration, so after power-up both resets must be
 released before a field can open.
@@ -404,19 +426,26 @@ Requests that meet
      - Short close of the field, then the strobe opens the next field.
    * - ``fld_start`` after the field's last entry, before its ``fld_done``
      - The strobe waits. The field ends normally.
-   * - Two ``fld_start`` strobes before a field opens
+   * - Two ``fld_start`` strobes, the second sampled before the second edge ahead of the edge at which the field
+       opens
      - Merged. One field opens.
-   * - ``fld_start`` while ``rst_n`` is low
-     - Kept if sampled at the last edge before ``rst_n`` rises. Not defined earlier in the reset.
+   * - ``fld_start`` while an open field waits for its first entry
+     - Short close of the empty field, then the strobe opens the next field. An entry that can open a field and
+       was transferred after the strobe, or no more than four edges before it, is held as the next field's first
+       entry. An older one that the field had no time to take is discarded with it.
+   * - ``fld_start`` near a core reset
+     - Kept if sampled at any edge after ``rst_n`` rises. Kept or lost if sampled from the third edge before
+       ``rst_n`` falls to the last edge before it rises.
    * - An order error and a ``fld_start`` that would both close one field
-     - Whichever reaches the field logic first closes it. Exactly one of ORDER_ERROR and SHORT_FIELD is set, one
+     - Which of the two closes the field is free. Exactly one of ORDER_ERROR and SHORT_FIELD is set, one
        ``fld_done`` follows, and the strobe opens the next field.
    * - An entry with ``in_field_start`` set inside an open field
-     - Order error. The entry is held as the first entry of the next field.
+     - Order error. An entry that can open a field is held as the first entry of the next field, and any other is
+       discarded.
    * - A commit while COMMIT_BUSY is high
      - ``pslverr``. The staging registers, held set and handshake are unchanged.
    * - A commit while ``rst_n`` is low
-     - Within a few ``pclk`` cycles of ``rst_n`` falling, the APB side opens the core's reload (COMMIT_BUSY reads
+     - Within four ``pclk`` cycles of ``rst_n`` falling, the APB side opens the core's reload (COMMIT_BUSY reads
        1), so the commit ends with ``pslverr``, without a wait state, and has no effect. The core loads the set
        copied for the reload after its reset is released. Software commits again once COMMIT_BUSY has fallen.
    * - A commit while a field runs

@@ -128,23 +128,38 @@ A field opens at the input only through ``fld_start``. One strobe is kept pendin
 second strobe while one is pending is merged with it. A pending strobe opens a field when the core is out of
 reset, the core holds a configuration, the resolver has ended the previous field (its ``fld_done`` has been sent)
 and any configuration waiting in the handshake has been loaded. The field runs with the geometry and weights that
-the core holds when it opens.
+the core holds when it opens. Opening takes three cycles after the decision (geometry, row bookkeeping, input), and
+a strobe that reaches the pending flag in those cycles is merged too, since the field cannot be closed before its
+input is open. The pipeline counts as empty once a field that ended normally has sent its ``fld_done``, and a field
+that ends by an order error or a short close sends its ``fld_done`` only when the last op it issued, to any level,
+has passed the pipeline. The next field therefore opens at a fixed edge after ``fld_done``.
 
 We follow these rules at the input:
 
 - While no field is open, or while an open field still waits for its first entry, the input accepts and discards
-  every entry whose ``in_field_start`` is 0. While no field is open, an entry with ``in_field_start`` set is held in
-  the skid buffer, and ``in_ready`` falls until a field opens. Leftover entries of an aborted field therefore never
-  reach the next one.
+  every entry whose ``in_field_start`` is 0. Leftover entries of an aborted field therefore never reach the next
+  one.
+- Only an entry that can open a field (``in_field_start`` 1, L16, ``in_row_start`` 1) is held. While no field is
+  open, such an entry waits in the skid buffer, and ``in_ready`` falls until a field opens. Any other entry with
+  ``in_field_start`` set is discarded, so a malformed first entry costs no later field.
 - Within a field, every entry must be exactly the next one of the stream order in level, ``in_row_start`` and
   ``in_field_start``. The data is not checked. Any other entry is an order error. The field closes at the input,
   the sequencer issues no more blocks, the blocks already issued leave the output, and ``fld_done`` follows. The
-  offending entry is discarded, except that an entry with ``in_field_start`` set is held for the next field.
+  offending entry is discarded, except that an entry that can open a field is held for the next field.
 - A ``fld_start`` while the open field still expects entries closes that field as short, with the same drain and
   ``fld_done``, and the strobe stays pending for the next field. A ``fld_start`` sampled from the edge before the
   one that takes the last entry onwards is only pending.
-- ``fld_start`` passes through three flops without reset before the pending flag. That is one stage more than the
-  reset synchronizer, so a strobe in the last cycle before ``rst_n`` rises, or in any cycle after, is kept.
+- A field that waits for its first entry cannot tell its own first entry from that of a strobe on its way through
+  the three strobe flops. It takes an entry that can open a field only after the entry has spent four cycles at the
+  head of the input and while no strobe is in those flops. A strobe sampled up to four edges after the entry
+  therefore closes the waiting field short, empty, and the entry opens the next field. An older entry belongs to
+  the waiting field, so a strobe that closes the field before it could take that entry (in the cycles just after
+  the field opens) discards the entry too, and the next field waits for its own. An estimator that sends a
+  first entry at most four edges ahead of its strobe thus loses no later field to a strobe that no entries
+  follow.
+- ``fld_start`` passes through three flops without reset before the pending flag, one stage more than the reset
+  synchronizer. A strobe sampled at any edge after ``rst_n`` rises is kept pending. One sampled from the third edge
+  before ``rst_n`` falls to the last edge before it rises may be kept or lost.
 
 The output of an aborted field is a prefix of the full field's output.
 
@@ -280,8 +295,8 @@ of the block and nothing else looks below it.
 
 Divisions round down. Coordinates outside a level are clamped to its range, and a clamped duplicate still counts as
 a candidate of its own (the far-neighbor rule applies only to the near neighbors). Lanes at or past ``CANDIDATES``
-are masked in L8 and L4, and on row 0 of a level the lanes of the blocks above are masked too, because no resolved
-row lies above. In the median, lanes 9 and 10 are masked. A masked candidate is never chosen and adds nothing to
+are masked in L8 and L4, and on row 0 of L8 and L4 the lanes of the blocks above are masked too (the median
+clamps its window), because no resolved row lies above. In the median, lanes 9 and 10 are masked. A masked candidate is never chosen and adds nothing to
 the other sums. The own estimate (or the center of the median) is never masked.
 
 The median keeps all nine window positions at every value of ``CANDIDATES``. The window C=W=E=NW=(100,0),
@@ -583,9 +598,13 @@ Modes and test
      - 0
      - ``clk`` 8.4175 ns, ``pclk`` 20 ns
    * - ``shift``
-     - 1
+     - free
      - 1
      - both 50 ns (20 MHz)
+
+The ``shift`` constraints leave ``scan_en`` free, because it falls for every capture. The shift paths, the capture
+paths and the paths from ``scan_en`` itself are timed at the shift period, ``scan_en`` against both clocks with its
+hold check.
 
 We use full scan with eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to 6 hold the ``clk`` flops,
 balanced, and chain 7 holds the ``pclk`` flops, so no chain needs a lockup latch. The flops are swapped to scan
@@ -639,7 +658,8 @@ Ports and budgets
    * - test
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - south
-     - 50% of the period in func, 40% in shift
+     - 50% of the period in func (``scan_en`` in layout, held at 0 in sign-off), 40% in shift, ``scan_en`` against
+       both clocks
      -
 
 The inside figure is the period less the external delay and the setup uncertainty, for example
