@@ -566,3 +566,84 @@ field at the reset geometry of each level with output stalls, 1,458,911 cycles a
 bit-identical to the model (run ``release-2.1``). The register-point proof covered every
 register bit of both routed netlists, and the synthesized netlists of both levels keep the flop of
 ``out_data[10]``.
+
+Field logic after release 2.1
+-----------------------------
+
+After release 2.1, cases worked through the field logic against the interface notes showed three ways to lose
+every later field (H1 to H3), and the constraints were found to leave ``scan_en`` untimed in sign-off (H4). The
+change that mends H1 to H3 was reviewed before it landed by a reviewer with no part in it, who got the
+requirements, the plan, the interface notes with the change and the RTL diff, and worked strobes and first entries
+at every relative offset through the RTL cycle by cycle in a simulation of the 16 x 8 geometry. J1 to J3 came out
+of it, and the change was mended before it landed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - An entry with ``in_field_start`` set but ``in_level`` 1 or 2, or without ``in_row_start``, is held while
+       no field is open. Every later strobe opens a field that fails its order check on that entry at once, until
+       ``rst_n``.
+     - serious
+     - Only an entry that can open a field (L16, ``in_row_start``, ``in_field_start``) is held. Any other entry
+       with ``in_field_start`` is discarded, with an order error inside a field.
+     - bench run +test=fields (the first-entry test at its end), +test=first_entry
+   * - H2
+     - Strobes at edges E and E+2 to E+4 on an idle core: the pending flag clears when the open is decided, but
+       the field's input opens three cycles later, so the second strobe is pending again. A whole field runs and
+       then an extra field opens with no strobe.
+     - serious
+     - A strobe that reaches the pending flag while the field is being opened is merged with it. The interface
+       notes give the edge at which a field opens.
+     - +test=fields (the merged-strobe test), +test=merged_strobes
+   * - H3
+     - A strobe that no entries follow, or one kept through a core reset, opens a field that waits. It takes the
+       next field's first entry, sent with that field's strobe, and the strobe then closes it short. The next
+       field waits in turn, and every later field is lost.
+     - serious
+     - A waiting field takes a first entry only after four cycles at the input and not while a strobe sampled at
+       most four edges after the entry is in the strobe flops. Such a strobe closes the waiting field short,
+       empty, and the entry opens the next field. The estimator's first entry comes at most four edges ahead of
+       its strobe.
+     - +test=fields (the waiting-field test), +test=waiting_field
+   * - H4
+     - Sign-off holds ``scan_en`` at 0 in ``func`` and at 1 in ``shift``, so no path from it (scan enables, clock
+       gate test enables, the macro enable gates) has a signed-off setup or hold figure.
+     - serious
+     - The ``shift`` constraints leave ``scan_en`` free and give it 40% of the shift period against both clocks.
+       Capture paths are then timed at the shift period too.
+     - sign-off slack, clocks and sdc in ``shift`` at both levels
+   * - J1
+     - After a normal end the open waited for the pipeline timer, 12 cycles after the last block's issue, so the
+       field opened 4 to 6 edges after ``fld_done`` and 4 to 16 after an order error. The outcome of a strobe near
+       ``fld_done`` did not follow from the ports.
+     - serious
+     - ``fld_done`` of a field that ended normally empties the timer, and an aborted field sends ``fld_done`` only
+       when its last op has passed the pipeline. A field opens at the fourth edge after ``fld_done``, and at the
+       seventh after its own strobe if that is later.
+     - +test=merged_strobes (third strobe 0 to 3 edges after ``fld_done``)
+   * - J2
+     - A commit that completed 8 cycles after an aborted field's ``fld_done`` still applied to the field that
+       opened next, against the notes' four-cycle rule.
+     - minor
+     - Mended by J1's fix, since the open is decided at the edge after ``fld_done``.
+     - none beyond J1's
+   * - J3
+     - The notes said that a strobe that no entries follow costs no other field, but it still closes a field that
+       is taking entries.
+     - minor
+     - The notes say that it costs no later field.
+     - none needed
+
+Every cover named for H1 to H4 and J1 has been run. The three field tests failed on the RTL of release 2.1 at
+both levels and pass on the mended RTL at seeds 1 to 20, alone and in the ``fields`` run, and the sign-off runs of
+both levels timed ``scan_en`` in ``shift`` (run ``field-logic``). On the change as reviewed, the reviewer also found the 16 x 8 cases of
+order errors meeting strobes, strobes next to the last entry, strobes around ``rst_n``, and the sustained
+workload's cycle count unchanged by the change. The UHD level, the four-state run and the 17-cycle bound on
+``fld_done`` were not part of the review.

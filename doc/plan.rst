@@ -1364,7 +1364,9 @@ assertion, or change no output (``tb/README.rst``). The derivative's outline abo
 (``flow/levels/edelweiss_uhd_pins.tcl``, written by the pin rule on the frozen outline) and its die area are
 frozen with it; the die area stood as the project's own goal in ``signoff/edelweiss_uhd.toml`` until release 2.1,
 when the specification's limits took it (3,827,950 to 3,828,250 um2). The outline of ``edelweiss`` stays as frozen before. A later RTL
-change at either level needs a reason from a report, a review or a failing test.
+change at either level needs a reason from a report, a review or a failing test. The field logic changed after
+release 2.1 for such reasons (design review, H1 to H3 and J1), with three flops more at each level, and both
+levels were laid out again on their frozen outlines, pins, macros and spare plans (run ``field-logic``).
 
 Releases
 ~~~~~~~~
