@@ -51,3 +51,5 @@ release-2.0,2026-12-21,a85fbcf,signoff,0.869,0.000,0.069,0,0,1283209,34999
 release-2.0-uhd,2026-12-21,a85fbcf,signoff,1.688,0.000,0.075,0,0,1826999,35399
 release-2.1,2026-12-22,47c66dd,signoff,0.869,0.000,0.069,0,0,1283209,34999
 release-2.1-uhd,2026-12-22,47c66dd,signoff,1.688,0.000,0.075,0,0,1826999,35399
+field-logic,2026-12-22,c7eedb9,signoff,0.711,0.000,0.091,0,0,1285665,35273
+field-logic-uhd,2026-12-22,c7eedb9,signoff,1.506,0.000,0.088,0,0,1827115,35324
