@@ -227,7 +227,7 @@ prefix, and it has no ``fld_done``.
 ``fld_done`` is high for exactly one cycle for every field that ends. After a normal end, it is sampled high at the
 edge that follows the edge at which the field's last block transfers. After an order error or a short close, it
 is sampled high within 17 ``clk`` cycles of the latest of these: the transfer of the closing strobe or of the
-offending entry, the last edge after it with ``in_ready`` low and no entry that can open a field held, and the
+offending entry, the last edge before the first edge after that transfer that samples ``in_ready`` high, and the
 transfer of the field's last issued block. It waits for every block that the field issued to any level, so that the
 next field opens at the edge given above. In every case it comes after the field's last transfer and before the next field's
 first transfer.
